@@ -1,0 +1,116 @@
+Design review of sf_slice
+=========================
+
+The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan and recomputed its budgets. Each row gives a failing case that was shown, the fix that the specification now carries and the test, run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - In a set of one-sharer lines, line L has just been allocated for agent 1 and is chosen as a victim while its fill is still on the way. Agent 1 acknowledges at once, the entry retires, and the fill then installs L with no presence bit.
+     - An agent with a read of the probed line outstanding, already answered by the slice, acknowledges after the fill has landed and the probed sectors are dropped. Fills do not wait on the slice, and the invariant counts fills on the way.
+     - ``model/sf_messages.m`` with fills in flight. The testbench's agents follow the rule and the scoreboard checks the invariant (``random_mix``, ``same_set``).
+   * - R2
+     - serious
+     - With ties broken by the lowest way, misses X, Y and Z to a full set of one-sharer lines each evict the line that the previous miss brought in. Way 0 thrashes and ways 1 to 7 are not replaced.
+     - Ties are broken by a rotating pointer per bank, advanced at every allocation.
+     - ``same_set`` (victims move across ways)
+   * - R3
+     - serious
+     - Uniformly random line addresses load each bank to its full capacity. A cycle model gives 0.89 lookups per cycle with four-entry bank queues, and a testbench that alternates banks would report 1.0 and hide it.
+     - Address-uniform traffic is read as the requirements derive it, with banks alternating, and measured as ``lookups_per_cycle``. A random-address run reports ``random_lookups_per_cycle`` beside it. Bank queues are eight deep (about 0.94 with random addresses).
+     - ``workload`` (goal at least 0.99), ``random_addr``
+   * - R4
+     - serious
+     - Probes carried only the line address inside the slice. Two slices that victimize the same local line send identical probes, agents cannot rebuild the physical address, and the acknowledgment cannot be routed back.
+     - Static input ``slice_id``, carried in every probe and checked in every acknowledgment. An acknowledgment for another slice is dropped and counted.
+     - The scoreboard checks ``slice_id`` in each probe in every run. The run that sends a foreign acknowledgment is open.
+   * - R5
+     - minor
+     - A read unique hit clears the other agents' bits at E5 while the home node's invalidations are still in flight, which broke the stated invariant.
+     - The invariant also counts the home node's outstanding invalidations.
+     - ``model/sf_messages.m`` (invariant)
+   * - R6
+     - minor
+     - With the queue full, an eviction notice waits behind lookups on the request channel, and letting it pass a same-set lookup would break same-set order.
+     - Eviction notices keep same-set order and pass only lookups to other sets. The queue's progress does not depend on them.
+     - ``model/sf_pipeline.m``, ``biq_full``
+   * - R7
+     - minor
+     - A request with a zero sector mask allocated a valid entry with no presence bit, or queued a victim for nothing.
+     - A zero sector mask is rejected.
+     - ``random_mix`` (field-check rejections)
+   * - R8
+     - serious
+     - A core reset cleared every entry while agents kept their lines. A later read unique misses and nobody is probed, and a late acknowledgment could retire a new entry.
+     - ``rst_core_n`` is the coherent fabric's reset, asserted with the resets of the home node, the network and every agent's coherent cache.
+     - ``resets`` (the agent and network models are reset too)
+   * - R9
+     - serious
+     - The network returns probe credits on the edge after reset, while the slice's reset synchronizer still clears its counter. With two credits the transmitter stays at zero and the queue does not drain.
+     - The network returns probe credits only after the slice's first ``prb_rx_credit`` pulse.
+     - ``resets``, ``biq_full`` (credits returned as early as the rule allows)
+   * - R10
+     - serious
+     - With all eight ways disabled, a miss is answered untracked and not recorded. Once the ways are enabled again, another agent's read unique misses and the first agent is not probed.
+     - A write that would disable all eight ways of a bank is refused and flagged. Untracked responses come only from uncorrectable rows.
+     - ``way_disable``
+   * - R11
+     - serious
+     - A synchronous reset cannot reach a register group whose clock gate is closed. From a random power-up state, queue entries stay valid and hold lines, and phantom acknowledgments over-return credits.
+     - Every clock gate's enable includes the synchronized reset.
+     - ``signoff`` gatesim from random and all-ones starts, and the four-state reset check (planned)
+   * - R12
+     - serious
+     - A register access deferred by the core's initialization is performed while ``rst_cfg_n`` changes its fields, so an arbitrary register gets arbitrary data.
+     - The port side holds the forwarded fields in a register that ``rst_cfg_n`` does not clear, loaded only when a new access starts with both handshake levels low.
+     - ``reset_cfg_xfer``
+   * - R13
+     - serious
+     - The eight macro clock pins (25 fF each) hung on the trunk load it with about 255 fF. The macros arrive at 150 to 240 ps and the registers near 360 ps at SS, a skew of about 210 ps and an insertion delay of 360 ps.
+     - Each macro clock pin has a leaf buffer at the register leaves' depth, and the trunk is driven from the middle of the core.
+     - Insertion and skew script over every sink, macro pins included, at every corner (planned), and ``signoff`` clocks
+   * - R14
+     - serious
+     - Bump columns given wholly to one net leave VSS with two columns. A mesh model gives 25.8 mV on VSS against the 21 mV limit.
+     - Checkerboard sites, with a VDD and a VSS M7 strap through every site column.
+     - ``signoff`` ir on both nets, with the sites as feed points
+   * - R15
+     - minor
+     - An ``ICGx1`` reaches the 60 ps clock slew limit at about ten flip-flops, far below a 124-bit stage.
+     - Gates are sized up or followed by a buffer level inside the insertion budget.
+     - Clock slew script at every clock-tree pin (planned), and ``signoff`` electrical
+   * - R16
+     - serious
+     - Agent 0 holds sector 0 of line L and reads sector 1. Before that read issues, a miss in the same set evicts L and probes agent 0. The slice holds the read until the entry retires, agent 0 waits for the fill before it acknowledges, and the fill needs the held lookup's response. The system deadlocks.
+     - Under the rule read held in the slice, the agent asks the home node whether the slice has answered its read. If not, it drops the probed sectors and acknowledges at once. Otherwise it waits for the fill.
+     - ``model/sf_messages.m`` (the rule switch shows the deadlock and its removal). The testbench's agents follow the rule (``same_set``, ``random_mix``).
+   * - R17
+     - serious
+     - Agent 0 has written sector 0 of L after a read unique. L is evicted and agent 0 probed, and its acknowledgment arrives before its data. The entry retires, agent 1's held read misses, and the home node reads stale memory.
+     - Under the rule modified data first, the agent acknowledges only after the home node has accepted its data, which is ordered ahead of later reads of the line. The home node accepts such data while a lookup of the line is held.
+     - ``model/sf_messages.m`` data check, with the rule switch
+   * - R18
+     - serious
+     - No rule keeps an eviction notice ahead of the same agent's next read. A home node that forwards the read first lets the notice clear the presence bit that the read has just set, and the sector is held untracked.
+     - Under the rule eviction before read, an agent sends no read of a sector until its notice for that sector has been answered.
+     - ``model/sf_messages.m`` with a reordering home node and the rule switch. The testbench's agents follow the rule.
+   * - R19
+     - serious
+     - One lookup per cycle rested on an unstated acknowledgment time and a four-credit receiver. With uniform tags each cycle needs a queue entry and an acknowledgment. An entry is reserved about four cycles before its victim is queued, so 24 entries allow a round trip of about 20 cycles at most (12 with 16), and four credits over an eight-cycle credit loop allow only 0.5 acknowledgments per cycle.
+     - The interface specification states the full-rate condition. The probe round trip is at most ``BIQ_DEPTH - 8`` cycles, which also leaves four cycles for probe issue and acknowledgment intake, and the credit loop at most 8 cycles with an eight-entry receive buffer. The workload run uses these latencies.
+     - ``workload``
+   * - R20
+     - minor
+     - The clock slew limit was set at registers at the typical corner. The tree must meet it at the slow corner and at every clock-tree pin, buffers and clock gates included, so a tree built to the plan fails at sign-off.
+     - 60 ps at SS on every clock-tree pin. The clock gate fanout and the insertion budget are derived from SS figures.
+     - Clock slew script on the final layout at every corner and mode (planned), and ``signoff`` clocks
+
+The plan carried the fixes of R1 to R15 when the design started. R16 to R20 were found in a later reading of the plan, and their fixes are in the interface specification (R16 to R19) and in the clock tree plan of the specification (R20). The last column names tests and runs by the names that they carry in the testbench, the models and the flow, and the entries marked planned are replaced as those scripts land.

@@ -1,0 +1,447 @@
+Specification of sf_slice
+=========================
+
+Design
+------
+
+``sf_slice`` is one of eight snoop filter slices of the coherent fabric, each placed beside its home node and serving the lines that the address interleave gives it. The slice records which of six agents may hold each 32-byte sector of 4,096 lines of 128 bytes. It answers each lookup with the per-agent presence of the touched sectors, so that the home node probes only the agents that may hold them, and it back-invalidates a line that it must drop while agents still hold it. The ports, the request and response formats, the registers and the rules that the home node, the agents and the probe network must follow are given in the interface specification (``doc/interface.rst``). This document gives the implementation.
+
+The slice is built on ASAP7 with the reduced seven-layer stack (M1 to M7) and hardened flat as a single level. The core runs on ``clk_core`` at 1.0 GHz and the register port on ``clk_cfg`` at 100 MHz, asynchronous to ``clk_core``.
+
+=============================  ===============================  ====================================================================
+quantity                       value                            derivation
+=============================  ===============================  ====================================================================
+lines tracked                  4,096                            2 banks x 256 sets x 8 ways
+sectors per line               4                                128-byte line, 32-byte sector
+presence bits per line         24                               6 agents x 4 sectors
+line address inside the slice  33 bits                          bank (1), set (8) and tag (24)
+SRAM macros                    8 ``fakeram_256x128``            4 per bank, 256 rows of 128 bits, one row per set
+throughput                     one lookup per cycle             two banks, each taking a lookup every second cycle
+latency without contention     6 or 7 cycles                    limit 8
+back-invalidation queue        ``BIQ_DEPTH`` entries, 16 to 28  chosen at the first synthesis, see `Back-invalidation queue sizing`_
+=============================  ===============================  ====================================================================
+
+Storage
+-------
+
+Each bank holds its 256 sets in four macros. A row is one set. ``tag_lo`` holds the tag entries of ways 0 to 3 and ``tag_hi`` those of ways 4 to 7, and ``pres_lo`` and ``pres_hi`` hold the presence entries in the same way. Way ``w`` occupies entry slot ``k = w mod 4`` of its macro, at row bits ``31*k`` upwards for a tag entry and ``30*k`` upwards for a presence entry.
+
+========  ==============================  ======================  ===========  ================================
+entry     data bits                       check bits              entry width  use of a 128-bit row
+========  ==============================  ======================  ===========  ================================
+tag       23:0 tag, 24 valid              30:25, SEC-DED (31,25)  31           4 x 31 = 124, bits 127:124 spare
+presence  23:0 presence, bit ``4*a + s``  29:24, SEC-DED (30,24)  30           4 x 30 = 120, bits 127:120 spare
+========  ==============================  ======================  ===========  ================================
+
+Spare bits are written as zero and ignored on read.
+
+Both codes are Hsiao codes. Every bit of an entry has a six-bit column of the parity-check matrix. Check bit ``i`` has the column with only bit ``i`` set. The data bits take odd-weight columns from the following list, data bit ``j`` taking entry ``j`` (counted from 0):
+
+* the 20 columns of weight three in increasing value (7, 11, 13, 14, 19, 21, 22, 25, 26, 28, 35, 37, 38, 41, 42, 44, 49, 50, 52, 56)
+* then the columns of weight five in increasing value (31, 47, 55, 59, 61)
+
+The tag code uses all 25 columns and the presence code the first 24. Check bit ``i`` is the parity of the data bits whose column has bit ``i`` set. The syndrome is the stored check bits XOR the check bits recomputed from the stored data. A zero syndrome means no error. A syndrome equal to the column of a bit of the entry names that bit as the single error, and it is corrected. Any other syndrome, including all nonzero even-weight ones, is an uncorrectable error. The syndrome recorded in ``ECC_LAST`` is this six-bit value.
+
+The arrays are not cleared by reset. After the core reset ends, an initialization engine writes all 256 rows of all four macros of each bank in parallel with invalid entries (256 write cycles). Because the codes are linear, an all-zero entry has all-zero check bits, and an initialization row is all zero. A valid entry always has at least one presence bit set, because the update that clears its last bit also clears its valid bit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - ingress
+     - ``sf_ingress``
+     - registers requests, checks their fields, queues them per bank (eight entries per bank), issues the oldest eligible request of a bank in its read slot and owns the slot toggle
+   * - conflict tracker
+     - ``sf_conflict``
+     - holds a request whose set is between read and write-back in its bank, or whose line is in the back-invalidation queue, and keeps requests to one set in arrival order
+   * - bank pipeline (two)
+     - ``sf_bank``
+     - reads all eight ways, corrects them, compares tags, returns presence, chooses the victim, merges the update and writes the row back, and runs the initialization engine
+   * - back-invalidation queue
+     - ``sf_biq``
+     - ``BIQ_DEPTH`` victims waiting for acknowledgments, entry reservation, and the address match for the conflict tracker
+   * - egress
+     - ``sf_egress``
+     - response selector, probe transmitter with its credit counter, acknowledgment receiver with its eight-entry buffer
+   * - control
+     - ``sf_regs``, ``sf_cfg_port``
+     - registers in the ``clk_core`` domain, and the ``clk_cfg`` side of the register port with its handshake crossing
+   * - ECC
+     - ``sf_secded_tag_enc``, ``sf_secded_tag_dec``, ``sf_secded_pres_enc``, ``sf_secded_pres_dec``
+     - encoders and decoders of both entry types
+   * - wrappers
+     - ``sf_sram``, ``sf_clock_gate``, ``sf_sync``
+     - the SRAM macro with its enables held low while ``scan_en`` is high, the ``ICGx*`` clock gate with its test enable, and the two-flop synchronizer
+
+Bank pipeline
+-------------
+
+Edge E0 is the rising edge of ``clk_core`` at which the home node transfers the request. Bank 0 reads on even edges and writes on odd edges, and bank 1 does the opposite. The parity comes from a slot register in ``sf_ingress`` that toggles every cycle and is cleared by the core reset.
+
+====  =========================================================================================================
+edge  action
+====  =========================================================================================================
+E0    request enters the ingress register
+E1    field check, conflict check and bank queue, and the bank's issue register is loaded
+E2    the bank's four macros sample the read address (bank read slot)
+E3    512 raw bits are captured beside the macros
+E4    entries corrected, eight tag compares with the valid bits give the hit way
+E5    hit presence, victim and merged row registered, response register loaded
+E6    merged row encoded, with error injection, into the write register, and the home node samples the response
+E7    the four macros sample the write (bank write slot, opposite in parity to its reads)
+====  =========================================================================================================
+
+A request whose bank is in its write slot at E2 waits one edge. The latency from acceptance to response without contention is therefore 6 or 7 cycles, against the limit of 8. A stage added before write-back would cost one cycle of that margin and widen the window in which a set is busy. The response leaves the bank's response register through a two-way selector to the west pins. The two banks load their response registers on edges of opposite parity. They cannot answer in the same cycle, and the selector needs no arbitration.
+
+A row is written back after a lookup that changed it or found a correctable error in it. A lookup that changes nothing leaves its write slot unused. A row with an uncorrectable error is left as it is, and the response is untracked. A rejected request passes through the pipeline of its bank, changes nothing and only produces its response. The victim choice and the outcome of each request are given in the interface specification.
+
+Hazards and ordering
+--------------------
+
+**Same set.** A set is busy from its read at E2 until its write at E7, so the next read of that set is at E8 at the earliest, which is the bank's next read slot after the write. The conflict tracker holds a later request to a busy set in the bank queue and lets requests to other sets of that bank pass it. Requests to one set, eviction notices included, leave the queue in arrival order.
+
+**Victims.** A victim with sharers enters the back-invalidation queue at E5, two edges before the write-back removes it from the arrays at E7. A later lookup of that line therefore finds it in the arrays or in the queue, because the same-set rule holds it until E8. A request whose line matches a queued victim is held until that entry retires and is then performed as a miss.
+
+**Queue space.** A lookup is issued at E1 only with a queue entry reserved for it. The reservation is released at E5 when no victim with sharers results. Eviction notices need no entry and pass lookups to other sets that wait for one. They can still wait behind lookups on the request channel, and the queue's progress does not depend on them.
+
+**Progress.** Acknowledgments are always accepted, because the network sends them only against credits and the receive buffer returns a credit for each one taken. An entry retires when its last acknowledgment is taken, and the queue drains as long as agents acknowledge. The agents acknowledge every probe and wait for nothing that depends on the slice.
+
+**Invariant.** An agent that holds a sector, or has a fill of it on the way, has its presence bit set, or has an acknowledgment outstanding for that line in the back-invalidation queue, or has an invalidation from the home node outstanding for that sector.
+
+The slice alone cannot keep the invariant or the progress. It relies on the rules that the interface specification gives the home node, the agents and the network:
+
+=======================  ========================================================================================================  =======
+rule                     what it protects                                                                                          finding
+=======================  ========================================================================================================  =======
+acknowledge every probe  progress of the queue                                                                                     R1
+fill in flight           the invariant, because a fill landing after the acknowledgment would install an untracked line            R1
+read held in the slice   progress, because the held read can only complete after the entry retires                                 R16
+modified data first      data, because the entry may retire and a held read proceed only after the home node owns the data         R17
+eviction before read     the invariant, because a notice overtaken by the same agent's read would clear the bit that the read set  R18
+fabric reset             the invariant across a core reset, which clears every entry                                               R8
+credits after reset      probe credits returned while the slice's reset is still applied would be lost                             R9
+response room            the response channel, which has no ready signal
+=======================  ========================================================================================================  =======
+
+Back-invalidation queue sizing
+------------------------------
+
+``BIQ_DEPTH`` is the parameter that moves the area most. It is set at the first synthesis, within 16 to 28, to bring the placed design nearest 50,000 instances, and 24 is the planned value. An entry holds a 33-bit line address, 24 presence bits and six outstanding-acknowledgment bits, and carries a 33-bit comparator for the conflict tracker and its share of the probe selector. This is an estimated 200 to 300 instances per entry, and the accepted range spans about 3,000 instances.
+
+The depth also sets the probe round trip at which the slice keeps one lookup per cycle. Under address-uniform traffic with uniform 24-bit tags, almost no lookup hits after the warm-up, and every miss falls in a full set. Each miss then queues a victim with one sharer. The queue takes one entry per cycle, and the link carries one probe and one acknowledgment per cycle. An entry is held from its reservation at E1 to its release after the last acknowledgment:
+
+* four cycles from E1 to E5, where the victim is queued
+* up to four cycles for the probe's way out (selection and the transmit register) and the acknowledgment's way in (receive buffer, match and release), which the egress must not exceed
+* the probe round trip, from the probe flit leaving the slice to its acknowledgment flit arriving
+
+At one new entry per cycle, the depth must cover the entry's whole lifetime, so ``BIQ_DEPTH >= round trip + 8``. With 24 entries the round trip may be 16 cycles, with 16 entries only 8, and with 28 entries 20.
+
+The receiver's buffer sets the acknowledgment rate in the same way. With ``C`` credits and a credit loop of ``T`` cycles, from a ``prb_rx_credit`` pulse to the acknowledgment that spends it, at most ``C/T`` acknowledgments arrive per cycle. Four credits with an eight-cycle loop would allow 0.5 per cycle, which halves the lookup rate, so the buffer has eight entries. The full-rate condition of the interface specification (round trip at most ``BIQ_DEPTH - 8``, credit loop at most 8 cycles) follows from these two bounds. A longer round trip lowers the rate in proportion and does not stop the slice.
+
+Clocks and resets
+-----------------
+
+The slice has two clock domains. ``clk_core`` clocks everything but the ``clk_cfg`` side of the register port. The register port crosses as a four-phase handshake. The request level and the acknowledgment level each pass through a two-flop ``sf_sync`` in the receiving domain. The access fields and the read data are held stable in registers of the sending domain while their level is high and cross without synchronizers. The port side loads its field register only when a new access starts with both levels low, and ``rst_cfg_n`` does not clear it. The core therefore reads no field while it changes (R12).
+
+Both resets are active low, asynchronous at the pins, synchronized in their own domain by ``sf_sync`` and applied synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. Every clock gate's enable includes the synchronized reset, so that the clearing edge reaches gated registers (R11). Both clocks must run while their reset is asserted.
+
+The minimum lengths of the interface specification are derived from the synchronizer and the clearing edge. After the pin falls, the synchronizer presents the reset within three edges (two stages, and one more when the first stage resolves late), and one edge with the synchronized reset asserted clears every register. A reset is therefore complete after four edges of its clock. ``rst_core_n`` is held for 8 ``clk_core`` cycles, twice that. ``rst_cfg_n`` is held for 4 ``clk_cfg`` cycles, which covers the same four edges with the late resolution included. The register handshake does not lengthen the core reset, because ``core_ack_level`` stays low from the clearing edge through the 256 cycles of initialization, far longer than the two ``clk_cfg`` cycles that the port side needs to see it low.
+
+Modes, scan and clock gating
+----------------------------
+
+=========  ============  ===========  ===========
+mode       ``clk_core``  ``clk_cfg``  ``scan_en``
+=========  ============  ===========  ===========
+``func``   1.0 ns        10 ns        0
+``shift``  10 ns         10 ns        1
+=========  ============  ===========  ===========
+
+Every flip-flop is a mux-D scan flip-flop (``SDFHx1``). Its output inverts, and a chain with an odd number of flip-flops returns its input inverted. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 hold the ``clk_core`` flip-flops and chain 7 the ``clk_cfg`` flip-flops, so no chain crosses clocks and no lock-up latch is needed. No chain ends on the first stage of a synchronizer. Flip-flops are swapped to scan cells after synthesis and stitched by location after placement. In shift mode the SRAM enables are held low by ``sf_sram`` and the clock gates are opened by their test enable.
+
+Clock gating uses ``sf_clock_gate`` on every register group with a common enable: pipeline stages, queue entries, bank queues, the acknowledgment buffer and the registers. The enable of each gate is the group's load condition or the synchronized reset (R11). The fanout of a gate is limited by the clock slew limit at the slow corner (R15, R20), derived in `Clock tree`_.
+
+Timing
+------
+
+====================  ======================================================================
+item                  value
+====================  ======================================================================
+``clk_core`` period   1000 ps in ``func``, 10 ns in ``shift``
+``clk_cfg`` period    10 ns
+uncertainty           30 ps setup, 8 ps hold
+derate                5% early and late on cells and nets, 10% on the typical-only SRAM view
+corners               SS 0.63 V 100 C for setup and hold, FF for hold, TT for power and IR
+SRAM clock to output  218 ps typical, 240 ps with the derate
+clock slew            60 ps at every clock-tree pin at the SS corner
+====================  ======================================================================
+
+Setup is closed at the SS corner with scan cells, clock gates, OCV and uncertainty in. The SRAM has a typical-only Liberty view, and figures for paths that start or end at a macro are estimates.
+
+========  =======================================================================  =============================
+stage     path                                                                     estimate at SS
+========  =======================================================================  =============================
+E1 to E2  issue register to the macro address pins, up to about 200 um for bank 1  short, repeated wire
+E2 to E3  macro read (240 ps) to the capture registers in the channel              about 700 ps left for capture
+E3 to E4  SEC-DED correction of eight entries and eight 24-bit tag compares        about 610 ps
+E4 to E5  presence select, fewest-sharers victim choice, merge and response        600 to 800 ps
+E5 to E7  encoding, error injection and the macro write setup                      short
+========  =======================================================================  =============================
+
+The two long stages fit in the 970 ps that the period leaves after the uncertainty, and E4 to E5 is the one with the least margin. Flip-flops, clock buffers and most logic use LVT. SLVT is held to 32% of cells and serves the two long stages first. RVT may be used where speed is not needed.
+
+Port budgets count from the mean clock arrival at the registers, because the fabric spine balances the launch clocks of the home node and the probe network to the slice's insertion delay. A port register that is clocked earlier or later than the mean spends that difference from its budget.
+
+=======================================  =================  =====================
+ports                                    outside the slice  left inside the slice
+=======================================  =================  =====================
+``hn_*``                                 400 ps             570 ps
+``prb_*``                                550 ps             420 ps
+``cfg_*`` (``clk_cfg``)                  4 ns               5.97 ns
+``scan_in*``, ``scan_out*`` (``shift``)  4 ns               5.97 ns
+=======================================  =================  =====================
+
+The tightest inside path is the response of bank 1. Its register sits under the bank, up to about 200 um from the west pins, and the path crosses repeated wire, the selector and an output buffer within 570 ps. Minimum port delays are 0.
+
+The paths between ``clk_core`` and ``clk_cfg`` are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with ``set_false_path -hold``. The bound keeps each field ahead of its level. A level is first captured at some edge of the receiving clock, passes the second synchronizer stage at the next one, and is used no earlier than the edge after that, so a field that settles within one ``clk_core`` period (1.0 ns) of its level is stable when it is read. The asynchronous reset pins and the static ``slice_id`` are bounded in the same way.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 3:2, wider than tall, whose area follows from a utilization of 52% (cells, taps and macros over the core area).
+
+============  =============================  =========================================================================
+item          value                          derivation
+============  =============================  =========================================================================
+macro area    11,236 um2                     8 x 16.72 x 84.0 um
+cell area     4,500 to 5,500 um2 (estimate)  about 50,000 instances at 0.1 um2 on average, with ``SDFHx1`` at 0.36 um2
+core area     30,300 to 32,200 um2           (macros + cells) / 0.52
+core outline  near 215 x 143 um              3:2 aspect
+logic band    about 59 um tall               143 um less the 84 um macro height
+============  =============================  =========================================================================
+
+The measured cell area at RTL freeze sets the outline.
+
+The eight macros stand in one row along the north edge of the core, flush with it. A macro has its pins on one long edge on M4, with the clock, write and chip enables at one end of that edge. The macros are flipped so that this end faces south toward the logic band. From west to east, each bank is placed as ``tag_lo``, ``tag_hi``, ``pres_lo``, ``pres_hi``, with bank 0 west of bank 1.
+
+==================  =========  ===========  ==================================================
+macro               pins face  orientation  x from the core edge (um, with 7.6 um end columns)
+==================  =========  ===========  ==================================================
+bank 0 ``tag_lo``   east       R180 (S)     7.6
+bank 0 ``tag_hi``   west       MX (FS)      39.3
+bank 0 ``pres_lo``  east       R180 (S)     58.0
+bank 0 ``pres_hi``  west       MX (FS)      89.7
+bank 1 ``tag_lo``   east       R180 (S)     108.5
+bank 1 ``tag_hi``   west       MX (FS)      140.2
+bank 1 ``pres_lo``  east       R180 (S)     158.9
+bank 1 ``pres_hi``  west       MX (FS)      190.6
+==================  =========  ===========  ==================================================
+
+Each facing pair shares a channel of about 15 um that holds its capture registers, correction, the tag compares (tag pairs) and the write registers. A channel of 15 x 84 um holds about 1,260 um2, which leaves room for the 512 capture and write flip-flops of a pair (about 190 um2) and their logic. Back-to-back macros stand about 2 um apart, and each macro has a keep-out ring of 1 um. The width is 8 x 16.72 um of macros, 4 x 15 um of channels and 3 x 2 um of gaps, 199.8 um in all, which leaves narrow columns of about 7.6 um at the west and east ends. The middle of the core falls in the gap between the banks.
+
+The logic band below the macros runs the full width. The ingress, the conflict tracker and the response selector are placed at its west end next to the home-node pins. Each bank's issue registers, victim choice and merge are placed under its channels. The back-invalidation queue is placed in the middle between the banks. The probe transmitter and acknowledgment receiver are placed at the east end, and the registers and the ``clk_cfg`` logic at the south middle next to the register port.
+
+===========================  ===============================================================  =====  ======================
+side                         pins                                                             count  pitch
+===========================  ===============================================================  =====  ======================
+west, within the logic band  ``clk_core``, ``rst_core_n``, ``hn_req_*``, ``hn_rsp_*``         117    0.50 um over 59 um
+east, within the logic band  ``prb_tx_*``, ``prb_rx_*``                                       132    0.45 um over 59 um
+south                        ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``, ``scan_*``, ``slice_id``  105    about 2 um over 215 um
+===========================  ===============================================================  =====  ======================
+
+The densest side, east, needs one pin every 0.45 um, about nine M4 tracks (48 nm pitch), and each side fits on one pin layer (M4 on the west and east sides, M5 on the south). ``clk_core`` is placed near the top of the logic band on the west edge, where the clock trunk starts.
+
+Power grid
+----------
+
+M1 and M2 follow the cell rows. M5 straps run north to south and reach the M4 supply stripes of the macros, which block M1 to M4 only. M6 straps run east to west, and M7 straps run north to south and carry the feed points.
+
+Power enters at bump sites on the package's 40 um grid, at (20 + 40i, 20 + 40j) um from the lower-left corner of the die. The sites form a checkerboard, VDD where i + j is even and VSS where it is odd, so that each net is fed evenly over the die (R14). A die near 215 x 143 um holds five site columns and four site rows, 20 sites with 10 for each net. Each site column carries VDD and VSS M7 straps side by side, and a site feeds the strap of its net at the site's height. Because the installed kit has no bump cell, each site is a feed point of the IR analysis.
+
+The limit is 3% of 0.70 V, 21 mV, on each net. For the budget, each SRAM is taken at 2.5 mW spread over its footprint, 20 mW for the eight, and the logic at an estimated 10 mW (about 0.2 uW per instance at 1.0 GHz), which is replaced by the power check's figure from the workload run. That is about 43 mA on each net, or 4.3 mA per site on average. The SRAM power sits under the two northern site rows. A site over the macro row carries about 6 mA and a site over the logic band about 3 mA.
+
+The 21 mV are shared as 8 mV for the M7 straps, 8 mV for the M6 and M5 straps and 5 mV for the vias and the M1 and M2 rails. On one net, the M7 straps of a column carry a site's current north and south, half each way, and the current is drawn along the 40 um to the midpoint toward the next site of that net in the column. The drop at the midpoint is ``I * R40 / 4``, so with 6 mA the straps of one net in a column may have at most 5.3 ohm over 40 um. With the platform's M7 figure of about 0.4 ohm per square, that is about 3 um of total width per net and column if the M6 mesh carries none of the current. M7 straps are at most 0.544 um wide, and each column carries several VDD and VSS strap pairs. The M6 straps pass part of the current to the neighbouring columns. The widths needed are therefore below this bound, and the IR check on the final layout decides them. The remaining M6 and M7 tracks are left to the macro buses and the clock trunk.
+
+======  =========================================  =====  =========
+layer   direction                                  width  pitch
+======  =========================================  =====  =========
+M1, M2  rows                                       rails  row pitch
+M5      north to south                             open   open
+M6      east to west                               open   open
+M7      north to south, pairs at each site column  open   open
+======  =========================================  =====  =========
+
+Clock tree
+----------
+
+``clk_core`` enters on the west edge near the top of the logic band. A buffered trunk on M6 and M7, at double width and spacing, runs to the middle of the core just south of the macro row and branches east and west from there. Local trees below the branches serve the clock gates, the ungated registers and the eight macro clock pins. Each macro clock pin (25 fF in the typical-only view) is driven by a leaf buffer of its own at the depth of the register leaves (R13). Eight macro pins on the trunk would add about 200 fF to it and arrive over 100 ps before the registers. ``clk_cfg`` has a small local tree from its south pin.
+
+The targets are an insertion delay of at most 350 ps and a skew of at most 80 ps at every corner, counting the macro clock pins. The clock slew limit of 60 ps applies at the SS corner to every pin of the tree, buffers and clock gates included (R20). The tree is therefore sized from SS figures. At SS, with a 40 ps input slew and 0.75 fF per flip-flop (the 0.46 fF ``SDFHx1`` clock pin and about 2 um of leaf wire), the cells reach 60 ps at the following loads:
+
+===========  =============  ==========  ==================
+cell         load at 60 ps  flip-flops  delay at that load
+===========  =============  ==========  ==================
+``ICGx1``    4.8 fF         6           41 ps
+``ICGx3``    14 fF          18          48 ps
+``ICGx5``    23 fF          30          53 ps
+``BUFx8``    35 fF          46          56 ps
+``BUFx12f``  52 fF          68          47 ps
+``BUFx16f``  64 fF          85          50 ps
+===========  =============  ==========  ==================
+
+At TT an ``ICGx1`` reaches the limit at about ten flip-flops, where SS allows six. A group of up to 30 flip-flops gets one gate, sized up to ``ICGx5``. A larger group gets its gate followed by one level of ``BUFx12f`` of up to 60 flip-flops each, and an ``ICGx5`` drives up to six of them. The 512-bit capture and write registers of a bank are split over several gates. A macro clock pin needs a ``BUFx8`` or larger, because a ``BUFx4`` reaches 60 ps at 18 fF.
+
+The insertion budget counts every stage at its delay at the slew limit, which bounds it from above:
+
+============================================================  ======================  ============
+stage                                                         cell                    delay at SS
+============================================================  ======================  ============
+root at the west pin                                          ``BUFx24``              53 ps
+trunk driver at the middle                                    ``BUFx16f``             50 ps
+east or west branch                                           ``BUFx16f``             50 ps
+local tree                                                    ``BUFx12f``             47 ps
+clock gate, or a buffer for ungated registers and macro pins  ``ICGx5``               53 ps
+leaf level after the gate, or the macro leaf buffer           ``BUFx12f``, ``BUFx8``  47 to 56 ps
+cells                                                                                 about 300 ps
+wire, 5% late derate and margin                                                       50 ps
+============================================================  ======================  ============
+
+The trunk wire on double-width M6 and M7 adds only a few picoseconds per 100 um, and the stages dominate. All leaves are at the same depth, which keeps the skew well inside 80 ps. The macro pin loads and the SRAM timing come from the typical-only view, so these figures are estimates.
+
+Verification
+------------
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models are checked with Rumur before the RTL of the units they cover. ``make model`` runs them outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - contents
+     - checks
+   * - ``model/sf_messages.m``
+     - home node, slice, two agents with fills in flight, one set of two ways, one queue entry, a home node that may forward reads and notices in either order, and a switch for each rule of the agents and the home node
+     - any message that a state does not expect is an error, the invariant, data of modified sectors, same-set order, and deadlock, each with the rules switched on and off
+   * - ``model/sf_pipeline.m``
+     - one bank cycle by cycle with its bank queue, busy sets, queue entries, reservations and read and write slots, with only the stalls and bypasses given here
+     - the invariant, same-set order, slot use and deadlock
+
+What each model leaves out, its state count and its run time are recorded with its results. Each counterexample becomes a bench test.
+
+=======================  ======  ========  ======
+model                    states  run time  result
+=======================  ======  ========  ======
+``model/sf_messages.m``  open    open      open
+``model/sf_pipeline.m``  open    open      open
+=======================  ======  ========  ======
+
+Reference model and testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model (``tb/sf_ref_model.sv``) predicts the responses, probes and register reads from the requests, acknowledgments and register accesses. It models the arrays, the victim choice with its rotating pointers, the back-invalidation queue and the registers at the level of transactions. The self-checking testbench (``tb/sf_slice_tb.sv``) is written from the specifications independently of the RTL. Its home node, agents and network follow the rules of the interface specification, and its scoreboard compares every response, probe and register read with the reference model and checks the invariant. Each run prints ``BENCH PASS`` as its last line, and a watchdog ends a run that stops making progress. The twelve runs together must finish within 40 s on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``smoke``
+     - a short sequence of lookups and eviction notices
+   * - ``random_mix``
+     - mixed opcodes with field-check rejections and moderate address reuse
+   * - ``workload``
+     - address-uniform traffic (banks alternate, uniform sets and tags), a lookup offered every cycle after the warm-up, probe round trip ``BIQ_DEPTH - 8`` cycles and credit loop 8 cycles, prints ``FIGURE lookups_per_cycle`` and gives the activity for power
+   * - ``random_addr``
+     - every line address uniform at random, prints ``FIGURE random_lookups_per_cycle``
+   * - ``idle_latency``
+     - prints ``FIGURE idle_latency_cycles``, the largest latency from acceptance to response without contention
+   * - ``same_set``
+     - same-set conflicts and repeated misses to one full set, with victims moving across ways
+   * - ``biq_full``
+     - a full back-invalidation queue with the network out of credits, and eviction notices behind lookups
+   * - ``ecc``
+     - correctable and uncorrectable injection in tag and presence entries, counters and last-error registers
+   * - ``way_disable``
+     - way disable masks with the refused all-ones write, then traffic
+   * - ``regs``
+     - every register, unmapped addresses and back-to-back accesses
+   * - ``resets``
+     - each reset alone in mid-traffic, and a request or access in the first cycle after it ends
+   * - ``reset_cfg_xfer``
+     - ``rst_cfg_n`` in each cycle of a register transfer, and both resets together at their minimum lengths from a random start
+
+Random bank bits load each bank to its full capacity, so no finite bank queue reaches one lookup per cycle in ``random_addr``. A cycle model of the plan gives about 0.94 with eight-entry bank queues (estimate). That figure is reported beside ``lookups_per_cycle``, whose goal is at least 0.99.
+
+Sign-off checks and scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``signoff`` command checks the testbench on the RTL and on the synthesized and final netlists (from three random starts and from all ones), line, branch and toggle coverage from RTL freeze on, and mutants from the first landing whose testbench passes. It also checks equivalence, crossings, timing in both modes at the slow and fast corners, electrical limits, placement, routing, the power grid, static IR drop, DRC and LVS. Its configuration is ``signoff/sf_slice.toml``, which includes the locked limits in ``signoff/sf_slice.limits.toml``.
+
+Short scripts of the project cover the remaining targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - checks
+     - state
+   * - scan shift simulation
+     - a pattern shifted through each of the eight chains, inversion included
+     - planned
+   * - four-state reset check
+     - a short Icarus simulation in which no control output is unknown after reset
+     - planned
+   * - insertion and skew
+     - insertion delay and skew over every ``clk_core`` sink, macro pins included, at every corner
+     - planned
+   * - clock slew
+     - slew at every pin of the clock tree at every corner and mode against 60 ps
+     - planned
+   * - ``scripts/check_slvt.tcl``
+     - SLVT share of cells against 32%
+     - in place
+   * - floorplan and scan targets
+     - utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers of the placed design, run in CI
+     - planned
+   * - ``scripts/check_upper_metal.py``
+     - no shape on M8, M9, V7 or V8 in the GDS or the LEF abstract
+     - in place
+
+The slice is the only level. There is no hierarchy, so no flat timing script is needed and the whole IR-drop limit belongs to this level.
+
+Flow
+----
+
+The flow is OpenROAD-flow-scripts for synthesis, followed by the project's Tcl stages on OpenROAD: floorplan with power grid, placement with scan insertion, clock tree, routing, ECO, finishing and views. Each stage writes a database that the next one reads. The scripts find macros, pins and cells by query.
+
+The platform set-up script (``scripts/setup_platform.tcl``) builds the seven-layer platform from the installed kit. It copies the kit's ASAP7 platform and removes M8, M9, V7 and V8 from the technology LEF, the RC data, the extraction rules, the KLayout layer map and the routing tracks. V9 and the pad layer stand on M9 and go with it. Nothing else changes, and the kit's DRC and LVS decks apply as they are. Signals and the power grid share M1 to M7.
+
+Figures to be measured
+----------------------
+
+================================  =================  ========  ==========================
+figure                            target             measured  source
+================================  =================  ========  ==========================
+``BIQ_DEPTH``                     16 to 28           open      first synthesis
+placed instances                  about 50,000       open      placement
+cell area                                            open      synthesis at RTL freeze
+core outline                      near 215 x 143 um  open      floorplan at RTL freeze
+``lookups_per_cycle``             at least 0.99      open      bench run ``workload``
+``random_lookups_per_cycle``      reported           open      bench run ``random_addr``
+``idle_latency_cycles``           at most 8          open      bench run ``idle_latency``
+worst setup and hold slack        not negative       open      ``signoff`` slack
+insertion delay at SS             at most 350 ps     open      insertion and skew script
+skew                              at most 80 ps      open      insertion and skew script
+clock slew at SS                  at most 60 ps      open      clock slew script
+SLVT share                        at most 32%        open      ``scripts/check_slvt.tcl``
+static IR drop, VDD and VSS       at most 21 mV      open      ``signoff`` ir
+power at the workload's activity                     open      ``signoff`` power
+================================  =================  ========  ==========================

@@ -1,32 +1,66 @@
 {
   "top": "sf_slice",
   "files": [
-    "rtl/sf_sync.sv",
-    "rtl/sf_clock_gate.sv",
-    "rtl/sf_sram.sv",
-    "rtl/sf_secded_tag_enc.sv",
-    "rtl/sf_secded_tag_dec.sv",
-    "rtl/sf_secded_pres_enc.sv",
-    "rtl/sf_secded_pres_dec.sv",
     "rtl/sf_bank.sv",
-    "rtl/sf_conflict.sv",
-    "rtl/sf_ingress.sv",
+    "rtl/sf_bank_correct.sv",
+    "rtl/sf_bank_ecc.sv",
+    "rtl/sf_bank_encode.sv",
+    "rtl/sf_bank_masks.sv",
+    "rtl/sf_bank_merge.sv",
+    "rtl/sf_bank_update.sv",
     "rtl/sf_biq.sv",
-    "rtl/sf_egress.sv",
-    "rtl/sf_regs.sv",
     "rtl/sf_cfg_port.sv",
+    "rtl/sf_clock_gate.sv",
+    "rtl/sf_conflict.sv",
+    "rtl/sf_egress.sv",
+    "rtl/sf_ingress.sv",
+    "rtl/sf_regs.sv",
+    "rtl/sf_secded_pres_dec.sv",
+    "rtl/sf_secded_pres_enc.sv",
+    "rtl/sf_secded_tag_dec.sv",
+    "rtl/sf_secded_tag_enc.sv",
+    "rtl/sf_sharer_count.sv",
+    "rtl/sf_sram.sv",
+    "rtl/sf_sync.sv",
+    "rtl/sf_victim_select.sv",
     "rtl/sf_slice.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_cfg", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sf_slice_tb",
-    "files": ["tb/fakeram_256x128.sv", "tb/sf_ref_model.sv", "tb/sf_slice_tb.sv"],
+    "files": [
+      "tb/fakeram_256x128.sv",
+      "tb/sf_ref_model.sv",
+      "tb/sf_bench_pkg.sv",
+      "tb/sf_agents.sv",
+      "tb/sf_network.sv",
+      "tb/sf_scoreboard.sv",
+      "tb/sf_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -48,9 +82,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/sf_ref_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sf_slice.sdc"]},
-  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sf_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -307,14 +307,14 @@ A valid victim enters the back-invalidation queue with its line address and its 
      - line address
      - reserved, zero
 
-The receiver has an eight-entry acknowledgment buffer. After initialization it pulses ``prb_rx_credit`` eight times, one cycle each, and afterwards once for each acknowledgment that it takes out of the buffer. The network sends an acknowledgment only against a credit. An acknowledgment is dropped and counted in ``ACK_DROPPED`` when its slice ID differs from ``slice_id``, its entry index names a free entry or an entry whose probe to that agent is not outstanding, its agent is 6 or 7, or any reserved bit is set. A dropped acknowledgment still returns its credit.
+The receiver grants eight acknowledgment credits. After initialization it pulses ``prb_rx_credit`` eight times, one cycle each, and afterwards once in the cycle after each acknowledgment arrives, because the queue takes one acknowledgment in every cycle. The network sends an acknowledgment only against a credit. An acknowledgment is dropped and counted in ``ACK_DROPPED`` when its slice ID differs from ``slice_id``, its entry index names a free entry or an entry whose probe to that agent is not outstanding, its agent is 6 or 7, or any reserved bit is set. A dropped acknowledgment still returns its credit.
 
 The network returns probe credits only after it has seen the slice's first ``prb_rx_credit`` pulse, so that no credit is lost while the slice is in reset or initializing.
 
 Full rate on the link
 ~~~~~~~~~~~~~~~~~~~~~
 
-Under address-uniform traffic nearly every lookup misses a full set and queues a victim with one sharer, so the link must carry one probe and one acknowledgment per cycle. A queue entry is reserved when its lookup is issued, four cycles before the victim is queued, and stays busy until its last acknowledgment is taken. One lookup per cycle is therefore sustained while the probe round trip, from the probe flit leaving the slice to its acknowledgment flit arriving, is at most ``BIQ_DEPTH`` minus 8 cycles, and while the acknowledgment credit loop, from a ``prb_rx_credit`` pulse to the acknowledgment that spends it, is at most 8 cycles. The network must also return at least one probe credit per cycle on average. Longer round trips lower the rate in proportion, and never stop the slice.
+Under address-uniform traffic nearly every lookup misses a full set and queues a victim with one sharer, so the link must carry one probe and one acknowledgment per cycle. A queue entry is reserved when its lookup is issued, four cycles before the victim is queued, and stays busy until its last acknowledgment is taken. One lookup per cycle is therefore sustained while the probe round trip, from the probe flit leaving the slice to its acknowledgment flit arriving, is at most ``BIQ_DEPTH`` minus 8 cycles, and while the acknowledgment credit loop, from the arrival of an acknowledgment to the arrival of the acknowledgment that spends the credit it returned, is at most 8 cycles (the slice's own turnaround of one cycle included, so the network's part is at most 7). The network must also return at least one probe credit per cycle on average. Longer round trips lower the rate in proportion, and never stop the slice.
 
 Rules for the home node, the agents and the network
 ---------------------------------------------------
@@ -360,7 +360,7 @@ Order
    * - requests to different banks
      - free; each bank answers in the order in which it reads
    * - a request whose line is in the back-invalidation queue
-     - held until that entry retires, then performed as a miss; requests to other lines pass it
+     - held until that entry retires, then performed as a miss; later requests to the same set wait behind it, requests to other sets pass it
    * - an eviction notice and lookups waiting for a queue entry
      - the notice needs no entry and passes lookups to other sets; it keeps its order against requests to its own set
    * - an acknowledgment and a probe of the same entry
@@ -371,6 +371,14 @@ Order
      - the new mask applies to lookups read at least three ``clk_core`` cycles after the write completes on the core side; which of the lookups in flight at that time see it is free
    * - a register access and ``rst_core_n``
      - an access pending when the core reset starts, or made during it, is performed after initialization ends
+   * - a register write that clears a counter or a last-error register, and an event of that register in the same cycle
+     - the event is counted or recorded after the clear
+   * - a write of ``BIQ_LEVEL``
+     - the high-water mark takes the occupancy of that cycle
+   * - a write of ``ERR_INJECT`` and the write-back that applies the previous injection, in the same cycle
+     - the write wins, and the new setting stays armed
+   * - a register read and a core reset that starts while its acknowledgment is high
+     - the read may complete with the value read before the reset, or it is performed again after initialization
    * - a register access and ``rst_cfg_n``
      - ``cfg_ack`` stays low during the reset; a write in flight may or may not take effect; the next access starts only after the core side has lowered its acknowledgment
 

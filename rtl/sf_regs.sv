@@ -147,19 +147,17 @@ module sf_regs #(
     endcase
   end
 
+  // read data keeps its value through a core reset, because the port side can
+  // still capture an acknowledgment that the reset cuts short
   sf_clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (perform | reset),
+    .enable      (perform),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (reset) begin
-      core_rdata <= '0;
-    end else begin
-      core_rdata <= read_value;
-    end
+    core_rdata <= read_value;
   end
 
   // write decode

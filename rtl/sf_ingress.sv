@@ -1,0 +1,260 @@
+module sf_ingress (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+  input  logic                  init_done,
+  input  logic                  hn_req_valid,
+  output logic                  hn_req_ready,
+  input  logic [63:0]           hn_req_data,
+  output logic [1:0]            read_slot,
+  output logic                  arrival_valid,
+  output logic                  arrival_bank,
+  output logic [32:0]           arrival_line,
+  output logic                  arrival_ordered,
+  output logic                  arrival_reserve,
+  output logic [1:0][7:0]       queue_valid,
+  output logic [1:0][7:0][31:0] queue_line,
+  output logic [1:0][7:0]       queue_ordered,
+  output logic [1:0][7:0]       queue_reserve,
+  output logic [1:0][7:0]       arrival_slot,
+  input  logic [1:0][7:0]       eligible,
+  input  logic                  arrival_eligible,
+  output logic                  reserve,
+  output logic [1:0]            issue_valid,
+  output logic [1:0][2:0]       issue_opcode,
+  output logic [1:0][2:0]       issue_agent,
+  output logic [1:0][3:0]       issue_sectors,
+  output logic [1:0][11:0]      issue_txn,
+  output logic [1:0][32:0]      issue_line,
+  output logic [1:0]            issue_reject
+);
+
+  typedef struct packed {
+    logic        reject;
+    logic [2:0]  opcode;
+    logic [2:0]  agent;
+    logic [3:0]  sectors;
+    logic [11:0] txn;
+    logic [31:0] line;
+  } request_t;
+
+  logic        arrival_clk;
+  logic [63:0] arrival_data;
+  logic [2:0]  arrival_opcode;
+  logic [2:0]  arrival_agent;
+  logic [3:0]  arrival_sectors;
+  logic [8:0]  arrival_reserved;
+  logic        arrival_reject;
+  request_t    arrival;
+
+  logic        slot;
+  logic [1:0]  decide;
+  logic [1:0]  room;
+  logic [1:0]  fire_reserve;
+
+  // ingress register
+  sf_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (hn_req_ready | reset),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrival_data <= hn_req_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_valid <= 1'b0;
+    end
+    else begin
+      arrival_valid <= hn_req_valid & hn_req_ready;
+    end
+  end
+
+  // field check
+  assign arrival_opcode = arrival_data[63:61];
+  assign arrival_agent = arrival_data[60:58];
+  assign arrival_sectors = arrival_data[57:54];
+  assign arrival_reserved = arrival_data[41:33];
+  assign arrival_line = arrival_data[32:0];
+  assign arrival_bank = arrival_data[0];
+
+  assign arrival_reject = (arrival_opcode > 3'd2) | (arrival_agent > 3'd5) | (arrival_sectors == 4'd0)
+                        | (|arrival_reserved);
+  assign arrival_ordered = ~arrival_reject;
+  assign arrival_reserve = ~arrival_reject & ~arrival_opcode[1];
+
+  assign arrival = '{
+    reject:  arrival_reject,
+    opcode:  arrival_opcode,
+    agent:   arrival_agent,
+    sectors: arrival_sectors,
+    txn:     arrival_data[53:42],
+    line:    arrival_data[32:1]
+  };
+
+  // read slot toggle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot <= 1'b0;
+    end
+    else begin
+      slot <= ~slot;
+    end
+  end
+
+  // bank b chooses in the cycle whose closing edge loads its issue register for the next read slot
+  assign read_slot = {slot, ~slot};
+  assign decide = {~slot, slot};
+
+  // bank queues and issue registers
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic            here;
+    logic [7:0]      valid;
+    logic [7:0]      free;
+    logic [7:0]      pick;
+    logic            queue_fire;
+    logic            bypass;
+    logic            ahead_clk;
+    logic [7:0][7:0] ahead;
+    request_t [7:0]  entry;
+    request_t        selected;
+    logic            issue_clk;
+    request_t        issue;
+    logic [3:0]      count;
+
+    assign here = arrival_valid & (arrival_bank == 1'(b));
+    assign free = ~valid & (valid + 8'd1);
+
+    // oldest eligible entry
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        pick[i] = decide[b] & eligible[b][i] & ~|(eligible[b] & ahead[i]);
+      end
+    end
+
+    assign queue_fire = decide[b] & (|eligible[b]);
+    assign bypass = decide[b] & here & arrival_eligible & ~(|eligible[b]);
+    assign arrival_slot[b] = {8{here}} & free;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid <= '0;
+      end
+      else begin
+        valid <= (valid & ~pick) | ({8{~bypass}} & arrival_slot[b]);
+      end
+    end
+
+    // arrival order
+    // the free slot takes the arrival's row even when the arrival bypasses the queue, because the
+    // slot stays free then; the column clear makes each new occupant younger than all others
+    sf_clock_gate u_ahead_gate (
+      .clk         (clk),
+      .enable      (here | reset),
+      .test_enable (scan_en),
+      .gated_clk   (ahead_clk)
+    );
+
+    always_ff @(posedge ahead_clk) begin
+      for (int i = 0; i < 8; i++) begin
+        if (arrival_slot[b][i]) begin
+          ahead[i] <= valid;
+        end
+        else begin
+          ahead[i] <= ahead[i] & ~arrival_slot[b];
+        end
+      end
+    end
+
+    // queue entries
+    for (genvar i = 0; i < 8; i++) begin : g_entry
+      logic     entry_clk;
+      request_t stored;
+
+      sf_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (arrival_slot[b][i] | reset),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= arrival;
+      end
+
+      assign entry[i] = stored;
+
+      assign queue_line[b][i] = entry[i].line;
+      assign queue_ordered[b][i] = ~entry[i].reject;
+      assign queue_reserve[b][i] = ~entry[i].reject & ~entry[i].opcode[1];
+    end
+
+    assign queue_valid[b] = valid;
+
+    // issue register
+    always_comb begin
+      selected = '0;
+      for (int i = 0; i < 8; i++) begin
+        selected = selected | ({$bits(request_t){pick[i]}} & entry[i]);
+      end
+    end
+
+    sf_clock_gate u_issue_gate (
+      .clk         (clk),
+      .enable      ((decide[b] & (here | |valid)) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk) begin
+      issue <= queue_fire ? selected : arrival;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        issue_valid[b] <= 1'b0;
+      end
+      else begin
+        issue_valid[b] <= queue_fire | bypass;
+      end
+    end
+
+    assign issue_opcode[b] = issue.opcode;
+    assign issue_agent[b] = issue.agent;
+    assign issue_sectors[b] = issue.sectors;
+    assign issue_txn[b] = issue.txn;
+    assign issue_line[b] = {issue.line, 1'(b)};
+    assign issue_reject[b] = issue.reject;
+
+    assign fire_reserve[b] = queue_fire ? |(pick & queue_reserve[b]) : (bypass & arrival_reserve);
+
+    // room for the next request
+    // the arrival register always empties at the next edge, so a request is taken only while its
+    // queue can hold it and the one ahead of it, counting a request taken at the coming edge;
+    // a bypass is not counted as a departure, which keeps the arrival's match off this path
+    always_comb begin
+      count = '0;
+      for (int i = 0; i < 8; i++) begin
+        count = count + 4'(valid[i]);
+      end
+    end
+
+    assign room[b] = (5'(count) + 5'(here) + 5'(hn_req_ready)) <= (5'd7 + 5'(queue_fire));
+  end
+
+  assign reserve = |fire_reserve;
+
+  // request ready
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hn_req_ready <= 1'b0;
+    end
+    else begin
+      hn_req_ready <= init_done & (&room);
+    end
+  end
+
+endmodule

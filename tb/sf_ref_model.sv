@@ -1,0 +1,391 @@
+package sf_ref_pkg;
+
+  localparam int BANKS = 2;
+  localparam int SETS = 256;
+  localparam int WAYS = 8;
+  localparam int AGENTS = 6;
+
+  localparam logic [2:0] OP_READ_SHARED = 3'd0;
+  localparam logic [2:0] OP_READ_UNIQUE = 3'd1;
+  localparam logic [2:0] OP_EVICT = 3'd2;
+
+  localparam logic [1:0] STATUS_HIT = 2'd0;
+  localparam logic [1:0] STATUS_MISS = 2'd1;
+  localparam logic [1:0] STATUS_UNTRACKED = 2'd2;
+  localparam logic [1:0] STATUS_REJECTED = 2'd3;
+
+  localparam int ARRAY_TAG = 0;
+  localparam int ARRAY_PRESENCE = 1;
+
+  typedef struct packed {
+    logic [2:0] opcode;
+    logic [2:0] agent;
+    logic [3:0] sectors;
+    logic [11:0] tid;
+    logic [8:0] reserved;
+    logic [32:0] line;
+  } request_t;
+
+  typedef struct packed {
+    logic [11:0] tid;
+    logic [2:0] opcode;
+    logic [1:0] status;
+    logic victim;
+    logic [2:0] way;
+    logic [2:0] sharers;
+    logic [23:0] presence;
+  } response_t;
+
+  // probe and acknowledgment flits share one layout
+  typedef struct packed {
+    logic [2:0] agent;
+    logic [2:0] slice;
+    logic [4:0] entry;
+    logic [3:0] sectors;
+    logic [15:0] reserved;
+    logic [32:0] line;
+  } flit_t;
+
+  typedef struct {
+    logic [32:0] line;
+    logic [23:0] presence;
+    logic [5:0] unprobed;
+    logic [5:0] waiting;
+    int entry;
+    longint unsigned queued_cycle;
+  } victim_t;
+
+  typedef struct {
+    response_t response;
+    bit victim_valid;
+    victim_t victim;
+    bit wrote_back;
+    bit injected;
+  } outcome_t;
+
+  typedef struct {
+    bit armed;
+    int bank;
+    int array;
+    int way;
+    int first_bit;
+    int second_bit;
+    bit both;
+  } injection_t;
+
+  typedef struct {
+    int unsigned corrected;
+    int unsigned uncorrectable;
+    bit last_valid;
+    bit last_uncorrectable;
+    bit last_ambiguous;
+    int last_set;
+    int last_way;
+  } ecc_record_t;
+
+  function automatic logic [23:0] spread(logic [3:0] sectors, logic [5:0] agents);
+    logic [23:0] bits;
+    bits = '0;
+    for (int a = 0; a < AGENTS; a++) begin
+      if (agents[a]) begin
+        bits[4*a +: 4] = sectors;
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [5:0] agents_of(logic [23:0] presence);
+    logic [5:0] agents;
+    for (int a = 0; a < AGENTS; a++) begin
+      agents[a] = |presence[4*a +: 4];
+    end
+    return agents;
+  endfunction
+
+  function automatic int sharers_of(logic [23:0] presence);
+    return $countones(agents_of(presence));
+  endfunction
+
+  function automatic int entry_width(int array);
+    return (array == ARRAY_TAG) ? 31 : 30;
+  endfunction
+
+  function automatic bit field_check_fails(request_t request);
+    return request.opcode > OP_EVICT || request.agent > 3'd5 || request.sectors == 4'd0 ||
+           request.reserved != '0;
+  endfunction
+
+  function automatic int bank_of(logic [32:0] line);
+    return int'(line[0]);
+  endfunction
+
+  function automatic int set_of(logic [32:0] line);
+    return int'(line[8:1]);
+  endfunction
+
+  function automatic logic [32:0] make_line(logic [23:0] tag, int set, int bank);
+    return {tag, 8'(set), 1'(bank)};
+  endfunction
+
+  class sf_ref_model;
+    logic [23:0] tag [BANKS][SETS][WAYS];
+    bit valid [BANKS][SETS][WAYS];
+    logic [23:0] presence [BANKS][SETS][WAYS];
+    int unsigned error_bits [BANKS][SETS][2][WAYS];
+    int unsigned pointer [BANKS];
+    logic [7:0] disabled [BANKS];
+    injection_t injection;
+    ecc_record_t ecc [BANKS][2];
+    victim_t queue [$];
+
+    function new();
+      reset();
+    endfunction
+
+    function automatic void reset();
+      for (int b = 0; b < BANKS; b++) begin
+        for (int s = 0; s < SETS; s++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            tag[b][s][w] = '0;
+            valid[b][s][w] = 0;
+            presence[b][s][w] = '0;
+            error_bits[b][s][ARRAY_TAG][w] = 0;
+            error_bits[b][s][ARRAY_PRESENCE][w] = 0;
+          end
+        end
+        pointer[b] = 0;
+        disabled[b] = '0;
+        for (int array = 0; array < 2; array++) begin
+          clear_ecc(b, array);
+        end
+      end
+      injection = '{armed: 0, bank: 0, array: 0, way: 0, first_bit: 0, second_bit: 0, both: 0};
+      queue.delete();
+    endfunction
+
+    function automatic void clear_ecc(int bank, int array);
+      ecc[bank][array] = '{corrected: 0, uncorrectable: 0, last_valid: 0, last_uncorrectable: 0,
+                           last_ambiguous: 0, last_set: 0, last_way: 0};
+    endfunction
+
+    function automatic void set_disabled(int bank, logic [7:0] mask);
+      disabled[bank] = mask;
+    endfunction
+
+    function automatic void arm(injection_t request);
+      injection = request;
+    endfunction
+
+    function automatic int find_way(logic [32:0] line);
+      int b = bank_of(line);
+      int s = set_of(line);
+      for (int w = 0; w < WAYS; w++) begin
+        if (valid[b][s][w] && tag[b][s][w] == line[32:9]) begin
+          return w;
+        end
+      end
+      return -1;
+    endfunction
+
+    function automatic logic [23:0] line_presence(logic [32:0] line);
+      int w = find_way(line);
+      if (w < 0) begin
+        return '0;
+      end
+      return presence[bank_of(line)][set_of(line)][w];
+    endfunction
+
+    function automatic int find_victim(logic [32:0] line);
+      foreach (queue[i]) begin
+        if (queue[i].line == line) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    function automatic int find_entry(int entry);
+      foreach (queue[i]) begin
+        if (queue[i].entry == entry) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    // 1 when the entry retires
+    function automatic bit acknowledge(int index, int agent);
+      queue[index].waiting &= ~(6'(1) << agent);
+      if (queue[index].waiting == '0) begin
+        queue.delete(index);
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // row check and error counts
+    local function automatic bit check_row(int bank, int set, output bit correctable);
+      bit uncorrectable = 0;
+      correctable = 0;
+      for (int array = 0; array < 2; array++) begin
+        int double_errors = 0;
+        int single_errors = 0;
+        int double_way = 0;
+        int single_way = 0;
+        for (int w = 0; w < WAYS; w++) begin
+          if (error_bits[bank][set][array][w] >= 2) begin
+            double_errors++;
+            double_way = w;
+          end else if (error_bits[bank][set][array][w] == 1) begin
+            single_errors++;
+            single_way = w;
+          end
+        end
+        if (double_errors + single_errors == 0) begin
+          continue;
+        end
+        ecc[bank][array].corrected = saturate(ecc[bank][array].corrected + single_errors);
+        ecc[bank][array].uncorrectable = saturate(ecc[bank][array].uncorrectable + double_errors);
+        ecc[bank][array].last_valid = 1;
+        ecc[bank][array].last_set = set;
+        ecc[bank][array].last_uncorrectable = double_errors > 0;
+        ecc[bank][array].last_way = (double_errors > 0) ? double_way : single_way;
+        ecc[bank][array].last_ambiguous = (double_errors > 0) ? double_errors > 1 : single_errors > 1;
+        uncorrectable |= double_errors > 0;
+        correctable |= single_errors > 0;
+      end
+      return uncorrectable;
+    endfunction
+
+    local function automatic int unsigned saturate(int unsigned count);
+      return (count > 16'hFFFF) ? 16'hFFFF : count;
+    endfunction
+
+    local function automatic int choose_way(int bank, int set);
+      int way = -1;
+      int fewest = AGENTS + 1;
+      for (int w = 0; w < WAYS; w++) begin
+        if (!disabled[bank][w] && !valid[bank][set][w]) begin
+          return w;
+        end
+      end
+      for (int k = 0; k < WAYS; k++) begin
+        int w = (pointer[bank] + k) % WAYS;
+        if (!disabled[bank][w] && sharers_of(presence[bank][set][w]) < fewest) begin
+          fewest = sharers_of(presence[bank][set][w]);
+          way = w;
+        end
+      end
+      return way;
+    endfunction
+
+    // write-back with injection
+    local function automatic bit write_back(int bank, int set);
+      int flips = 0;
+      for (int array = 0; array < 2; array++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          error_bits[bank][set][array][w] = 0;
+        end
+      end
+      if (!injection.armed || injection.bank != bank) begin
+        return 0;
+      end
+      if (injection.first_bit < entry_width(injection.array)) begin
+        flips++;
+      end
+      if (injection.both && injection.second_bit != injection.first_bit &&
+          injection.second_bit < entry_width(injection.array)) begin
+        flips++;
+      end
+      error_bits[bank][set][injection.array][injection.way] = flips;
+      injection.armed = 0;
+      return 1;
+    endfunction
+
+    function automatic outcome_t lookup(request_t request);
+      outcome_t outcome;
+      int b = bank_of(request.line);
+      int s = set_of(request.line);
+      int a = int'(request.agent);
+      logic [5:0] others;
+      logic [23:0] own_bits;
+      logic [23:0] touched_others;
+      bit uncorrectable;
+      bit correctable;
+      bit changed = 0;
+      int way;
+
+      outcome.response = '0;
+      outcome.response.tid = request.tid;
+      outcome.response.opcode = request.opcode;
+      outcome.victim_valid = 0;
+      outcome.victim = '{line: '0, presence: '0, unprobed: '0, waiting: '0, entry: -1, queued_cycle: 0};
+      outcome.wrote_back = 0;
+      outcome.injected = 0;
+
+      if (field_check_fails(request)) begin
+        outcome.response.status = STATUS_REJECTED;
+        return outcome;
+      end
+
+      others = 6'h3F & ~(6'd1 << a);
+      own_bits = spread(request.sectors, 6'd1 << a);
+      touched_others = spread(request.sectors, others);
+
+      uncorrectable = check_row(b, s, correctable);
+      if (uncorrectable) begin
+        outcome.response.status = STATUS_UNTRACKED;
+        outcome.response.presence = touched_others;
+        return outcome;
+      end
+
+      way = find_way(request.line);
+      if (way >= 0) begin
+        logic [23:0] old_bits = presence[b][s][way];
+        logic [23:0] new_bits = old_bits;
+        case (request.opcode)
+          OP_READ_SHARED: new_bits = old_bits | own_bits;
+          OP_READ_UNIQUE: new_bits = (old_bits & ~touched_others) | own_bits;
+          default: new_bits = old_bits & ~own_bits;
+        endcase
+        presence[b][s][way] = new_bits;
+        if (new_bits == '0) begin
+          valid[b][s][way] = 0;
+        end
+        changed = new_bits != old_bits;
+        outcome.response.status = STATUS_HIT;
+        outcome.response.way = 3'(way);
+        outcome.response.sharers = 3'(sharers_of(new_bits));
+        outcome.response.presence = old_bits & touched_others;
+      end else if (request.opcode == OP_EVICT) begin
+        outcome.response.status = STATUS_MISS;
+      end else begin
+        way = choose_way(b, s);
+        pointer[b] = (pointer[b] + 1) % WAYS;
+        if (valid[b][s][way]) begin
+          outcome.victim_valid = 1;
+          outcome.victim.line = make_line(tag[b][s][way], s, b);
+          outcome.victim.presence = presence[b][s][way];
+          outcome.victim.unprobed = agents_of(presence[b][s][way]);
+          outcome.victim.waiting = agents_of(presence[b][s][way]);
+          queue.push_back(outcome.victim);
+        end
+        tag[b][s][way] = request.line[32:9];
+        valid[b][s][way] = 1;
+        presence[b][s][way] = own_bits;
+        changed = 1;
+        outcome.response.status = STATUS_MISS;
+        outcome.response.victim = outcome.victim_valid;
+        outcome.response.way = 3'(way);
+        outcome.response.sharers = 3'd1;
+      end
+
+      if (changed || correctable) begin
+        outcome.wrote_back = 1;
+        outcome.injected = write_back(b, s);
+      end
+      return outcome;
+    endfunction
+  endclass
+
+endpackage

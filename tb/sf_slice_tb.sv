@@ -1,0 +1,1715 @@
+module sf_slice_tb;
+
+  import sf_bench_pkg::*;
+  import sf_ref_pkg::*;
+  import sf_agents_pkg::*;
+  import sf_network_pkg::*;
+  import sf_scoreboard_pkg::*;
+
+  localparam logic [15:0] SLICE_INFO = 16'h0000;
+  localparam logic [15:0] WAY_DISABLE0 = 16'h0004;
+  localparam logic [15:0] WAY_DISABLE1 = 16'h0008;
+  localparam logic [15:0] STATUS = 16'h000C;
+  localparam logic [15:0] ERR_INJECT = 16'h0010;
+  localparam logic [15:0] ECC_COUNT = 16'h0020;
+  localparam logic [15:0] ECC_LAST = 16'h0030;
+  localparam logic [15:0] BIQ_LEVEL = 16'h0040;
+  localparam logic [15:0] ACK_DROPPED = 16'h0044;
+
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CFG_RESET_CYCLES = 4;
+  localparam int INIT_LOW = 256;
+  localparam int INIT_HIGH = 270;
+
+  // outputs are judged from the fourth edge after a reset is asserted, because two synchronizer stages and the
+  // output register come first
+  localparam int RESET_ACTED_EDGES = 4;
+
+  typedef struct {
+    int rate;
+    int queue_limit;
+    bit uniform;
+    bit alternate;
+    int bank;
+    int set_base;
+    int set_count;
+    int set_stride;
+    int tag_base;
+    int tag_count;
+    int read_shared;
+    int read_unique;
+    int evict;
+    int malformed;
+  } traffic_t;
+
+  typedef struct {
+    request_t request;
+    bit from_agent;
+  } offer_t;
+
+  real period_ns = 1.0;
+  real cfg_period_ns = 10.0;
+  real cfg_phase_ns = 0.0;
+  int seed = 1;
+  string test_name = "smoke";
+
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic [2:0] slice_id = 3'd0;
+  logic hn_req_valid = 1'b0;
+  logic [63:0] hn_req_data = '0;
+  logic hn_req_ready;
+  logic hn_rsp_valid;
+  logic [47:0] hn_rsp_data;
+  logic prb_tx_valid;
+  logic [63:0] prb_tx_data;
+  logic prb_tx_credit = 1'b0;
+  logic prb_rx_valid = 1'b0;
+  logic [63:0] prb_rx_data = '0;
+  logic prb_rx_credit;
+  logic cfg_req = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [15:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  sf_slice dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_cfg(clk_cfg),
+    .rst_cfg_n(rst_cfg_n),
+    .slice_id(slice_id),
+    .hn_req_valid(hn_req_valid),
+    .hn_req_ready(hn_req_ready),
+    .hn_req_data(hn_req_data),
+    .hn_rsp_valid(hn_rsp_valid),
+    .hn_rsp_data(hn_rsp_data),
+    .prb_tx_valid(prb_tx_valid),
+    .prb_tx_data(prb_tx_data),
+    .prb_tx_credit(prb_tx_credit),
+    .prb_rx_valid(prb_rx_valid),
+    .prb_rx_data(prb_rx_data),
+    .prb_rx_credit(prb_rx_credit),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  sf_random random;
+  sf_ref_model model;
+  sf_agents agents;
+  sf_network network;
+  sf_scoreboard scoreboard;
+
+  offer_t offers [$];
+  offer_t driven_offer;
+  ack_t driven_ack;
+  int next_tid = 0;
+  traffic_t traffic;
+  bit traffic_on = 0;
+  int last_bank = 0;
+  int age_limit = 2000;
+  bit junk_inputs = 0;
+
+  event core_edge_done;
+  int reset_edges = 0;
+  int release_edges = 0;
+  bit core_ready = 0;
+  bit init_reported = 0;
+
+  realtime core_reset_start = 0;
+  realtime core_reset_end = 0;
+  int cfg_epoch = 0;
+  bit cfg_busy = 0;
+  bit cfg_checking = 0;
+  int cfg_reset_edges = 0;
+  int longest_transfer = 0;
+  realtime acknowledged_at = 0;
+
+  int depth = 24;
+  int dropped_expected = 0;
+  logic [31:0] expected_way_disable [2] = '{32'h0, 32'h0};
+  logic [31:0] expected_inject = 32'h0;
+  int syndrome_seen [2][32];
+
+  // clocks and run control
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    tracing = $test$plusargs("trace");
+    void'($value$plusargs("trace_line=%h", traced_line));
+    random = new(longint'(seed));
+    model = new();
+    agents = new(random);
+    network = new(random);
+    scoreboard = new(model, agents);
+    slice_id = 3'(random.below(8));
+    agents.slice_id = int'(slice_id);
+    scoreboard.slice_id = int'(slice_id);
+    cfg_period_ns = 10.0 + 0.001 * real'(random.below(40));
+    cfg_phase_ns = 0.1 + 0.001 * real'(random.below(9000));
+    for (int array = 0; array < 2; array++) begin
+      for (int position = 0; position < 32; position++) begin
+        syndrome_seen[array][position] = -1;
+      end
+    end
+    traffic = default_traffic();
+    $display("NOTE run %s seed %0d slice_id %0d clk_core %0.3f ns clk_cfg %0.3f ns phase %0.3f ns", test_name, seed,
+             slice_id, period_ns, cfg_period_ns, cfg_phase_ns);
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #(cfg_phase_ns);
+        forever #(cfg_period_ns / 2.0) clk_cfg = ~clk_cfg;
+      end
+      core_loop();
+      cfg_monitor();
+      watchdog();
+      run_test();
+    join_none
+  end
+
+  task automatic watchdog();
+    #(400_000.0 * period_ns);
+    fail("watchdog", $sformatf("run %s still going after %0d clk_core cycles", test_name, cycle));
+    finish_bench();
+  endtask
+
+  function automatic void finish_bench();
+    $display("NOTE outcomes hit %0d miss %0d untracked %0d rejected %0d victims %0d probes %0d acks %0d retired %0d",
+             scoreboard.status_count[STATUS_HIT], scoreboard.status_count[STATUS_MISS],
+             scoreboard.status_count[STATUS_UNTRACKED], scoreboard.status_count[STATUS_REJECTED],
+             scoreboard.reads_with_victim, scoreboard.probes, scoreboard.acks, scoreboard.retired);
+    $display("NOTE fills %0d invalidations %0d probes held for a fill %0d probes during a read %0d peak queue %0d",
+             agents.fills, agents.invalidations_sent, agents.probes_held_for_fill, agents.probes_during_read,
+             scoreboard.peak_queue);
+    $display("NOTE largest latency %0d", scoreboard.largest_latency);
+    $display("NOTE %0d clk_core cycles, longest register transfer %0d clk_cfg cycles", cycle, longest_transfer);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed, first %s", failures, first_failure);
+      $error("run %s failed", test_name);
+    end
+    $finish;
+  endfunction
+
+  // inputs change at the falling edge and outputs are sampled at the rising one, so that no clock-gated register
+  // sees an input change on its own edge
+
+  task automatic core_loop();
+    forever begin
+      @(posedge clk_core);
+      cycle++;
+      core_edge();
+      -> core_edge_done;
+      if (stop_requested) begin
+        finish_bench();
+      end
+      @(negedge clk_core);
+      core_drive();
+    end
+  endtask
+
+  function automatic void quiet_outputs(string phase);
+    if (hn_rsp_valid) begin
+      fail("quiet_response", $sformatf("hn_rsp_valid high %s", phase));
+    end
+    if (prb_tx_valid) begin
+      fail("quiet_probe", $sformatf("prb_tx_valid high %s", phase));
+    end
+    if (prb_rx_credit) begin
+      fail("quiet_credit", $sformatf("prb_rx_credit high %s", phase));
+    end
+  endfunction
+
+  function automatic void core_edge();
+    if (!rst_core_n) begin
+      reset_edges++;
+      if (reset_edges >= RESET_ACTED_EDGES) begin
+        if (hn_req_ready) begin
+          fail("reset_ready", "hn_req_ready high while rst_core_n is asserted");
+        end
+        quiet_outputs("while rst_core_n is asserted");
+      end
+      return;
+    end
+
+    if (!core_ready) begin
+      release_edges++;
+      if (!hn_req_ready) begin
+        quiet_outputs("during initialization");
+        if (release_edges > INIT_HIGH && !init_reported) begin
+          fail("init_length", $sformatf("hn_req_ready still low %0d cycles after rst_core_n rose", release_edges));
+          init_reported = 1;
+        end
+        plan_drive();
+        return;
+      end
+      core_ready = 1;
+      if (release_edges < INIT_LOW || (release_edges > INIT_HIGH && !init_reported)) begin
+        fail("init_length", $sformatf("hn_req_ready rose %0d cycles after rst_core_n rose, expected %0d to %0d",
+                                      release_edges, INIT_LOW, INIT_HIGH));
+      end
+    end
+
+    if (hn_req_valid && hn_req_ready) begin
+      offer_t taken = offers.pop_front();
+      if (taken.request != driven_offer.request) begin
+        fail("bench_offer", "request queue changed under a driven request");
+      end
+      scoreboard.accept(driven_offer.request, driven_offer.from_agent, cycle);
+    end
+    if (hn_rsp_valid) begin
+      scoreboard.response(hn_rsp_data, cycle);
+    end
+    if (prb_tx_valid) begin
+      network.probe_seen(cycle);
+      scoreboard.probe(flit_t'(prb_tx_data), cycle);
+    end
+    if (prb_tx_credit) begin
+      network.credit_seen();
+    end
+    if (prb_rx_valid) begin
+      network.ack_seen();
+      scoreboard.ack_delivered(driven_ack, cycle);
+    end
+    if (prb_rx_credit) begin
+      network.rx_credit_pulse(cycle);
+    end
+
+    agents.step(cycle);
+    while (agents.touched.size() != 0) begin
+      scoreboard.check_line(agents.touched.pop_front(), "fill or invalidation");
+    end
+    while (agents.acks.size() != 0) begin
+      network.add(agents.acks.pop_front());
+    end
+    scoreboard.match_strays(cycle, 0);
+    if (cycle % 256 == 0) begin
+      scoreboard.check_age(cycle, age_limit);
+    end
+    if (cycle % 4096 == 0) begin
+      scoreboard.check_all("periodic sweep");
+    end
+    plan_drive();
+  endfunction
+
+  function automatic void plan_drive();
+    if (traffic_on && offers.size() < traffic.queue_limit && random.chance(traffic.rate)) begin
+      generate_request();
+    end
+    network.plan(cycle);
+  endfunction
+
+  function automatic void core_drive();
+    if (!rst_core_n) begin
+      hn_req_valid = junk_inputs ? 1'(random.below(2)) : 1'b0;
+      hn_req_data = {random.next()};
+      prb_tx_credit = 1'b0;
+      prb_rx_valid = 1'b0;
+      prb_rx_data = '0;
+      return;
+    end
+    hn_req_valid = offers.size() != 0;
+    if (offers.size() != 0) begin
+      driven_offer = offers[0];
+      hn_req_data = offers[0].request;
+    end
+    prb_tx_credit = network.next_credit;
+    prb_rx_valid = network.next_ack_valid;
+    driven_ack = network.next_ack;
+    prb_rx_data = network.next_ack_valid ? 64'(network.next_ack.flit) : 64'h0;
+    network.next_credit = 0;
+    network.next_ack_valid = 0;
+  endfunction
+
+  // home node requests
+
+  function automatic traffic_t default_traffic();
+    traffic_t profile;
+    profile.rate = 60;
+    profile.queue_limit = 2;
+    profile.uniform = 0;
+    profile.alternate = 0;
+    profile.bank = -1;
+    profile.set_base = 3;
+    profile.set_count = 12;
+    profile.set_stride = 19;
+    profile.tag_base = 16'h0a00;
+    profile.tag_count = 14;
+    profile.read_shared = 40;
+    profile.read_unique = 20;
+    profile.evict = 30;
+    profile.malformed = 4;
+    return profile;
+  endfunction
+
+  function automatic logic [32:0] pick_line();
+    int bank;
+    int set;
+    logic [23:0] tag;
+    if (traffic.alternate) begin
+      bank = 1 - last_bank;
+    end else if (traffic.bank >= 0) begin
+      bank = traffic.bank;
+    end else begin
+      bank = random.below(2);
+    end
+    last_bank = bank;
+    if (traffic.uniform) begin
+      set = random.below(SETS);
+      tag = 24'(random.next());
+    end else begin
+      set = (traffic.set_base + random.below(traffic.set_count) * traffic.set_stride) % SETS;
+      tag = 24'(traffic.tag_base + random.below(traffic.tag_count));
+    end
+    return make_line(tag, set, bank);
+  endfunction
+
+  function automatic request_t make_request(logic [2:0] opcode, int agent, logic [3:0] sectors, logic [32:0] line);
+    request_t request;
+    request.opcode = opcode;
+    request.agent = 3'(agent);
+    request.sectors = sectors;
+    request.tid = 12'(scoreboard.claim_tid(next_tid));
+    request.reserved = '0;
+    request.line = line;
+    return request;
+  endfunction
+
+  function automatic void offer(request_t request, bit from_agent);
+    offer_t entry;
+    entry.request = request;
+    entry.from_agent = from_agent;
+    offers.push_back(entry);
+  endfunction
+
+  function automatic bit send_read(int agent, logic [32:0] line, logic [3:0] sectors, bit exclusive);
+    if (!agents.can_request(agent, line)) begin
+      return 0;
+    end
+    agents.begin_read(agent, line);
+    offer(make_request(exclusive ? OP_READ_UNIQUE : OP_READ_SHARED, agent, sectors, line), 1);
+    return 1;
+  endfunction
+
+  function automatic bit send_eviction(int agent, logic [32:0] line, logic [3:0] sectors);
+    if (!agents.can_request(agent, line)) begin
+      return 0;
+    end
+    agents.begin_eviction(agent, line, sectors);
+    offer(make_request(OP_EVICT, agent, sectors, line), 1);
+    return 1;
+  endfunction
+
+  function automatic void send_malformed(int kind);
+    request_t request = make_request(3'(random.below(3)), random.below(AGENTS), random.sectors(),
+                                     {random.next()});
+    case (kind)
+      0: request.opcode = 3'(random.range(3, 7));
+      1: request.agent = 3'(random.range(6, 7));
+      2: request.sectors = 4'b0;
+      default: request.reserved = 9'(random.range(1, 511));
+    endcase
+    offer(request, 0);
+  endfunction
+
+  function automatic void generate_request();
+    int total = traffic.read_shared + traffic.read_unique + traffic.evict + traffic.malformed;
+    int pick = random.below(total);
+    int agent = random.below(AGENTS);
+    logic [32:0] line;
+    if (pick >= traffic.read_shared + traffic.read_unique + traffic.evict) begin
+      send_malformed(random.below(4));
+      return;
+    end
+    line = pick_line();
+    if (pick < traffic.read_shared + traffic.read_unique) begin
+      void'(send_read(agent, line, random.sectors(), pick >= traffic.read_shared));
+    end else begin
+      line_state_t entry = agents.state(agent, line);
+      logic [3:0] sectors = random.sectors();
+      if (entry.held != '0 && !random.chance(10)) begin
+        sectors = entry.held & sectors;
+        if (sectors == '0) begin
+          sectors = entry.held;
+        end
+      end
+      void'(send_eviction(agent, line, sectors));
+    end
+  endfunction
+
+  // test steps wait on core_edge_done, so they always act after the core loop has handled the edge
+  task automatic cycles(int count);
+    repeat (count) @(core_edge_done);
+  endtask
+
+  task automatic wait_ready();
+    int waited = 0;
+    while (!(rst_core_n && core_ready)) begin
+      @(core_edge_done);
+      waited++;
+      if (waited > 2000) begin
+        fail("init_length", "hn_req_ready never rose after rst_core_n");
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain(string where, int limit = 20000);
+    int waited = 0;
+    traffic_on = 0;
+    while (!(offers.size() == 0 && scoreboard.quiet() && network.quiet())) begin
+      @(core_edge_done);
+      waited++;
+      if (waited > limit) begin
+        fail("drain_timeout", $sformatf("%s: %0d offers, %0d outstanding, %0d victims waiting, %0d acks queued",
+                                        where, offers.size(), scoreboard.outstanding.size(), model.queue.size(),
+                                        network.waiting.size()));
+        note(agents.pending());
+        foreach (scoreboard.outstanding[tid]) begin
+          note($sformatf("outstanding %s accepted at %0d", describe(scoreboard.outstanding[tid].request),
+                         scoreboard.outstanding[tid].accepted));
+        end
+        report_queue_registers();
+        finish_bench();
+      end
+    end
+    cycles(12);
+  endtask
+
+  task automatic report_queue_registers();
+    logic [31:0] level;
+    logic [31:0] dropped;
+    cfg_read_register(BIQ_LEVEL, level);
+    cfg_read_register(ACK_DROPPED, dropped);
+    note($sformatf("BIQ_LEVEL %08h, ACK_DROPPED %08h (%0d dropped on purpose), %0d acknowledgments sent", level,
+                   dropped, dropped_expected, network.acks_delivered));
+  endtask
+
+  task automatic run_requests(int count, string where);
+    longint unsigned target = scoreboard.accepted + longint'(count);
+    traffic_on = 1;
+    while (scoreboard.accepted < target) begin
+      @(core_edge_done);
+    end
+    drain(where);
+  endtask
+
+  // resets
+
+  function automatic void fabric_reset();
+    offers.delete();
+    scoreboard.reset();
+    network.reset();
+    reset_edges = 0;
+    release_edges = 0;
+    core_ready = 0;
+    init_reported = 0;
+    dropped_expected = 0;
+    expected_way_disable[0] = '0;
+    expected_way_disable[1] = '0;
+    expected_inject = '0;
+    hn_req_valid = 1'b0;
+    prb_tx_credit = 1'b0;
+    prb_rx_valid = 1'b0;
+  endfunction
+
+  task automatic core_reset(int length);
+    #(period_ns * (0.05 + 0.9 * real'(random.below(1000)) / 1000.0));
+    rst_core_n = 1'b0;
+    core_reset_start = $realtime;
+    fabric_reset();
+    #(period_ns * real'(length));
+    rst_core_n = 1'b1;
+    core_reset_end = $realtime;
+  endtask
+
+  function automatic void cfg_fields_junk();
+    logic [15:0] addresses [3] = '{WAY_DISABLE0, WAY_DISABLE1, STATUS};
+    cfg_req = 1'b0;
+    cfg_write = 1'(random.below(2));
+    cfg_addr = addresses[random.below(3)];
+    cfg_wdata = 32'(random.next()) & 32'hFFFF_FF7E;
+  endfunction
+
+  task automatic cfg_reset_assert();
+    rst_cfg_n = 1'b0;
+    cfg_epoch++;
+    cfg_busy = 0;
+    cfg_fields_junk();
+  endtask
+
+  // assert and release in the first half of a clk_cfg cycle, so that an access can start at the next edge
+  task automatic cfg_reset(int length);
+    @(posedge clk_cfg);
+    #(cfg_period_ns * (0.05 + 0.4 * real'(random.below(1000)) / 1000.0));
+    cfg_reset_assert();
+    repeat (length) begin
+      @(negedge clk_cfg);
+      cfg_fields_junk();
+      @(posedge clk_cfg);
+    end
+    #(cfg_period_ns * (0.05 + 0.3 * real'(random.below(1000)) / 1000.0));
+    rst_cfg_n = 1'b1;
+  endtask
+
+  task automatic initial_reset(bit minimum);
+    int core_length = CORE_RESET_CYCLES + (minimum ? 0 : random.range(0, 8));
+    int cfg_length = CFG_RESET_CYCLES + (minimum ? 0 : random.range(0, 2));
+    junk_inputs = 1;
+    fabric_reset();
+    fork
+      begin
+        #(period_ns * real'(core_length) + 0.3 * period_ns);
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (cfg_length) begin
+          @(negedge clk_cfg);
+          cfg_fields_junk();
+          cfg_req = 1'(random.below(2));
+          @(posedge clk_cfg);
+        end
+        @(negedge clk_cfg);
+        cfg_req = 1'b0;
+        #(cfg_period_ns * 0.2);
+        rst_cfg_n = 1'b1;
+      end
+    join
+    junk_inputs = 0;
+    cfg_checking = 1;
+    wait_ready();
+  endtask
+
+  // register port
+
+  task automatic cfg_monitor();
+    forever begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n) begin
+        cfg_reset_edges++;
+        if (cfg_reset_edges >= RESET_ACTED_EDGES && cfg_ack) begin
+          fail("cfg_ack_in_reset", $sformatf("cfg_ack high at the clk_cfg edge %0d after rst_cfg_n fell", cfg_reset_edges));
+        end
+      end else begin
+        cfg_reset_edges = 0;
+        if (cfg_checking && cfg_ack && !cfg_busy) begin
+          fail("cfg_ack_spurious", "cfg_ack high with no access in progress");
+        end
+      end
+    end
+  endtask
+
+  task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit completed);
+    int epoch = cfg_epoch;
+    int waited = 0;
+    int edges = 0;
+    completed = 0;
+    read_data = '0;
+    @(negedge clk_cfg);
+    if (epoch != cfg_epoch || !rst_cfg_n) begin
+      return;
+    end
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    cfg_busy = 1;
+    forever begin
+      @(posedge clk_cfg);
+      if (epoch != cfg_epoch) begin
+        return;
+      end
+      edges++;
+      if (cfg_ack) begin
+        break;
+      end
+      if (++waited > 1000) begin
+        fail("cfg_timeout", $sformatf("no cfg_ack for the access to %04h", address));
+        finish_bench();
+      end
+    end
+    read_data = cfg_rdata;
+    acknowledged_at = $realtime;
+    @(negedge clk_cfg);
+    if (epoch != cfg_epoch) begin
+      return;
+    end
+    cfg_req = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge clk_cfg);
+      if (epoch != cfg_epoch) begin
+        return;
+      end
+      edges++;
+      if (!cfg_ack) begin
+        break;
+      end
+      if (++waited > 1000) begin
+        fail("cfg_timeout", $sformatf("cfg_ack stays high after the access to %04h", address));
+        finish_bench();
+      end
+    end
+    cfg_busy = 0;
+    completed = 1;
+    if (edges > longest_transfer) begin
+      longest_transfer = edges;
+    end
+  endtask
+
+  task automatic cfg_write_register(logic [15:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit completed;
+    cfg_access(1'b1, address, data, ignored, completed);
+    if (!completed) begin
+      fail("cfg_aborted", $sformatf("write of %08h to %04h did not complete", data, address));
+    end
+  endtask
+
+  task automatic cfg_read_register(logic [15:0] address, output logic [31:0] data);
+    bit completed;
+    cfg_access(1'b0, address, 32'h0, data, completed);
+    if (!completed) begin
+      fail("cfg_aborted", $sformatf("read of %04h did not complete", address));
+    end
+  endtask
+
+  task automatic expect_register(string check, logic [15:0] address, logic [31:0] expected,
+                                 logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    cfg_read_register(address, data);
+    if ((data & mask) != (expected & mask)) begin
+      fail(check, $sformatf("register %04h reads %08h, expected %08h (mask %08h)", address, data, expected, mask));
+    end
+  endtask
+
+  function automatic logic [31:0] slice_info_value();
+    return {15'b0, 1'b1, 3'b0, 5'(depth), 5'b0, slice_id};
+  endfunction
+
+  task automatic check_slice_info(string check);
+    logic [31:0] data;
+    cfg_read_register(SLICE_INFO, data);
+    if (data[12:8] < 5'd16 || data[12:8] > 5'd28) begin
+      fail(check, $sformatf("SLICE_INFO %08h gives BIQ_DEPTH %0d, outside 16 to 28", data, data[12:8]));
+    end else begin
+      depth = int'(data[12:8]);
+      scoreboard.depth = depth;
+    end
+    if (data != slice_info_value()) begin
+      fail(check, $sformatf("SLICE_INFO reads %08h, expected %08h", data, slice_info_value()));
+    end
+  endtask
+
+  task automatic write_way_disable(int bank, logic [31:0] data);
+    cfg_write_register(bank == 0 ? WAY_DISABLE0 : WAY_DISABLE1, data);
+    if (data[7:0] != 8'hFF) begin
+      expected_way_disable[bank] = {24'b0, data[7:0]};
+      model.set_disabled(bank, data[7:0]);
+    end
+  endtask
+
+  task automatic check_ecc_registers(string check);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int array = 0; array < 2; array++) begin
+        ecc_record_t record = model.ecc[b][array];
+        logic [15:0] offset = 16'(4 * (2 * b + array));
+        logic [31:0] data;
+        cfg_read_register(ECC_COUNT + offset, data);
+        if (data != {16'(record.uncorrectable), 16'(record.corrected)}) begin
+          fail(check, $sformatf("ECC_COUNT bank %0d array %0d reads %08h, expected %0d uncorrectable %0d corrected",
+                                b, array, data, record.uncorrectable, record.corrected));
+        end
+        cfg_read_register(ECC_LAST + offset, data);
+        if (data[31] != record.last_valid || (record.last_valid && data[17] != record.last_uncorrectable)) begin
+          fail(check, $sformatf("ECC_LAST bank %0d array %0d reads %08h, expected valid %0d uncorrectable %0d",
+                                b, array, data, record.last_valid, record.last_uncorrectable));
+        end else if (record.last_valid && !record.last_ambiguous &&
+                     (data[7:0] != 8'(record.last_set) || data[10:8] != 3'(record.last_way))) begin
+          fail(check, $sformatf("ECC_LAST bank %0d array %0d reads %08h, expected set %0d way %0d", b, array, data,
+                                record.last_set, record.last_way));
+        end
+        if (record.last_valid && data[16:11] == '0) begin
+          fail(check, $sformatf("ECC_LAST bank %0d array %0d reads %08h with a zero syndrome", b, array, data));
+        end
+        if (!record.last_valid && data != '0) begin
+          fail(check, $sformatf("ECC_LAST bank %0d array %0d reads %08h with no error recorded", b, array, data));
+        end
+      end
+    end
+  endtask
+
+  task automatic begin_run(bit minimum_reset = 0);
+    initial_reset(minimum_reset);
+    check_slice_info("slice_info");
+  endtask
+
+  task automatic end_run();
+    logic [31:0] data;
+    drain("end of run");
+    cycles(20);
+    if (network.rx_pulses - network.acks_delivered != ACK_BUFFER) begin
+      fail("rx_credit_final", $sformatf("%0d acknowledgment credits outstanding at rest, expected %0d",
+                                        network.rx_pulses - network.acks_delivered, ACK_BUFFER));
+    end
+    cfg_read_register(BIQ_LEVEL, data);
+    if (data[7:0] != 8'd0) begin
+      fail("biq_level_idle", $sformatf("BIQ_LEVEL reads %08h with every victim acknowledged", data));
+    end
+    expect_register("ack_dropped", ACK_DROPPED, 32'(dropped_expected));
+    check_ecc_registers("ecc_registers");
+    scoreboard.check_all("end of run");
+    finish_bench();
+  endtask
+
+  // tests
+
+  task automatic run_test();
+    case (test_name)
+      "smoke": test_smoke();
+      "random_mix": test_random_mix();
+      "workload": test_throughput(1);
+      "random_addr": test_throughput(0);
+      "idle_latency": test_idle_latency();
+      "same_set": test_same_set();
+      "biq_full": test_biq_full();
+      "ecc": test_ecc();
+      "way_disable": test_way_disable();
+      "regs": test_regs();
+      "resets": test_resets();
+      "reset_cfg_xfer": test_reset_cfg_xfer();
+      default: begin
+        fail("bench_test", $sformatf("unknown test %s", test_name));
+        finish_bench();
+      end
+    endcase
+    end_run();
+  endtask
+
+  task automatic wait_sent(int agent, logic [32:0] line);
+    while (!agents.can_request(agent, line)) begin
+      @(core_edge_done);
+    end
+  endtask
+
+  task automatic directed_read(int agent, logic [32:0] line, logic [3:0] sectors, bit exclusive);
+    wait_sent(agent, line);
+    void'(send_read(agent, line, sectors, exclusive));
+    drain("directed read");
+  endtask
+
+  task automatic directed_eviction(int agent, logic [32:0] line, logic [3:0] sectors);
+    wait_sent(agent, line);
+    void'(send_eviction(agent, line, sectors));
+    drain("directed eviction");
+  endtask
+
+  task automatic expect_last(string check, logic [1:0] status, logic [23:0] presence);
+    if (scoreboard.last_response.status != status || scoreboard.last_response.presence != presence) begin
+      fail(check, $sformatf("model gives %s for %s", describe_response(scoreboard.last_response),
+                            describe(scoreboard.last_request)));
+    end
+  endtask
+
+  task automatic test_smoke();
+    logic [32:0] line = make_line(24'h00_0123, 5, 0);
+    begin_run();
+
+    directed_read(0, line, 4'b0011, 0);
+    expect_last("smoke_miss", STATUS_MISS, 24'h0);
+    directed_read(1, line, 4'b0110, 0);
+    expect_last("smoke_hit_shared", STATUS_HIT, 24'h000002);
+    directed_read(2, line, 4'b0001, 1);
+    expect_last("smoke_hit_unique", STATUS_HIT, 24'h000001);
+    directed_eviction(1, line, 4'b0110);
+    expect_last("smoke_eviction_hit", STATUS_HIT, 24'h000002);
+    directed_eviction(0, line, 4'b0010);
+    directed_eviction(2, line, 4'b0001);
+    expect_last("smoke_eviction_last", STATUS_HIT, 24'h0);
+    directed_eviction(3, line, 4'b1000);
+    expect_last("smoke_eviction_miss", STATUS_MISS, 24'h0);
+    for (int kind = 0; kind < 4; kind++) begin
+      send_malformed(kind);
+    end
+    drain("malformed requests");
+
+    run_requests(1500, "smoke traffic");
+  endtask
+
+  task automatic test_random_mix();
+    begin_run();
+    agents.round_trip_low = 1;
+    agents.round_trip_high = 40;
+    agents.fill_delay_low = 1;
+    agents.fill_delay_high = 12;
+    network.credit_return_low = 1;
+    network.credit_return_high = 12;
+    network.ack_credit_delay = 3;
+    for (int phase = 0; phase < 4; phase++) begin
+      traffic = default_traffic();
+      traffic.rate = 30 + 20 * phase;
+      traffic.queue_limit = 1 + phase;
+      traffic.set_count = 4 + 8 * phase;
+      traffic.tag_count = 10 + 2 * phase;
+      traffic.malformed = 6;
+      run_requests(1200, "random mix");
+    end
+  endtask
+
+  // workload and random_addr
+  task automatic test_throughput(bit alternate);
+    longint unsigned start_count;
+    longint unsigned start_cycle;
+    int window = 4000;
+    real rate;
+    begin_run();
+    agents.round_trip_low = depth - 8;
+    agents.round_trip_high = depth - 8;
+    agents.fill_delay_low = 4;
+    agents.fill_delay_high = 4;
+    // the eight-cycle credit loop counts the pulse's own cycle, so a credit is spent seven edges after its pulse;
+    // the slice needs one more edge to return it, and eight credits then cover one acknowledgment per cycle
+    network.ack_credit_delay = 7;
+    network.credit_return_low = 1;
+    network.credit_return_high = 1;
+    traffic = default_traffic();
+    traffic.rate = 100;
+    traffic.queue_limit = 2;
+    traffic.uniform = 1;
+    traffic.alternate = alternate;
+    traffic.read_shared = 70;
+    traffic.read_unique = 30;
+    traffic.evict = 0;
+    traffic.malformed = 0;
+    traffic_on = 1;
+    while (scoreboard.accepted < 8000) begin
+      @(core_edge_done);
+    end
+    start_count = scoreboard.accepted;
+    start_cycle = cycle;
+    cycles(window);
+    rate = real'(scoreboard.accepted - start_count) / real'(cycle - start_cycle);
+    if (alternate) begin
+      $display("FIGURE lookups_per_cycle %0.4f", rate);
+    end else begin
+      $display("FIGURE random_lookups_per_cycle %0.4f", rate);
+    end
+    note($sformatf("%0d lookups accepted in %0d cycles, %0d victims queued so far", scoreboard.accepted - start_count,
+                   cycle - start_cycle, scoreboard.reads_with_victim));
+    drain("throughput");
+  endtask
+
+  task automatic test_idle_latency();
+    int worst = 0;
+    logic [32:0] lines [$];
+    begin_run();
+    for (int round = 0; round < 4; round++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          logic [32:0] line;
+          int agent = random.below(AGENTS);
+          drain("idle latency");
+          cycles(6 + random.below(3));
+          while (int'(cycle % 2) == parity) begin
+            @(core_edge_done);
+          end
+          if (round >= 2 && lines.size() != 0) begin
+            line = lines[random.below(lines.size())];
+            if (bank_of(line) != bank) begin
+              line[0] = 1'(bank);
+            end
+          end else begin
+            line = make_line(24'(random.next()), random.below(SETS), bank);
+            lines.push_back(line);
+          end
+          if (round == 3 && !agents.state(agent, line).held) begin
+            void'(send_eviction(agent, line, random.sectors()));
+          end else begin
+            void'(send_read(agent, line, random.sectors(), round == 1));
+          end
+          drain("idle latency");
+          if (scoreboard.last_latency > worst) begin
+            worst = scoreboard.last_latency;
+          end
+          note($sformatf("bank %0d accepted on %s edge: %0d cycles", bank, parity ? "odd" : "even",
+                         scoreboard.last_latency));
+        end
+      end
+    end
+    $display("FIGURE idle_latency_cycles %0d", worst);
+    if (worst > 8) begin
+      fail("idle_latency_limit", $sformatf("%0d cycles from acceptance to response, the limit is 8", worst));
+    end
+  endtask
+
+  // set of one-sharer lines
+  task automatic fill_set(int bank, int set, int ways, logic [23:0] tag_base, output logic [32:0] filled [$]);
+    filled.delete();
+    for (int w = 0; w < ways; w++) begin
+      logic [32:0] line = make_line(tag_base + 24'(w), set, bank);
+      int agent = w % AGENTS;
+      wait_sent(agent, line);
+      void'(send_read(agent, line, 4'b0001 << (w % 4), 0));
+      filled.push_back(line);
+    end
+    drain("set fill");
+  endtask
+
+  task automatic test_same_set();
+    logic [32:0] filled [$];
+    begin_run();
+    agents.round_trip_low = 1;
+    agents.round_trip_high = 16;
+
+    traffic = default_traffic();
+    traffic.rate = 100;
+    traffic.queue_limit = 6;
+    traffic.set_count = 2;
+    traffic.tag_count = 12;
+    traffic.evict = 35;
+    run_requests(1200, "same-set conflicts");
+
+    traffic.set_count = 1;
+    traffic.tag_count = 3;
+    run_requests(600, "same-line conflicts");
+
+    for (int bank = 0; bank < 2; bank++) begin
+      int set = 100 + 7 * bank;
+      fill_set(bank, set, WAYS, 24'h30_0000, filled);
+      scoreboard.allocated_way.delete();
+      for (int i = 0; i < 2 * WAYS; i++) begin
+        logic [32:0] line = make_line(24'h31_0000 + 24'(i), set, bank);
+        void'(send_read(i % AGENTS, line, 4'b0001 << (i % 4), i % 3 == 0));
+      end
+      drain("repeated misses");
+      if (scoreboard.allocated_way.size() != 2 * WAYS) begin
+        fail("victim_rotation", $sformatf("%0d allocations seen, expected %0d", scoreboard.allocated_way.size(),
+                                          2 * WAYS));
+      end else begin
+        for (int start = 0; start + WAYS <= 2 * WAYS; start++) begin
+          logic [7:0] ways = '0;
+          for (int i = start; i < start + WAYS; i++) begin
+            ways[scoreboard.allocated_way[i]] = 1'b1;
+          end
+          if (ways != 8'hFF) begin
+            fail("victim_rotation", $sformatf("bank %0d: misses %0d to %0d of a full set replaced only ways %b", bank,
+                                              start, start + WAYS - 1, ways));
+          end
+        end
+      end
+    end
+
+    traffic = default_traffic();
+    traffic.rate = 90;
+    traffic.queue_limit = 4;
+    traffic.set_count = 3;
+    traffic.tag_count = 24;
+    traffic.evict = 15;
+    run_requests(800, "full sets");
+  endtask
+
+  task automatic test_biq_full();
+    logic [32:0] filled [$];
+    logic [32:0] victims_seen [$];
+    logic [31:0] data;
+    int sets [2][4];
+    int tag_next = 0;
+    int blocked = 0;
+    longint unsigned full_cycle;
+    longint unsigned read_responses;
+    longint unsigned notice_tids [$];
+    longint unsigned answered_before;
+
+    network.initial_credits = 4;
+    begin_run();
+    agents.round_trip_low = 2;
+    agents.round_trip_high = 6;
+
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int i = 0; i < 4; i++) begin
+        sets[bank][i] = 20 + 40 * i + bank;
+        fill_set(bank, sets[bank][i], WAYS, 24'h40_0000 + 24'(16 * i), filled);
+      end
+    end
+
+    // network out of credits
+    network.hold_credits = 1;
+    age_limit = 1_000_000;
+    while (blocked == 0) begin
+      int bank = tag_next % 2;
+      int set = sets[bank][(tag_next / 2) % 4];
+      longint unsigned previous = scoreboard.responses;
+      int waited = 0;
+      void'(send_read(tag_next % AGENTS, make_line(24'h50_0000 + 24'(tag_next), set, bank), 4'b0001, 0));
+      tag_next++;
+      while (scoreboard.responses == previous && waited < 400) begin
+        @(core_edge_done);
+        waited++;
+      end
+      if (scoreboard.responses == previous) begin
+        blocked = 1;
+      end
+      if (tag_next > 4 * depth) begin
+        fail("biq_never_full", $sformatf("%0d misses to full sets without running out of queue entries", tag_next));
+        blocked = 1;
+      end
+    end
+    full_cycle = cycle;
+    if (model.queue.size() != depth) begin
+      fail("biq_full_level", $sformatf("lookups stopped with %0d victims waiting, the queue has %0d entries",
+                                       model.queue.size(), depth));
+    end
+    cfg_read_register(BIQ_LEVEL, data);
+    if (data[7:0] != 8'(depth) || data[15:8] != 8'(depth)) begin
+      fail("biq_level_full", $sformatf("BIQ_LEVEL reads %08h with the queue full, expected %0d occupied", data,
+                                       depth));
+    end
+
+    // eviction notices with the queue full
+    read_responses = scoreboard.status_count[STATUS_HIT] + scoreboard.status_count[STATUS_MISS];
+    for (int i = 0; i < 2; i++) begin
+      void'(send_read(i, make_line(24'h60_0000 + 24'(i), sets[i][1], i), 4'b0010, 0));
+    end
+    for (int i = 0; i < 4; i++) begin
+      int bank = i % 2;
+      logic [32:0] line = make_line(24'h70_0000 + 24'(i), 200 + i, bank);
+      request_t request = make_request(OP_EVICT, 5, 4'b0100, line);
+      notice_tids.push_back(longint'(request.tid));
+      offer(request, 0);
+    end
+    offer(make_request(OP_EVICT, 4, 4'b1000, make_line(24'h60_0000, sets[0][1], 0)), 0);
+    offer(make_request(OP_EVICT, 3, 4'b0001, model.queue[0].line), 0);
+    answered_before = scoreboard.status_count[STATUS_HIT] + scoreboard.status_count[STATUS_MISS];
+    cycles(600);
+    foreach (notice_tids[i]) begin
+      if (scoreboard.outstanding.exists(int'(notice_tids[i]))) begin
+        fail("notice_passes", $sformatf("eviction notice tid %03h to a free set waits behind lookups with the queue full",
+                                        notice_tids[i]));
+      end
+    end
+    if (scoreboard.status_count[STATUS_HIT] + scoreboard.status_count[STATUS_MISS] - answered_before !=
+        longint'(notice_tids.size())) begin
+      fail("lookup_without_entry", $sformatf("%0d responses while the queue was full, expected only the %0d notices",
+                                             scoreboard.status_count[STATUS_HIT] +
+                                             scoreboard.status_count[STATUS_MISS] - answered_before,
+                                             notice_tids.size()));
+    end
+
+    // bank queue full
+    for (int i = 0; i < 12; i++) begin
+      void'(send_read(i % AGENTS, make_line(24'h80_0000 + 24'(i), sets[0][i % 4], 0), 4'b0100, 0));
+    end
+    offer(make_request(OP_EVICT, 2, 4'b0010, make_line(24'h90_0000, 210, 0)), 0);
+    cycles(300);
+    cfg_read_register(BIQ_LEVEL, data);
+    if (data[7:0] != 8'(depth)) begin
+      fail("biq_level_full", $sformatf("BIQ_LEVEL reads %08h with lookups waiting, expected %0d occupied", data,
+                                       depth));
+    end
+
+    network.hold_credits = 0;
+    drain("queue release");
+    age_limit = 2000;
+    note($sformatf("queue full at cycle %0d after %0d misses", full_cycle, tag_next));
+
+    // core reset with the queue full
+    traffic = default_traffic();
+    traffic.rate = 100;
+    traffic.queue_limit = 6;
+    traffic.set_count = 4;
+    traffic.tag_count = 40;
+    traffic.evict = 10;
+    traffic.read_shared = 60;
+    network.hold_credits = 1;
+    age_limit = 1_000_000;
+    traffic_on = 1;
+    cycles(1500);
+    traffic_on = 0;
+    network.hold_credits = 0;
+    network.initial_credits = 1;
+    core_reset(CORE_RESET_CYCLES + random.below(4));
+    age_limit = 2000;
+    wait_ready();
+    run_requests(600, "after reset with the queue full");
+  endtask
+
+  task automatic arm_injection(int bank, int array, int way, int first_bit, int second_bit, bit both);
+    injection_t injection;
+    logic [31:0] value = {15'b0, both, 5'(second_bit), 5'(first_bit), 3'(way), 1'(array), 1'(bank), 1'b1};
+    cfg_write_register(ERR_INJECT, value);
+    expected_inject = value;
+    injection.armed = 1;
+    injection.bank = bank;
+    injection.array = array;
+    injection.way = way;
+    injection.first_bit = first_bit;
+    injection.second_bit = second_bit;
+    injection.both = both;
+    model.arm(injection);
+  endtask
+
+  task automatic ecc_case(int bank, int set, int array, int way, int first_bit, int second_bit, bit both,
+                          int extra_lookups);
+    logic [32:0] filled [$];
+    logic [32:0] target;
+    logic [31:0] data;
+    int holder;
+    int reader;
+    bit single;
+    fill_set(bank, set, WAYS, 24'hA0_0000 + 24'(set), filled);
+    target = make_line(model.tag[bank][set][way], set, bank);
+    holder = way % AGENTS;
+    reader = (holder + 1 + random.below(AGENTS - 1)) % AGENTS;
+
+    arm_injection(bank, array, way, first_bit, second_bit, both);
+    cycles(4);
+    directed_read(reader, target, 4'b1111, 0);
+    if (model.injection.armed) begin
+      fail("bench_injection", "the write-back meant to carry the injection did not happen in the model");
+    end
+    expect_register("inject_armed_clear", ERR_INJECT, expected_inject & ~32'h1);
+    expected_inject &= ~32'h1;
+
+    single = (first_bit < entry_width(array)) !=
+             (both && second_bit != first_bit && second_bit < entry_width(array));
+    directed_read((reader + 1) % AGENTS, filled[random.below(filled.size())], 4'b0010, 0);
+    check_ecc_registers("ecc_after_error");
+    if (single) begin
+      logic [15:0] offset = 16'(4 * (2 * bank + array));
+      int position = (first_bit < entry_width(array)) ? first_bit : second_bit;
+      cfg_read_register(ECC_LAST + offset, data);
+      if (syndrome_seen[array][position] < 0) begin
+        syndrome_seen[array][position] = int'(data[16:11]);
+      end else if (syndrome_seen[array][position] != int'(data[16:11])) begin
+        fail("ecc_syndrome", $sformatf("array %0d bit %0d gave syndrome %02h, earlier %02h", array, position,
+                                       data[16:11], syndrome_seen[array][position]));
+      end
+    end
+    for (int i = 0; i < extra_lookups; i++) begin
+      int agent = random.below(AGENTS);
+      logic [32:0] line = (i % 2 == 0) ? filled[random.below(filled.size())] :
+                                         make_line(24'hB0_0000 + 24'(i), set, bank);
+      wait_sent(agent, line);
+      case (i % 3)
+        0: void'(send_read(agent, line, random.sectors(), 1));
+        1: void'(send_eviction(agent, line, random.sectors()));
+        default: void'(send_read(agent, line, random.sectors(), 0));
+      endcase
+      drain("lookup after an error");
+    end
+    check_ecc_registers("ecc_written_back");
+  endtask
+
+  task automatic test_ecc();
+    int set = 10;
+    begin_run();
+    agents.round_trip_low = 2;
+    agents.round_trip_high = 8;
+
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int array = 0; array < 2; array++) begin
+        for (int i = 0; i < 3; i++) begin
+          ecc_case(bank, set, array, random.below(WAYS), random.below(entry_width(array)), 0, 0, 2);
+          set += 3;
+        end
+        ecc_case(bank, set, array, random.below(WAYS), entry_width(array), random.below(entry_width(array)), 1, 2);
+        set += 3;
+        ecc_case(bank, set, array, random.below(WAYS), 31, 31, 1, 1);
+        set += 3;
+      end
+    end
+
+    for (int array = 0; array < 2; array++) begin
+      for (int a = 0; a < 32; a++) begin
+        for (int b = a + 1; b < 32; b++) begin
+          if (syndrome_seen[array][a] >= 0 && syndrome_seen[array][a] == syndrome_seen[array][b]) begin
+            fail("ecc_syndrome", $sformatf("array %0d bits %0d and %0d share syndrome %02h", array, a, b,
+                                           syndrome_seen[array][a]));
+          end
+        end
+      end
+    end
+
+    // uncorrectable rows
+    ecc_case(0, 200, ARRAY_TAG, random.below(WAYS), 3, 17, 1, 6);
+    ecc_case(1, 201, ARRAY_PRESENCE, random.below(WAYS), 0, 29, 1, 6);
+    traffic = default_traffic();
+    traffic.set_base = 200;
+    traffic.set_count = 2;
+    traffic.set_stride = 1;
+    traffic.tag_count = 10;
+    run_requests(300, "traffic around untracked rows");
+
+    for (int b = 0; b < BANKS; b++) begin
+      for (int array = 0; array < 2; array++) begin
+        logic [15:0] offset = 16'(4 * (2 * b + array));
+        cfg_write_register(ECC_COUNT + offset, 32'hFFFF_FFFF);
+        cfg_write_register(ECC_LAST + offset, 32'h0);
+        model.clear_ecc(b, array);
+      end
+    end
+    check_ecc_registers("ecc_clear");
+
+    core_reset(CORE_RESET_CYCLES);
+    wait_ready();
+    traffic = default_traffic();
+    traffic.set_base = 200;
+    traffic.set_count = 2;
+    traffic.set_stride = 1;
+    run_requests(200, "rows after a core reset");
+  endtask
+
+  task automatic test_way_disable();
+    logic [7:0] masks [$] = '{8'h01, 8'h80, 8'h7F, 8'hFE, 8'h55, 8'h3C, 8'h00};
+    begin_run();
+    for (int round = 0; round < masks.size(); round++) begin
+      logic [7:0] mask0 = masks[round];
+      logic [7:0] mask1 = (round % 2 == 0) ? ~masks[round] : 8'(random.below(255));
+      if (mask1 == 8'hFF) begin
+        mask1 = 8'hEF;
+      end
+      drain("mask change");
+      write_way_disable(0, {24'h0, mask0});
+      write_way_disable(1, {24'(random.next()), mask1});
+      expect_register("way_disable_readback", WAY_DISABLE0, expected_way_disable[0]);
+      expect_register("way_disable_readback", WAY_DISABLE1, expected_way_disable[1]);
+      traffic = default_traffic();
+      traffic.rate = 80;
+      traffic.queue_limit = 3;
+      traffic.set_count = 5;
+      traffic.tag_count = 14;
+      traffic.set_base = 7 + round;
+      run_requests(350, "traffic under way disables");
+    end
+
+    for (int bank = 0; bank < 2; bank++) begin
+      drain("all-ones mask");
+      write_way_disable(bank, 32'h0000_00FF);
+      expect_register("way_disable_refused", bank == 0 ? WAY_DISABLE0 : WAY_DISABLE1, expected_way_disable[bank]);
+      expect_register("way_disable_flag", STATUS, 32'h1);
+      traffic = default_traffic();
+      traffic.bank = bank;
+      traffic.rate = 80;
+      traffic.set_count = 3;
+      traffic.tag_count = 16;
+      run_requests(300, "traffic after a refused mask");
+      cfg_write_register(STATUS, 32'h0);
+      expect_register("status_write_zero", STATUS, 32'h1);
+      cfg_write_register(STATUS, 32'h1);
+      expect_register("status_clear", STATUS, 32'h0);
+    end
+    drain("masks off");
+    write_way_disable(0, 32'h0);
+    write_way_disable(1, 32'h0);
+  endtask
+
+  task automatic check_writable(string check);
+    expect_register(check, WAY_DISABLE0, expected_way_disable[0]);
+    expect_register(check, WAY_DISABLE1, expected_way_disable[1]);
+    expect_register(check, ERR_INJECT, expected_inject);
+    expect_register(check, STATUS, 32'h0);
+  endtask
+
+  task automatic send_bad_ack(logic [2:0] agent, logic [2:0] slice, int entry, logic [52:0] tail);
+    ack_t ack;
+    ack.flit = {agent, slice, 5'(entry), tail};
+    ack.line = '0;
+    ack.bad = 1;
+    ack.earliest = cycle;
+    network.add(ack);
+    dropped_expected++;
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [15:0] unmapped [$] = '{16'h0014, 16'h0018, 16'h001C, 16'h0048, 16'h004C, 16'h0080, 16'h0100, 16'h0104,
+                                  16'h1000, 16'h8004, 16'h8040, 16'hFFFC};
+    logic [32:0] filled [$];
+    logic [32:0] victim;
+    request_t held_request;
+    int entry;
+    begin_run();
+
+    expect_register("reset_value", WAY_DISABLE0, 32'h0);
+    expect_register("reset_value", WAY_DISABLE1, 32'h0);
+    expect_register("reset_value", STATUS, 32'h0);
+    expect_register("reset_value", ERR_INJECT, 32'h0);
+    expect_register("reset_value", BIQ_LEVEL, 32'h0);
+    expect_register("reset_value", ACK_DROPPED, 32'h0);
+    check_ecc_registers("reset_value");
+
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] value = 32'(random.next());
+      if (value[7:0] == 8'hFF) begin
+        value[0] = 1'b0;
+      end
+      write_way_disable(i % 2, value);
+      expect_register("way_disable_readback", i % 2 == 0 ? WAY_DISABLE0 : WAY_DISABLE1,
+                      expected_way_disable[i % 2]);
+      value = 32'(random.next()) & ~32'h1;
+      cfg_write_register(ERR_INJECT, value);
+      expected_inject = value & 32'h0001_FFFF;
+      expect_register("err_inject_readback", ERR_INJECT, expected_inject);
+    end
+    cfg_write_register(ERR_INJECT, 32'h1);
+    expect_register("err_inject_readback", ERR_INJECT, 32'h1);
+    cfg_write_register(ERR_INJECT, 32'h0);
+    expected_inject = 32'h0;
+
+    write_way_disable(1, 32'h0000_00FF);
+    expect_register("way_disable_refused", WAY_DISABLE1, expected_way_disable[1]);
+    expect_register("way_disable_flag", STATUS, 32'h1);
+    cfg_write_register(STATUS, 32'hFFFF_FFFE);
+    expect_register("status_write_zero", STATUS, 32'h1);
+    cfg_write_register(STATUS, 32'h1);
+    expect_register("status_clear", STATUS, 32'h0);
+
+    cfg_write_register(SLICE_INFO, 32'hFFFF_FFFF);
+    check_slice_info("slice_info_read_only");
+    foreach (unmapped[i]) begin
+      expect_register("unmapped_read", unmapped[i], 32'h0);
+      cfg_write_register(unmapped[i], 32'(random.next()));
+    end
+    check_writable("unmapped_write");
+    check_slice_info("unmapped_write");
+
+    // back-to-back accesses with no idle cycle between them
+    for (int i = 0; i < 24; i++) begin
+      int bank = random.below(2);
+      if (i % 3 == 0) begin
+        write_way_disable(bank, {24'h0, 8'(random.below(255))});
+      end else if (i % 3 == 1) begin
+        expect_register("back_to_back", bank == 0 ? WAY_DISABLE0 : WAY_DISABLE1, expected_way_disable[bank]);
+      end else begin
+        check_slice_info("back_to_back");
+      end
+    end
+    write_way_disable(0, 32'h0);
+    write_way_disable(1, 32'h0);
+
+    // dropped acknowledgments
+    send_bad_ack(3'd0, 3'(slice_id), 0, '0);
+    send_bad_ack(3'd1, 3'(slice_id), depth - 1, '0);
+    send_bad_ack(3'd6, 3'(slice_id), 2, '0);
+    send_bad_ack(3'd7, 3'(slice_id), 3, '0);
+    send_bad_ack(3'd2, 3'(slice_id), 31, '0);
+    send_bad_ack(3'd2, slice_id ^ 3'd5, 1, '0);
+    cycles(60);
+    expect_register("ack_dropped", ACK_DROPPED, 32'(dropped_expected));
+
+    // one held victim
+    fill_set(0, 33, WAYS, 24'hC0_0000, filled);
+    network.hold_acks = 1;
+    age_limit = 1_000_000;
+    void'(send_read(5, make_line(24'hC1_0000, 33, 0), 4'b1000, 0));
+    while (scoreboard.probes == 0 || model.queue.size() == 0 || model.queue[0].unprobed != '0) begin
+      @(core_edge_done);
+    end
+    victim = model.queue[0].line;
+    entry = model.queue[0].entry;
+    for (int a = 0; a < AGENTS; a++) begin
+      if (!agents_of(model.queue[0].presence)[a]) begin
+        send_bad_ack(3'(a), 3'(slice_id), entry, '0);
+        break;
+      end
+    end
+    for (int a = 0; a < AGENTS; a++) begin
+      if (agents_of(model.queue[0].presence)[a]) begin
+        send_bad_ack(3'(a), slice_id ^ 3'd1, entry, '0);
+        send_bad_ack(3'(a), 3'(slice_id), entry, 53'h1 << (33 + random.below(20)));
+        send_bad_ack(3'(a), 3'(slice_id), entry, 53'h1 << random.below(33));
+      end
+    end
+    held_request = make_request(OP_READ_SHARED, 4, 4'b0001, victim);
+    wait_sent(4, victim);
+    agents.begin_read(4, victim);
+    offer(held_request, 1);
+    cycles(200);
+    cfg_read_register(BIQ_LEVEL, data);
+    if (data[7:0] != 8'd1 || data[15:8] == 8'd0) begin
+      fail("biq_level", $sformatf("BIQ_LEVEL reads %08h with one victim waiting", data));
+    end
+    if (!scoreboard.outstanding.exists(int'(held_request.tid))) begin
+      fail("biq_hold", "a lookup of a queued victim was answered before its acknowledgment");
+    end
+    expect_register("ack_dropped", ACK_DROPPED, 32'(dropped_expected));
+    network.hold_acks = 0;
+    drain("held victim");
+    age_limit = 2000;
+    cfg_read_register(BIQ_LEVEL, data);
+    if (data[7:0] != 8'd0 || data[15:8] == 8'd0) begin
+      fail("biq_level", $sformatf("BIQ_LEVEL reads %08h after the victim retired", data));
+    end
+    cfg_write_register(BIQ_LEVEL, 32'h0);
+    expect_register("biq_level_clear", BIQ_LEVEL, 32'h0);
+    cfg_write_register(ACK_DROPPED, 32'h0);
+    dropped_expected = 0;
+    expect_register("ack_dropped_clear", ACK_DROPPED, 32'h0);
+  endtask
+
+  task automatic test_resets();
+    begin_run();
+    agents.round_trip_low = 2;
+    agents.round_trip_high = 24;
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] data;
+      logic [31:0] value;
+      bit completed;
+
+      // core reset in mid-traffic
+      traffic = default_traffic();
+      traffic.rate = 70;
+      traffic.queue_limit = 3;
+      traffic_on = 1;
+      cycles(300 + random.below(500));
+      if (round % 2 == 0) begin
+        fork
+          begin
+            realtime started = $realtime;
+            cfg_access(1'b0, SLICE_INFO, 32'h0, data, completed);
+            if (!completed || data != slice_info_value()) begin
+              fail("cfg_across_core_reset", $sformatf("SLICE_INFO read started at %0t reads %08h at %0t, rst_core_n %0t to %0t",
+                                                      started, data, $realtime, core_reset_start, core_reset_end));
+            end
+          end
+          begin
+            #(cfg_period_ns * real'(random.below(3)));
+            core_reset(round == 0 ? CORE_RESET_CYCLES : CORE_RESET_CYCLES + random.below(30));
+          end
+        join
+      end else begin
+        value = 32'(random.next()) & 32'h0001_FFFE;
+        @(posedge clk_cfg);
+        #(cfg_period_ns * 0.1);
+        fork
+          core_reset(round == 1 ? CORE_RESET_CYCLES : 40);
+          begin
+            if (round == 3) begin
+              #(cfg_period_ns);
+            end else begin
+              #(period_ns * real'(CORE_RESET_CYCLES + 1));
+            end
+            cfg_write_register(ERR_INJECT, value);
+            if (!core_ready) begin
+              fail("cfg_during_init", "a register write made around rst_core_n completed before initialization ended");
+            end
+          end
+        join
+        expected_inject = value;
+        expect_register("cfg_after_core_reset", ERR_INJECT, value);
+      end
+      if (round == 3) begin
+        cycles(60 + random.below(100));
+        core_reset(CORE_RESET_CYCLES);
+      end
+      wait_ready();
+      cycles(300);
+
+      // register port reset in mid-traffic
+      value = 32'(random.next()) & 32'h0001_FFFE;
+      fork
+        cfg_access(1'b1, ERR_INJECT, value, data, completed);
+        begin
+          repeat (random.below(6)) @(posedge clk_cfg);
+          cfg_reset(CFG_RESET_CYCLES + (round == 0 ? 0 : random.below(4)));
+        end
+      join
+      check_slice_info("cfg_after_cfg_reset");
+      cfg_read_register(ERR_INJECT, data);
+      if (data != value && data != expected_inject) begin
+        fail("cfg_after_cfg_reset", $sformatf("ERR_INJECT reads %08h, written %08h, held %08h before", data, value,
+                                              expected_inject));
+      end
+      expected_inject = data;
+      cycles(200);
+    end
+    drain("reset rounds");
+
+    // rst_core_n across a register transfer
+    for (int k = 0; k < 64; k++) begin
+      logic [31:0] data;
+      logic [31:0] value = 32'(random.next()) & 32'h0001_FFFE;
+      bit write = k >= 32;
+      int step = k % 32;
+      bit completed;
+      realtime started;
+      traffic = default_traffic();
+      traffic_on = 1;
+      cycles(50 + random.below(50));
+      fork
+        begin
+          started = $realtime;
+          cfg_access(write, write ? ERR_INJECT : SLICE_INFO, value, data, completed);
+        end
+        begin
+          wait (cfg_busy);
+          repeat (step / 4) @(posedge clk_cfg);
+          #(cfg_period_ns * (0.02 + 0.25 * real'(step % 4) + 0.2 * real'(random.below(1000)) / 1000.0));
+          core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      if (!write && (!completed || data != slice_info_value())) begin
+        fail("cfg_across_core_reset", $sformatf("SLICE_INFO read raised at %0t reads %08h at %0t, rst_core_n %0t to %0t",
+                                                started, data, acknowledged_at, core_reset_start, core_reset_end));
+      end
+      wait_ready();
+      if (write) begin
+        // a write acknowledged before rst_core_n fell is complete, and the reset then clears it
+        logic [31:0] expected = (acknowledged_at < core_reset_start) ? 32'h0 : value;
+        cfg_read_register(ERR_INJECT, data);
+        if (data != expected) begin
+          fail("cfg_across_core_reset", $sformatf("ERR_INJECT write of %08h raised at %0t, acknowledged at %0t, rst_core_n %0t to %0t, reads %08h after initialization",
+                                                  value, started, acknowledged_at, core_reset_start, core_reset_end, data));
+        end
+        expected_inject = data;
+      end
+    end
+    drain("reset sweep");
+  endtask
+
+  // rst_cfg_n across a register transfer
+  task automatic cfg_reset_during_transfer(int k, bit write, logic [15:0] address, bit core_initializing);
+    logic [31:0] value = {24'h0, 8'(random.below(255))};
+    logic [31:0] previous = (address == WAY_DISABLE0) ? expected_way_disable[0] : expected_way_disable[1];
+    logic [31:0] data;
+    logic [31:0] other_value;
+    bit completed;
+    fork
+      cfg_access(write, address, value, data, completed);
+      begin
+        wait (cfg_busy);
+        if (k == 0) begin
+          #(cfg_period_ns * (0.05 + 0.4 * real'(random.below(1000)) / 1000.0));
+        end else begin
+          repeat (k) @(posedge clk_cfg);
+          #(cfg_period_ns * (0.05 + 0.9 * real'(random.below(1000)) / 1000.0));
+        end
+        cfg_reset_assert();
+        repeat (CFG_RESET_CYCLES) begin
+          @(negedge clk_cfg);
+          cfg_fields_junk();
+          @(posedge clk_cfg);
+        end
+        #(cfg_period_ns * (0.05 + 0.3 * real'(random.below(1000)) / 1000.0));
+        rst_cfg_n = 1'b1;
+      end
+    join
+    if (completed && !write && data != previous) begin
+      fail("cfg_reset_read", $sformatf("read of %04h ahead of the reset gave %08h, expected %08h", address, data,
+                                       previous));
+    end
+    other_value = 32'(random.next()) & 32'h0001_FFFE;
+    cfg_write_register(ERR_INJECT, other_value);
+    expected_inject = other_value;
+    expect_register("cfg_reset_clean_access", ERR_INJECT, other_value);
+    check_slice_info("cfg_reset_clean_access");
+    for (int bank = 0; bank < 2; bank++) begin
+      logic [15:0] register = bank == 0 ? WAY_DISABLE0 : WAY_DISABLE1;
+      cfg_read_register(register, data);
+      if (write && register == address && (data == value || data == previous)) begin
+        expected_way_disable[bank] = data;
+        model.set_disabled(bank, data[7:0]);
+      end else if (data != expected_way_disable[bank]) begin
+        fail("cfg_reset_corruption", $sformatf("k %0d %s: register %04h reads %08h, expected %08h%s", k,
+                                               write ? "write" : "read", register, data, expected_way_disable[bank],
+                                               register == address ? $sformatf(" or %08h", value) : ""));
+      end
+    end
+    expect_register("cfg_reset_corruption", STATUS, 32'h0);
+    if (core_initializing) begin
+      wait_ready();
+    end
+  endtask
+
+  task automatic test_reset_cfg_xfer();
+    begin_run(1);
+    for (int k = 0; k < 12; k++) begin
+      cfg_reset_during_transfer(k, k % 3 != 2, k % 2 == 0 ? WAY_DISABLE0 : WAY_DISABLE1, 0);
+    end
+
+    // transfers deferred by initialization
+    for (int k = 0; k < 38; k++) begin
+      fork
+        core_reset(CORE_RESET_CYCLES);
+      join
+      expected_way_disable[0] = '0;
+      expected_way_disable[1] = '0;
+      model.set_disabled(0, 8'h0);
+      model.set_disabled(1, 8'h0);
+      cycles(random.below(40));
+      cfg_reset_during_transfer(k, 1'b1, WAY_DISABLE1, 1);
+    end
+    drain("deferred transfers");
+    write_way_disable(0, 32'h0);
+    write_way_disable(1, 32'h0);
+
+    // both resets together
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] data;
+      bit completed;
+      traffic = default_traffic();
+      traffic.rate = 80;
+      traffic.queue_limit = 3;
+      traffic_on = 1;
+      cycles(400 + random.below(300));
+      fork
+        cfg_access(1'b1, ERR_INJECT, 32'h0000_0A50, data, completed);
+        begin
+          wait (cfg_busy);
+          repeat (random.below(4)) @(posedge clk_cfg);
+          #(cfg_period_ns * 0.3);
+          rst_core_n = 1'b0;
+          fabric_reset();
+          cfg_reset_assert();
+          fork
+            begin
+              #(period_ns * real'(CORE_RESET_CYCLES));
+              rst_core_n = 1'b1;
+            end
+            begin
+              repeat (CFG_RESET_CYCLES) begin
+                @(negedge clk_cfg);
+                cfg_fields_junk();
+                @(posedge clk_cfg);
+              end
+              #(cfg_period_ns * 0.2);
+              rst_cfg_n = 1'b1;
+            end
+          join
+        end
+      join
+      check_slice_info("cfg_after_both_resets");
+      expect_register("cfg_after_both_resets", WAY_DISABLE0, 32'h0);
+      expect_register("cfg_after_both_resets", WAY_DISABLE1, 32'h0);
+      expect_register("cfg_after_both_resets", STATUS, 32'h0);
+      cfg_read_register(ERR_INJECT, data);
+      if (data != 32'h0 && data != 32'h0000_0A50) begin
+        fail("cfg_after_both_resets", $sformatf("ERR_INJECT reads %08h, expected 0 or 00000a50", data));
+      end
+      expected_inject = data;
+      wait_ready();
+      cycles(300);
+      drain("both resets");
+    end
+    run_requests(400, "after the reset sweep");
+  endtask
+
+endmodule

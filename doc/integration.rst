@@ -67,7 +67,7 @@ Reset sequencing
 
 ``rst_core_n`` belongs to the coherent fabric. It must be asserted together with the resets of the home node, the probe network and every agent's coherent cache, and held for at least 8 ``clk_core`` cycles. After it is released, the slice initializes its arrays and raises ``hn_req_ready`` 256 to 270 cycles later. It then pulses ``prb_rx_credit`` eight times, and the network may return probe credits only after the first of these pulses.
 
-``rst_cfg_n`` clears only the register port side and must be held for at least 4 ``clk_cfg`` cycles. The two resets may be asserted in any order and at any time. A register access pending across a core reset is performed after initialization.
+``rst_cfg_n`` clears only the register port side and must be held for at least 4 ``clk_cfg`` cycles. The two resets may be asserted in any order and at any time. A register access made during a core reset is performed after initialization. One in flight when the core reset starts may instead have been performed just before it, so a write racing a core reset must be repeated.
 
 Rules for the environment
 -------------------------

@@ -370,7 +370,7 @@ Order
    * - a register write of a way disable mask and a lookup
      - the new mask applies to lookups read at least three ``clk_core`` cycles after the write completes on the core side; which of the lookups in flight at that time see it is free
    * - a register access and ``rst_core_n``
-     - an access pending when the core reset starts, or made during it, is performed after initialization ends
+     - an access made during the core reset or initialization is performed after initialization ends; an access in flight when the core reset starts is either performed before it, when a write is then cleared by the reset, or performed after initialization
    * - a register write that clears a counter or a last-error register, and an event of that register in the same cycle
      - the event is counted or recorded after the clear
    * - a write of ``BIQ_LEVEL``

@@ -1572,10 +1572,12 @@ module sf_slice_tb;
       end
       wait_ready();
       if (write) begin
-        // a write acknowledged before rst_core_n fell is complete, and the reset then clears it
+        // a write acknowledged before rst_core_n fell is complete, and the reset then clears it; one still in
+        // flight when the reset starts is either performed before it and cleared, or performed after initialization
         logic [31:0] expected = (acknowledged_at < core_reset_start) ? 32'h0 : value;
+        bit either = acknowledged_at >= core_reset_start;
         cfg_read_register(ERR_INJECT, data);
-        if (data != expected) begin
+        if (data != expected && !(either && data == 32'h0)) begin
           fail("cfg_across_core_reset", $sformatf("ERR_INJECT write of %08h raised at %0t, acknowledged at %0t, rst_core_n %0t to %0t, reads %08h after initialization",
                                                   value, started, acknowledged_at, core_reset_start, core_reset_end, data));
         end

@@ -1,0 +1,1 @@
+/u_state_gate/,/gated_clk/s/ | reset)/)/

@@ -1,0 +1,1 @@
+/credits_owed <= 4'd8;/d

@@ -7,6 +7,8 @@ export TMPDIR ?= /tmp
 all: bench
 
 -include flow/flow.mk
+-include flow/backend.mk
+-include flow/checks.mk
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench

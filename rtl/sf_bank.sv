@@ -161,6 +161,10 @@ module sf_bank #(
   logic             pres_lo_write_clk;
   logic             pres_hi_write_clk;
   logic             inject;
+  logic [30:0]      flip_pattern;
+  logic [30:0]      inject_flip;
+  logic [7:0]       inject_tag_way;
+  logic [7:0]       inject_presence_way;
   logic [7:0][30:0] encoded_tag;
   logic [7:0][29:0] encoded_presence;
   logic             e6_write;
@@ -558,19 +562,32 @@ module sf_bank #(
     .new_presence  (merged_presence)
   );
 
+  // injection pattern
+  // decoded into local flops a cycle ahead, so that the register block's fields do not reach the
+  // 496 entry bits through the E5-E6 path; sf_regs holds the armed bit back for that cycle
+  for (genvar i = 0; i < 31; i++) begin : g_flip
+    assign flip_pattern[i] = (inject_bit_a == 5'(i)) | (inject_double & (inject_bit_b == 5'(i)));
+  end
+
+  always_ff @(posedge clk) begin
+    inject_flip <= flip_pattern;
+    for (int w = 0; w < 8; w++) begin
+      inject_tag_way[w] <= ~inject_array & (inject_way == 3'(w));
+      inject_presence_way[w] <= inject_array & (inject_way == 3'(w));
+    end
+  end
+
   assign inject = e5_write & inject_armed;
 
   sf_bank_encode u_encode (
-    .tag_entry     (merged_tag_entry),
-    .presence      (merged_presence),
-    .inject        (inject),
-    .inject_array  (inject_array),
-    .inject_way    (inject_way),
-    .inject_bit_a  (inject_bit_a),
-    .inject_bit_b  (inject_bit_b),
-    .inject_double (inject_double),
-    .tag_code      (encoded_tag),
-    .presence_code (encoded_presence)
+    .tag_entry           (merged_tag_entry),
+    .presence            (merged_presence),
+    .inject              (inject),
+    .inject_flip         (inject_flip),
+    .inject_tag_way      (inject_tag_way),
+    .inject_presence_way (inject_presence_way),
+    .tag_code            (encoded_tag),
+    .presence_code       (encoded_presence)
   );
 
   sf_clock_gate u_tag_lo_write_gate (

@@ -67,6 +67,7 @@ module sf_regs #(
   logic        inject_clk;
   logic        inject_armed_bit;
   logic        inject_bank;
+  logic        inject_written;
 
   logic [31:0] ecc_count_word [2][2];
   logic [31:0] ecc_last_word [2][2];
@@ -219,8 +220,17 @@ module sf_regs #(
     end
   end
 
-  assign inject_armed[0] = inject_armed_bit & ~inject_bank;
-  assign inject_armed[1] = inject_armed_bit & inject_bank;
+  // the banks decode the fields into flops first, so the armed bit reaches them a cycle after a write
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      inject_written <= 1'b0;
+    end else begin
+      inject_written <= write_inject;
+    end
+  end
+
+  assign inject_armed[0] = inject_armed_bit & ~inject_bank & ~inject_written;
+  assign inject_armed[1] = inject_armed_bit & inject_bank & ~inject_written;
 
   // per bank registers
   for (genvar b = 0; b < 2; b++) begin : g_bank

@@ -1,5 +1,5 @@
 module sf_slice #(
-  parameter int BIQ_DEPTH = 24
+  parameter int BIQ_DEPTH = 28
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -15,3 +15,43 @@ bench:
 
 model:
 	bash model/run.sh
+
+# no shape above M7
+upper-metal:
+	$(PYTHON_EXE) scripts/check_upper_metal.py --gds build/views/sf_slice.gds --lef build/views/sf_slice.lef
+
+test-upper-metal:
+	@mkdir -p build/tests
+	$(PYTHON_EXE) tests/cases/upper_metal_gds.py build/tests/upper_metal_bad.gds
+	@if $(PYTHON_EXE) scripts/check_upper_metal.py --gds build/tests/upper_metal_bad.gds \
+	        --lef tests/cases/upper_metal_bad.lef > build/tests/upper_metal.log 2>&1; then \
+	    cat build/tests/upper_metal.log; echo "test-upper-metal: shapes on V7 and M8 passed"; exit 1; \
+	fi
+	@cat build/tests/upper_metal.log
+	@test $$(grep -c "^FAIL" build/tests/upper_metal.log) -eq 2
+	@echo "test-upper-metal: shapes on V7 and M8 failed as expected"
+
+# continuous integration
+CI_STEPS := bench test-platform test-upper-metal test-flow-checks test-check-floorplan \
+	reset-xcheck test-reset-xcheck ci-flow scan-shift-placed test-scan-shift-placed
+
+scan-shift-placed:
+	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=build/sf_slice/placed.odb
+
+test-scan-shift-placed:
+	$(MAKE) --no-print-directory test-scan-shift CHECK_NETLIST=build/sf_slice/placed.odb
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# layout picture
+picture-%:
+	DB=build/sf_slice/$*.odb DUMP=build/sf_slice/$*.dump openroad -no_init -exit scripts/layout_dump.tcl > build/sf_slice/logs/picture_$*.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py --dump build/sf_slice/$*.dump --png runs/$*.png

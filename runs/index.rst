@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow on the committed sources of its commit. Timing is at the SS corner in ``func`` with scan cells, clock gates, 5% derates and 30 ps uncertainty; before the clock tree the clocks are ideal. Hold is not repaired before the clock tree, so it is given only from the tree on. Overflow is global routing overflow and DRC the detailed router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - placed instances
+   * - `r01 <r01_first_placement.rst>`_
+     - 2613faa
+     - placement
+     - +11.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,643 (synthesis, ``BIQ_DEPTH`` 24)
+     - 43,970
+   * - `r02 <r02_queue_depth.rst>`_
+     - 5e79ab9
+     - placement
+     - +4.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,862 (synthesis, ``BIQ_DEPTH`` 28)
+     - 45,335

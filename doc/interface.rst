@@ -329,13 +329,15 @@ The slice depends on the following rules. The testbench's models follow them, an
    * - acknowledge every probe
      - An agent acknowledges every probe, whether or not it holds the line, and waits for nothing but the cases below.
    * - fill in flight
-     - An agent with a read of the probed line outstanding, whose response the home node has already received, acknowledges after the fill has landed and the probed sectors are dropped.
+     - An agent with a read of the probed line outstanding, whose response the home node has already received, acknowledges after the fill of that read has landed and the probed sectors are dropped as it lands. It sends no other read of the line before it has acknowledged.
    * - read held in the slice
      - An agent with a read of the probed line outstanding, whose response the home node has not received, drops the probed sectors and acknowledges at once. The home node answers the agent's question whether that response has arrived. The fill that follows installs only sectors that the new lookup has recorded.
    * - modified data first
-     - An agent that holds modified data of a probed sector acknowledges only after the home node has accepted that data. The home node orders such data ahead of later reads of the line, and accepts it even while a lookup of the line is held in the slice.
+     - An agent that holds modified data of a line sends no acknowledgment, eviction notice or read of that line until the home node has accepted the data. The home node orders such data ahead of later reads of the line, and accepts it even while a lookup of the line is held in the slice.
    * - eviction before read
-     - An agent sends no read of a sector until its eviction notice for that sector has been answered, so a notice and a later read of the same agent never pass each other.
+     - An agent sends no read of a sector until its eviction notice for that sector has been answered, so a notice and a later read of the same agent never pass each other. It sends no eviction notice for a line while it has a read of that line outstanding.
+   * - point-to-point order
+     - Fills and invalidations from the home node to one agent arrive in the order sent, and so do one agent's modified data and invalidation responses to the home node.
    * - fabric reset
      - ``rst_core_n`` is asserted together with the resets of the home node, the probe network and every agent's coherent cache, so no agent holds a line and no acknowledgment is outstanding across it.
    * - credits after reset

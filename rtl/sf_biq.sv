@@ -31,6 +31,16 @@ module sf_biq #(
   output logic [7:0]       occupancy
 );
 
+  // lowest set bit by a log-depth prefix OR, since the carry chain of x & (~x + 1) set the probe pick's timing
+  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] bits);
+    logic [DEPTH-1:0] below;
+    below = bits << 1;
+    for (int span = 1; span < DEPTH; span = span * 2) begin
+      below = below | (below << span);
+    end
+    lowest = bits & ~below;
+  endfunction
+
   function automatic logic [4:0] index_of(input logic [DEPTH-1:0] select);
     index_of = '0;
     for (int e = 0; e < DEPTH; e++) begin
@@ -116,7 +126,7 @@ module sf_biq #(
 
   // free entry
   assign free = ~occupied;
-  assign insert_select = free & (~free + DEPTH'(1));
+  assign insert_select = lowest(free);
   assign insert_index = index_of(insert_select);
 
   // address match for the conflict tracker
@@ -149,7 +159,7 @@ module sf_biq #(
   end
 
   assign masked_due = has_due & priority_mask;
-  assign grant = |masked_due ? (masked_due & (~masked_due + DEPTH'(1))) : (has_due & (~has_due + DEPTH'(1)));
+  assign grant = |masked_due ? lowest(masked_due) : lowest(has_due);
   assign entry_probe = |has_due;
   assign choose = entry_probe & probe_ready;
   assign send_new = ~entry_probe & ~chosen_valid & insert & probe_ready;

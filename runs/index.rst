@@ -36,3 +36,13 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - not run
      - 5,862 (synthesis, ``BIQ_DEPTH`` 28)
      - 45,335
+   * - `r03 <r03_lowest_entry_pick.rst>`_
+     - 28ce40b
+     - placement
+     - +0.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,838 (synthesis, ``BIQ_DEPTH`` 28)
+     - 45,153

@@ -15,6 +15,7 @@ package sf_network_pkg;
     int ack_credit_delay = 2;
     bit hold_credits = 0;
     bit hold_acks = 0;
+    int hold_agent = -1;
 
     bit enabled;
     longint unsigned credit_due [$];
@@ -107,7 +108,7 @@ package sf_network_pkg;
         return;
       end
       for (int i = 0; i < waiting.size() && waiting[i].earliest <= edge_cycle; i++) begin
-        if (hold_acks && !waiting[i].bad) begin
+        if ((hold_acks || int'(waiting[i].flit.agent) == hold_agent) && !waiting[i].bad) begin
           continue;
         end
         void'(ack_credit_ready.pop_front());

@@ -81,7 +81,14 @@ package sf_ref_pkg;
     bit last_ambiguous;
     int last_set;
     int last_way;
+    logic [5:0] last_syndrome;
   } ecc_record_t;
+
+  // parity-check columns of data bits 0 to 24, the presence code taking the first 24
+  localparam logic [5:0] DATA_COLUMNS [25] = '{
+    6'd7, 6'd11, 6'd13, 6'd14, 6'd19, 6'd21, 6'd22, 6'd25, 6'd26, 6'd28, 6'd35, 6'd37, 6'd38, 6'd41, 6'd42, 6'd44,
+    6'd49, 6'd50, 6'd52, 6'd56, 6'd31, 6'd47, 6'd55, 6'd59, 6'd61
+  };
 
   function automatic logic [23:0] spread(logic [3:0] sectors, logic [5:0] agents);
     logic [23:0] bits;
@@ -110,6 +117,15 @@ package sf_ref_pkg;
     return (array == ARRAY_TAG) ? 31 : 30;
   endfunction
 
+  // parity-check column of an entry bit
+  function automatic logic [5:0] column_of(int array, int position);
+    int data_width = entry_width(array) - 6;
+    if (position < data_width) begin
+      return DATA_COLUMNS[position];
+    end
+    return 6'd1 << (position - data_width);
+  endfunction
+
   function automatic bit field_check_fails(request_t request);
     return request.opcode > OP_EVICT || request.agent > 3'd5 || request.sectors == 4'd0 ||
            request.reserved != '0;
@@ -132,6 +148,7 @@ package sf_ref_pkg;
     bit valid [BANKS][SETS][WAYS];
     logic [23:0] presence [BANKS][SETS][WAYS];
     int unsigned error_bits [BANKS][SETS][2][WAYS];
+    logic [5:0] error_syndrome [BANKS][SETS][2][WAYS];
     int unsigned pointer [BANKS];
     logic [7:0] disabled [BANKS];
     injection_t injection;
@@ -151,6 +168,8 @@ package sf_ref_pkg;
             presence[b][s][w] = '0;
             error_bits[b][s][ARRAY_TAG][w] = 0;
             error_bits[b][s][ARRAY_PRESENCE][w] = 0;
+            error_syndrome[b][s][ARRAY_TAG][w] = '0;
+            error_syndrome[b][s][ARRAY_PRESENCE][w] = '0;
           end
         end
         pointer[b] = 0;
@@ -165,7 +184,7 @@ package sf_ref_pkg;
 
     function automatic void clear_ecc(int bank, int array);
       ecc[bank][array] = '{corrected: 0, uncorrectable: 0, last_valid: 0, last_uncorrectable: 0,
-                           last_ambiguous: 0, last_set: 0, last_way: 0};
+                           last_ambiguous: 0, last_set: 0, last_way: 0, last_syndrome: '0};
     endfunction
 
     function automatic void set_disabled(int bank, logic [7:0] mask);
@@ -250,6 +269,7 @@ package sf_ref_pkg;
         ecc[bank][array].last_set = set;
         ecc[bank][array].last_uncorrectable = double_errors > 0;
         ecc[bank][array].last_way = (double_errors > 0) ? double_way : single_way;
+        ecc[bank][array].last_syndrome = error_syndrome[bank][set][array][ecc[bank][array].last_way];
         ecc[bank][array].last_ambiguous = (double_errors > 0) ? double_errors > 1 : single_errors > 1;
         uncorrectable |= double_errors > 0;
         correctable |= single_errors > 0;
@@ -282,9 +302,11 @@ package sf_ref_pkg;
     // write-back with injection
     local function automatic bit write_back(int bank, int set);
       int flips = 0;
+      logic [5:0] syndrome = '0;
       for (int array = 0; array < 2; array++) begin
         for (int w = 0; w < WAYS; w++) begin
           error_bits[bank][set][array][w] = 0;
+          error_syndrome[bank][set][array][w] = '0;
         end
       end
       if (!injection.armed || injection.bank != bank) begin
@@ -292,12 +314,15 @@ package sf_ref_pkg;
       end
       if (injection.first_bit < entry_width(injection.array)) begin
         flips++;
+        syndrome ^= column_of(injection.array, injection.first_bit);
       end
       if (injection.both && injection.second_bit != injection.first_bit &&
           injection.second_bit < entry_width(injection.array)) begin
         flips++;
+        syndrome ^= column_of(injection.array, injection.second_bit);
       end
       error_bits[bank][set][injection.array][injection.way] = flips;
+      error_syndrome[bank][set][injection.array][injection.way] = syndrome;
       injection.armed = 0;
       return 1;
     endfunction

@@ -143,6 +143,7 @@ module sf_slice_tb;
   logic [31:0] expected_way_disable [2] = '{32'h0, 32'h0};
   logic [31:0] expected_inject = 32'h0;
   int syndrome_seen [2][32];
+  int sweep_reader [WAYS];
 
   // clocks and run control
 
@@ -738,22 +739,29 @@ module sf_slice_tb;
           fail(check, $sformatf("ECC_COUNT bank %0d array %0d reads %08h, expected %0d uncorrectable %0d corrected",
                                 b, array, data, record.uncorrectable, record.corrected));
         end
-        cfg_read_register(ECC_LAST + offset, data);
-        if (data[31] != record.last_valid || (record.last_valid && data[17] != record.last_uncorrectable)) begin
-          fail(check, $sformatf("ECC_LAST bank %0d array %0d reads %08h, expected valid %0d uncorrectable %0d",
-                                b, array, data, record.last_valid, record.last_uncorrectable));
-        end else if (record.last_valid && !record.last_ambiguous &&
-                     (data[7:0] != 8'(record.last_set) || data[10:8] != 3'(record.last_way))) begin
-          fail(check, $sformatf("ECC_LAST bank %0d array %0d reads %08h, expected set %0d way %0d", b, array, data,
-                                record.last_set, record.last_way));
-        end
-        if (record.last_valid && data[16:11] == '0) begin
-          fail(check, $sformatf("ECC_LAST bank %0d array %0d reads %08h with a zero syndrome", b, array, data));
-        end
-        if (!record.last_valid && data != '0) begin
-          fail(check, $sformatf("ECC_LAST bank %0d array %0d reads %08h with no error recorded", b, array, data));
-        end
+        check_ecc_last(check, b, array);
       end
+    end
+  endtask
+
+  task automatic check_ecc_last(string check, int bank, int array);
+    ecc_record_t record = model.ecc[bank][array];
+    logic [31:0] data;
+    cfg_read_register(ECC_LAST + 16'(4 * (2 * bank + array)), data);
+    if (data[31] != record.last_valid || (record.last_valid && data[17] != record.last_uncorrectable)) begin
+      fail(check, $sformatf("ECC_LAST bank %0d array %0d reads %08h, expected valid %0d uncorrectable %0d",
+                            bank, array, data, record.last_valid, record.last_uncorrectable));
+    end else if (record.last_valid && !record.last_ambiguous &&
+                 (data[7:0] != 8'(record.last_set) || data[10:8] != 3'(record.last_way) ||
+                  data[16:11] != record.last_syndrome)) begin
+      fail(check, $sformatf("ECC_LAST bank %0d array %0d reads %08h, expected set %0d way %0d syndrome %02h", bank,
+                            array, data, record.last_set, record.last_way, record.last_syndrome));
+    end
+    if (record.last_valid && data[16:11] == '0) begin
+      fail(check, $sformatf("ECC_LAST bank %0d array %0d reads %08h with a zero syndrome", bank, array, data));
+    end
+    if (!record.last_valid && data != '0) begin
+      fail(check, $sformatf("ECC_LAST bank %0d array %0d reads %08h with no error recorded", bank, array, data));
     end
   endtask
 
@@ -1017,6 +1025,32 @@ module sf_slice_tb;
       end
     end
 
+    // same-set pairs at every spacing and edge parity
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int gap = 1; gap <= 8; gap++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          int set = 60 + 2 * gap + parity;
+          int first = random.below(AGENTS);
+          int second = (first + 1 + random.below(AGENTS - 1)) % AGENTS;
+          logic [3:0] sectors = random.sectors();
+          logic [32:0] line = make_line(24'h32_0000 + 24'(gap), set, bank);
+          longint unsigned target = scoreboard.accepted + 1;
+          drain("pair spacing");
+          while (int'(cycle % 2) == parity) begin
+            @(core_edge_done);
+          end
+          void'(send_read(first, line, sectors, random.chance(50)));
+          while (scoreboard.accepted < target) begin
+            @(core_edge_done);
+          end
+          cycles(gap - 1);
+          void'(send_read(second, line, 4'b1111, 0));
+          drain("pair spacing");
+          expect_last("pair_spacing", STATUS_HIT, spread(sectors, 6'd1 << first));
+        end
+      end
+    end
+
     traffic = default_traffic();
     traffic.rate = 90;
     traffic.queue_limit = 4;
@@ -1036,6 +1070,7 @@ module sf_slice_tb;
     longint unsigned full_cycle;
     longint unsigned read_responses;
     longint unsigned notice_tids [$];
+    longint unsigned lookup_tids [$];
     longint unsigned answered_before;
 
     network.initial_credits = 4;
@@ -1088,6 +1123,13 @@ module sf_slice_tb;
     for (int i = 0; i < 2; i++) begin
       void'(send_read(i, make_line(24'h60_0000 + 24'(i), sets[i][1], i), 4'b0010, 0));
     end
+
+    // lookups to sets without victims, back to back so that each bank takes one on either edge parity
+    for (int i = 0; i < 4; i++) begin
+      logic [32:0] line = make_line(24'h68_0000 + 24'(i), 230 + i, i / 2);
+      void'(send_read(i + 2, line, 4'b0100, 0));
+      lookup_tids.push_back(longint'(offers[offers.size() - 1].request.tid));
+    end
     for (int i = 0; i < 4; i++) begin
       int bank = i % 2;
       logic [32:0] line = make_line(24'h70_0000 + 24'(i), 200 + i, bank);
@@ -1103,6 +1145,12 @@ module sf_slice_tb;
       if (scoreboard.outstanding.exists(int'(notice_tids[i]))) begin
         fail("notice_passes", $sformatf("eviction notice tid %03h to a free set waits behind lookups with the queue full",
                                         notice_tids[i]));
+      end
+    end
+    foreach (lookup_tids[i]) begin
+      if (!scoreboard.outstanding.exists(int'(lookup_tids[i]))) begin
+        fail("lookup_without_entry", $sformatf("lookup tid %03h to a set without victims answered with the queue full",
+                                               lookup_tids[i]));
       end
     end
     if (scoreboard.status_count[STATUS_HIT] + scoreboard.status_count[STATUS_MISS] - answered_before !=
@@ -1130,6 +1178,12 @@ module sf_slice_tb;
     age_limit = 2000;
     note($sformatf("queue full at cycle %0d after %0d misses", full_cycle, tag_next));
 
+    for (int bank = 0; bank < 2; bank++) begin
+      check_queue_depth(bank, 180, 181);
+    end
+    check_entry_reuse(150, 152);
+    check_probe_selector(1, 170);
+
     // core reset with the queue full
     traffic = default_traffic();
     traffic.rate = 100;
@@ -1149,6 +1203,127 @@ module sf_slice_tb;
     age_limit = 2000;
     wait_ready();
     run_requests(600, "after reset with the queue full");
+  endtask
+
+  function automatic int outstanding_in(int bank);
+    int count = 0;
+    foreach (scoreboard.outstanding[tid]) begin
+      count += bank_of(scoreboard.outstanding[tid].request.line) == bank;
+    end
+    return count;
+  endfunction
+
+  // requests held behind two waiting victims fill the bank queue, which must refill to eight once the two oldest leave
+  task automatic check_queue_depth(int bank, int free_set, int held_set);
+    logic [32:0] first_victim;
+    logic [32:0] second_victim;
+    for (int w = 0; w < WAYS; w++) begin
+      void'(send_read(2, make_line(24'hF0_0000 + 24'(w), free_set, bank), 4'b0001, 0));
+      void'(send_read(5, make_line(24'hF1_0000 + 24'(w), held_set, bank), 4'b0001, 0));
+    end
+    drain("bank queue depth");
+    network.hold_acks = 1;
+    age_limit = 1_000_000;
+    void'(send_read(2, make_line(24'hF2_0000, free_set, bank), 4'b0010, 0));
+    void'(send_read(5, make_line(24'hF2_0001, held_set, bank), 4'b0010, 0));
+    while (!queue_settled(2)) begin
+      @(core_edge_done);
+    end
+    first_victim = model.queue[0].line;
+    second_victim = model.queue[1].line;
+
+    void'(send_read(4, first_victim, 4'b0001, 0));
+    void'(send_read(3, make_line(24'hF2_0002, free_set, bank), 4'b0001, 0));
+    void'(send_read(4, second_victim, 4'b0001, 0));
+    for (int i = 0; i < 4; i++) begin
+      void'(send_read(i, make_line(24'hF3_0000 + 24'(i), held_set, bank), 4'b0100, 0));
+    end
+    cycles(100);
+    network.hold_acks = 0;
+    network.hold_agent = 5;
+    while (outstanding_in(bank) != 5) begin
+      @(core_edge_done);
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      void'(send_read(i, make_line(24'hF3_0004 + 24'(i), held_set, bank), 4'b1000, 0));
+    end
+    cycles(100);
+    if (outstanding_in(bank) != 8) begin
+      fail("bank_queue_depth", $sformatf("bank %0d holds %0d waiting requests with more offered, its queue holds 8",
+                                         bank, outstanding_in(bank)));
+    end
+    network.hold_agent = -1;
+    drain("bank queue depth");
+    age_limit = 2000;
+  endtask
+
+  function automatic bit queue_settled(int size);
+    return offers.size() == 0 && scoreboard.outstanding.size() == 0 && model.queue.size() == size &&
+           (size == 0 || model.queue[size - 1].unprobed == '0);
+  endfunction
+
+  // every queue entry in turn is freed by its last acknowledgment and at once refilled by a victim that probes the same
+  // agent, while victims of agent 5, whose acknowledgments are held, keep the lower entries busy
+  task automatic check_entry_reuse(int held_set, int free_set);
+    int next_line = 0;
+    network.hold_agent = 5;
+    age_limit = 1_000_000;
+    for (int w = 0; w < WAYS; w++) begin
+      void'(send_read(5, make_line(24'hF4_0000 + 24'(w), held_set, 0), 4'b0001, 0));
+      void'(send_read(2, make_line(24'hF5_0000 + 24'(w), free_set, 1), 4'b0001, 0));
+    end
+    drain("entry reuse");
+
+    for (int entry = 0; entry < depth; entry++) begin
+      for (int i = 0; i < 2; i++) begin
+        void'(send_read(2, make_line(24'hF6_0000 + 24'(next_line++), free_set, 1), 4'b0001, 0));
+        while (!queue_settled(entry)) begin
+          @(core_edge_done);
+        end
+        cycles(4);
+      end
+      void'(send_read(5, make_line(24'hF7_0000 + 24'(next_line++), held_set, 0), 4'b0001, 0));
+      while (!queue_settled(entry + 1)) begin
+        @(core_edge_done);
+      end
+    end
+    expect_register("entry_reuse", ACK_DROPPED, 32'(dropped_expected));
+    expect_register("entry_reuse", BIQ_LEVEL, 32'(depth), 32'h0000_00FF);
+
+    network.hold_agent = -1;
+    drain("entry reuse");
+    age_limit = 2000;
+  endtask
+
+  // victims shared by all six agents fill every queue entry while probe credits are held, so that each entry later
+  // sends a probe to every agent through the probe selector
+  task automatic check_probe_selector(int bank, int set);
+    for (int w = 0; w < WAYS; w++) begin
+      for (int a = 0; a < AGENTS; a++) begin
+        void'(send_read(a, make_line(24'hF8_0000 + 24'(w), set, bank), 4'b1111, 0));
+      end
+    end
+    drain("probe selector");
+    network.hold_credits = 1;
+    age_limit = 1_000_000;
+
+    for (int entry = 0; entry < depth; entry++) begin
+      logic [32:0] line = make_line(24'hF9_0000 + 24'(entry), set, bank);
+      for (int a = 0; a < (entry < depth - 1 ? AGENTS : 1); a++) begin
+        void'(send_read(a, line, 4'b1111, 0));
+      end
+      while (offers.size() != 0 || scoreboard.outstanding.size() != 0) begin
+        @(core_edge_done);
+      end
+    end
+    if (model.queue.size() != depth) begin
+      fail("probe_selector", $sformatf("%0d victims queued, expected %0d", model.queue.size(), depth));
+    end
+
+    network.hold_credits = 0;
+    drain("probe selector");
+    age_limit = 2000;
   endtask
 
   task automatic arm_injection(int bank, int array, int way, int first_bit, int second_bit, bit both);
@@ -1218,6 +1393,96 @@ module sf_slice_tb;
     check_ecc_registers("ecc_written_back");
   endtask
 
+  // read unique by a new reader, so that the row is always written back
+  task automatic sweep_lookup(int bank, int set, int way, int avoid);
+    int agent = (sweep_reader[way] + 1) % AGENTS;
+    if (agent == avoid) begin
+      agent = (agent + 1) % AGENTS;
+    end
+    sweep_reader[way] = agent;
+    directed_read(agent, make_line(model.tag[bank][set][way], set, bank), 4'b1111, 1);
+  endtask
+
+  // a single-bit error at every position of every entry, through either bit field; each lookup corrects the previous
+  // error and writes back the next, and its reader never owns the bit in error, so a missed correction shows
+  task automatic ecc_sweep(int bank, int set);
+    logic [32:0] filled [$];
+    int found_way = 0;
+    int found_array = -1;
+    int found_agent = -1;
+    bit found_read = 0;
+    fill_set(bank, set, WAYS, 24'hD0_0000 + 24'(set), filled);
+    for (int w = 0; w < WAYS; w++) begin
+      sweep_reader[w] = w % AGENTS;
+    end
+
+    for (int array = 0; array < 2; array++) begin
+      int width = entry_width(array);
+      for (int position = 0; position < width; position++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          if ((position + way) % 2 == 0) begin
+            arm_injection(bank, array, way, position, (position + 1 + random.below(width - 1)) % width, 0);
+          end else begin
+            arm_injection(bank, array, way, 31, position, 1);
+          end
+          sweep_lookup(bank, set, found_way, found_agent);
+          if (found_read) begin
+            check_ecc_last("ecc_sweep", bank, found_array);
+          end
+          found_way = way;
+          found_array = array;
+          found_agent = (array == ARRAY_PRESENCE && position < 24) ? position / 4 : -1;
+          // ECC_LAST once through each bit field per position
+          found_read = way == position % WAYS || way == (position + 3) % WAYS;
+        end
+      end
+    end
+
+    sweep_lookup(bank, set, found_way, found_agent);
+    expect_register("inject_armed_clear", ERR_INJECT, expected_inject & ~32'h1);
+    expected_inject &= ~32'h1;
+    check_ecc_registers("ecc_sweep");
+  endtask
+
+  // injection kept across lookups that change nothing
+  task automatic ecc_armed_across_idle_lookups(int bank, int set);
+    logic [32:0] filled [$];
+    fill_set(bank, set, WAYS, 24'hC8_0000 + 24'(set), filled);
+    arm_injection(bank, ARRAY_PRESENCE, random.below(WAYS), random.below(24), 0, 0);
+    directed_read(0, filled[0], 4'b0001, 0);
+    directed_eviction(3, filled[0], 4'b0110);
+    directed_eviction(1, make_line(24'hC9_0000, set, bank), 4'b0010);
+    send_malformed(random.below(4));
+    drain("malformed request");
+    expect_register("inject_kept", ERR_INJECT, expected_inject);
+
+    directed_read(1, filled[0], 4'b0001, 0);
+    expect_register("inject_armed_clear", ERR_INJECT, expected_inject & ~32'h1);
+    expected_inject &= ~32'h1;
+    directed_read(2, filled[random.below(WAYS)], 4'b1111, 0);
+    check_ecc_registers("ecc_after_idle_lookups");
+  endtask
+
+  // a double error in every way, each in its own row because the row stays uncorrectable
+  task automatic ecc_double_sweep(int bank, int set_base);
+    for (int array = 0; array < 2; array++) begin
+      int width = entry_width(array);
+      for (int way = 0; way < WAYS; way++) begin
+        int set = set_base + WAYS * array + way;
+        int first = random.below(width);
+        int agent = random.below(AGENTS);
+        logic [32:0] line = make_line(24'hE0_0000 + 24'(set), set, bank);
+        arm_injection(bank, array, way, first, (first + 1 + random.below(width - 1)) % width, 1);
+        directed_read(agent, line, random.sectors(), 0);
+        directed_read((agent + 1) % AGENTS, line, 4'b1111, 0);
+        expect_last("ecc_double", STATUS_UNTRACKED, spread(4'b1111, 6'h3F & ~(6'd1 << ((agent + 1) % AGENTS))));
+        check_ecc_last("ecc_double", bank, array);
+      end
+    end
+    expected_inject &= ~32'h1;
+    check_ecc_registers("ecc_double");
+  endtask
+
   task automatic test_ecc();
     int set = 10;
     begin_run();
@@ -1246,6 +1511,12 @@ module sf_slice_tb;
           end
         end
       end
+    end
+
+    for (int bank = 0; bank < 2; bank++) begin
+      ecc_armed_across_idle_lookups(bank, 80);
+      ecc_sweep(bank, 100);
+      ecc_double_sweep(bank, 120);
     end
 
     // uncorrectable rows
@@ -1413,6 +1684,11 @@ module sf_slice_tb;
     send_bad_ack(3'd2, 3'(slice_id), 31, '0);
     send_bad_ack(3'd2, slice_id ^ 3'd5, 1, '0);
     cycles(60);
+    for (int entry = 0; entry < 32; entry++) begin
+      send_bad_ack(3'(random.below(AGENTS)), 3'(slice_id), entry, '0);
+    end
+    cycles(80);
+    expect_register("biq_level", BIQ_LEVEL, 32'h0);
     expect_register("ack_dropped", ACK_DROPPED, 32'(dropped_expected));
 
     // one held victim

@@ -11,7 +11,7 @@ all: bench
 -include flow/checks.mk
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench -j 6
 
 model:
 	bash model/run.sh

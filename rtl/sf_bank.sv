@@ -20,8 +20,8 @@ module sf_bank #(
   input  logic [4:0]       inject_bit_b,
   input  logic             inject_double,
   output logic             inject_done,
-  output logic [3:0]       busy_valid,
-  output logic [3:0][7:0]  busy_set,
+  output logic [1:0]       busy_valid,
+  output logic [1:0][7:0]  busy_set,
   output logic             rsp_valid,
   output logic [47:0]      rsp_data,
   output logic             lookup_done,
@@ -659,16 +659,12 @@ module sf_bank #(
   end
 
   // busy sets
-  // stages E2 to E5 report their set, E5 only when a write-back follows. a request that matches
-  // none of them may be loaded into the issue register at the next edge, since its read then
-  // comes no earlier than E8 of each request ahead of it, after that request's write at E7.
+  // the ingress decides in the cycle before a read edge, when only the requests read at the two
+  // previous read edges are in flight, in E2 and E4. a request that matches neither may be loaded into
+  // the issue register, since its read then comes no earlier than E8 of each, after its write at E7.
   assign busy_valid[0] = e2_lookup;
   assign busy_set[0] = e2_request.set;
-  assign busy_valid[1] = e3_lookup;
-  assign busy_set[1] = e3_request.set;
-  assign busy_valid[2] = e4_lookup;
-  assign busy_set[2] = e4_request.set;
-  assign busy_valid[3] = e5_write;
-  assign busy_set[3] = e5_set;
+  assign busy_valid[1] = e4_lookup;
+  assign busy_set[1] = e4_request.set;
 
 endmodule

@@ -12,8 +12,8 @@ module sf_conflict (
   input  logic [1:0][7:0]       queue_ordered,
   input  logic [1:0][7:0]       queue_reserve,
   input  logic [1:0][7:0]       arrival_slot,
-  input  logic [1:0][3:0]       busy_valid,
-  input  logic [1:0][3:0][7:0]  busy_set,
+  input  logic [1:0][1:0]       busy_valid,
+  input  logic [1:0][1:0][7:0]  busy_set,
   input  logic                  biq_set_match,
   input  logic                  biq_match,
   input  logic [4:0]            biq_match_index,
@@ -47,12 +47,12 @@ module sf_conflict (
     // sets in the bank pipeline
     always_comb begin
       arrival_busy[b] = 1'b0;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 2; k++) begin
         arrival_busy[b] = arrival_busy[b] | (busy_valid[b][k] & (arrival_set == busy_set[b][k]));
       end
       for (int i = 0; i < 8; i++) begin
         busy[i] = 1'b0;
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < 2; k++) begin
           busy[i] = busy[i] | (busy_valid[b][k] & (queue_line[b][i][7:0] == busy_set[b][k]));
         end
       end

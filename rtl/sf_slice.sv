@@ -59,8 +59,8 @@ module sf_slice #(
   logic [1:0]            issue_reject;
 
   // banks
-  logic [1:0][3:0]       busy_valid;
-  logic [1:0][3:0][7:0]  busy_set;
+  logic [1:0][1:0]       busy_valid;
+  logic [1:0][1:0][7:0]  busy_set;
   logic [1:0]            rsp_valid;
   logic [1:0][47:0]      rsp_data;
   logic [1:0]            lookup_done;

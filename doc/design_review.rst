@@ -1,7 +1,7 @@
 Design review of sf_slice
 =========================
 
-The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan and recomputed its budgets. Each row gives a failing case that was shown, the fix that the specification now carries and the test, run or check that covers it.
+The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan and recomputed its budgets. Each row gives a failing case that was shown, the fix that the specification now carries and the test, run or check that covers it. Later findings of the testbench and the models are listed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work started. The r
      - serious
      - In a set of one-sharer lines, line L has just been allocated for agent 1 and is chosen as a victim while its fill is still on the way. Agent 1 acknowledges at once, the entry retires, and the fill then installs L with no presence bit.
      - An agent with a read of the probed line outstanding, already answered by the slice, acknowledges after the fill has landed and the probed sectors are dropped. Fills do not wait on the slice, and the invariant counts fills on the way.
-     - ``model/sf_messages.m`` with fills in flight. The testbench's agents follow the rule and the scoreboard checks the invariant (``random_mix``, ``same_set``).
+     - ``model/sf_messages.m`` with fills in flight, switch ``RULE_FILL_IN_FLIGHT``. The testbench's agents follow the rule and the scoreboard checks the invariant (``random_mix``, ``same_set``).
    * - R2
      - serious
      - With ties broken by the lowest way, misses X, Y and Z to a full set of one-sharer lines each evict the line that the previous miss brought in. Way 0 thrashes and ways 1 to 7 are not replaced.
@@ -31,17 +31,17 @@ The plan was reviewed against the requirements before design work started. The r
      - serious
      - Probes carried only the line address inside the slice. Two slices that victimize the same local line send identical probes, agents cannot rebuild the physical address, and the acknowledgment cannot be routed back.
      - Static input ``slice_id``, carried in every probe and checked in every acknowledgment. An acknowledgment for another slice is dropped and counted.
-     - The scoreboard checks ``slice_id`` in each probe in every run. The run that sends a foreign acknowledgment is open.
+     - The scoreboard checks ``slice_id`` in each probe in every run. ``regs`` sends acknowledgments with another slice number and checks ``ACK_DROPPED``.
    * - R5
      - minor
      - A read unique hit clears the other agents' bits at E5 while the home node's invalidations are still in flight, which broke the stated invariant.
      - The invariant also counts the home node's outstanding invalidations.
-     - ``model/sf_messages.m`` (invariant)
+     - ``model/sf_messages.m`` (invariant, all rules on)
    * - R6
      - minor
      - With the queue full, an eviction notice waits behind lookups on the request channel, and letting it pass a same-set lookup would break same-set order.
      - Eviction notices keep same-set order and pass only lookups to other sets. The queue's progress does not depend on them.
-     - ``model/sf_pipeline.m``, ``biq_full``
+     - ``model/sf_pipeline.m``, switch ``RULE_NOTICE_KEEPS_SET_ORDER``, and ``biq_full``
    * - R7
      - minor
      - A request with a zero sector mask allocated a valid entry with no presence bit, or queued a victim for nothing.
@@ -66,7 +66,7 @@ The plan was reviewed against the requirements before design work started. The r
      - serious
      - A synchronous reset cannot reach a register group whose clock gate is closed. From a random power-up state, queue entries stay valid and hold lines, and phantom acknowledgments over-return credits.
      - Every clock gate's enable includes the synchronized reset.
-     - ``signoff`` gatesim from random and all-ones starts, and the four-state reset check (planned)
+     - ``scripts/reset_xcheck.py`` on the RTL and the placed netlist. ``signoff`` gatesim from random and all-ones starts (not yet run).
    * - R12
      - serious
      - A register access deferred by the core's initialization is performed while ``rst_cfg_n`` changes its fields, so an arbitrary register gets arbitrary data.
@@ -76,41 +76,51 @@ The plan was reviewed against the requirements before design work started. The r
      - serious
      - The eight macro clock pins (25 fF each) hung on the trunk load it with about 255 fF. The macros arrive at 150 to 240 ps and the registers near 360 ps at SS, a skew of about 210 ps and an insertion delay of 360 ps.
      - Each macro clock pin has a leaf buffer at the register leaves' depth, and the trunk is driven from the middle of the core.
-     - Insertion and skew script over every sink, macro pins included, at every corner (planned), and ``signoff`` clocks
+     - ``scripts/clock_report.tcl`` over every sink, macro pins included, at every corner (being written), and ``signoff`` clocks
    * - R14
      - serious
      - Bump columns given wholly to one net leave VSS with two columns. A mesh model gives 25.8 mV on VSS against the 21 mV limit.
-     - Checkerboard sites, with a VDD and a VSS M7 strap through every site column.
-     - ``signoff`` ir on both nets, with the sites as feed points
+     - Checkerboard sites, with VDD and VSS M7 straps through every site column (six of each in ``scripts/power_grid.tcl``).
+     - ``signoff`` ir on both nets, with the sites as feed points (planned)
    * - R15
      - minor
      - An ``ICGx1`` reaches the 60 ps clock slew limit at about ten flip-flops, far below a 124-bit stage.
      - Gates are sized up or followed by a buffer level inside the insertion budget.
-     - Clock slew script at every clock-tree pin (planned), and ``signoff`` electrical
+     - ``scripts/clock_report.tcl`` at every clock-tree pin (being written), and ``signoff`` electrical
    * - R16
      - serious
      - Agent 0 holds sector 0 of line L and reads sector 1. Before that read issues, a miss in the same set evicts L and probes agent 0. The slice holds the read until the entry retires, agent 0 waits for the fill before it acknowledges, and the fill needs the held lookup's response. The system deadlocks.
      - Under the rule read held in the slice, the agent asks the home node whether the slice has answered its read. If not, it drops the probed sectors and acknowledges at once. Otherwise it waits for the fill.
-     - ``model/sf_messages.m`` (the rule switch shows the deadlock and its removal). The testbench's agents follow the rule (``same_set``, ``random_mix``).
+     - ``model/sf_messages.m``, switch ``RULE_READ_HELD``, which shows the deadlock and its removal. The testbench's agents follow the rule (``same_set``, ``random_mix``).
    * - R17
      - serious
      - Agent 0 has written sector 0 of L after a read unique. L is evicted and agent 0 probed, and its acknowledgment arrives before its data. The entry retires, agent 1's held read misses, and the home node reads stale memory.
      - Under the rule modified data first, the agent acknowledges only after the home node has accepted its data, which is ordered ahead of later reads of the line. The home node accepts such data while a lookup of the line is held.
-     - ``model/sf_messages.m`` data check, with the rule switch
+     - ``model/sf_messages.m`` data check, switch ``RULE_DATA_FIRST``. The testbench has no data model.
    * - R18
      - serious
      - No rule keeps an eviction notice ahead of the same agent's next read. A home node that forwards the read first lets the notice clear the presence bit that the read has just set, and the sector is held untracked.
      - Under the rule eviction before read, an agent sends no read of a sector until its notice for that sector has been answered.
-     - ``model/sf_messages.m`` with a reordering home node and the rule switch. The testbench's agents follow the rule.
+     - ``model/sf_messages.m`` with a reordering home node, switch ``RULE_EVICT_BEFORE_READ``. The testbench's agents follow the rule.
    * - R19
      - serious
      - One lookup per cycle rested on an unstated acknowledgment time and a four-credit receiver. With uniform tags each cycle needs a queue entry and an acknowledgment. An entry is reserved about four cycles before its victim is queued, so 24 entries allow a round trip of about 20 cycles at most (12 with 16), and four credits over an eight-cycle credit loop allow only 0.5 acknowledgments per cycle.
-     - The interface specification states the full-rate condition. The probe round trip is at most ``BIQ_DEPTH - 8`` cycles, which also leaves four cycles for probe issue and acknowledgment intake, and the credit loop at most 8 cycles with an eight-entry receive buffer. The workload run uses these latencies.
+     - The interface specification states the full-rate condition. The probe round trip is at most ``BIQ_DEPTH - 8`` cycles, which also leaves four cycles for probe issue and acknowledgment intake, and the credit loop is at most 8 cycles with eight acknowledgment credits, each returned in the cycle after its acknowledgment arrives. The workload run uses these latencies.
      - ``workload``
    * - R20
      - minor
      - The clock slew limit was set at registers at the typical corner. The tree must meet it at the slow corner and at every clock-tree pin, buffers and clock gates included, so a tree built to the plan fails at sign-off.
      - 60 ps at SS on every clock-tree pin. The clock gate fanout and the insertion budget are derived from SS figures.
-     - Clock slew script on the final layout at every corner and mode (planned), and ``signoff`` clocks
+     - ``scripts/clock_report.tcl`` on the final layout at every corner and mode (being written), and ``signoff`` clocks
+   * - R21
+     - serious
+     - A register write performed just before ``rst_core_n`` and then cleared by it still raised ``cfg_ack``. This broke the earlier promise of the Order table that such an access is performed after initialization. Found by the ``resets`` run.
+     - The interface specification gives both outcomes. An access in flight at a core reset is performed either before it, when a write is then cleared, or after initialization. ``sf_regs`` keeps its read data through a core reset, so a read cut short by the reset returns the value read.
+     - ``resets``
+   * - R22
+     - minor
+     - Under the narrower rule modified data first, an eviction notice or a read of the same agent could overtake its modified data, and a later fill came from stale memory. Found by ``model/sf_messages.m``.
+     - Modified data first is widened. The agent sends no acknowledgment, eviction notice or read of the line until the home node has accepted its data.
+     - ``model/sf_messages.m``, switch ``RULE_DATA_BEFORE_REQUEST``
 
-The plan carried the fixes of R1 to R15 when the design started. R16 to R20 were found in a later reading of the plan, and their fixes are in the interface specification (R16 to R19) and in the clock tree plan of the specification (R20). The last column names tests and runs by the names that they carry in the testbench, the models and the flow, and the entries marked planned are replaced as those scripts land.
+The plan carried the fixes of R1 to R15 when the design started. R16 to R20 were found in a later reading of the plan, and their fixes are in the interface specification (R16 to R19) and in the clock tree plan of the specification (R20). R21 was found by the testbench and R22 by the message model, and their fixes are in the interface specification. The last column names testbench runs as ``design.json`` lists them, the models with the switch that turns a rule off, and the project's scripts. Checks marked planned, being written or not yet run have not been run on this design.

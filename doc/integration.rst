@@ -1,7 +1,7 @@
 Integration of sf_slice
 =======================
 
-``sf_slice`` is one snoop filter slice of the coherent fabric. Eight instances are placed, one beside each home node, and each one serves the lines that the address interleave gives its home node. The block is hardened flat on ASAP7 with the reduced seven-layer stack (M1 to M7) and contains eight ``fakeram_256x128`` macros. Its ports, formats, registers and the rules for its environment are given in the interface specification (``doc/interface.rst``), and its implementation in the specification (``doc/spec.rst``).
+``sf_slice`` is one snoop filter slice of the coherent fabric. Eight instances are placed, one beside each home node, and each one serves the lines that the address interleave gives its home node. The block is hardened flat on ASAP7 with the reduced seven-layer stack (M1 to M7) and contains eight ``fakeram_256x128`` macros. Its ports, formats, registers and the rules for its environment are given in the interface specification, and its implementation in the specification of sf_slice.
 
 Delivered views
 ---------------
@@ -67,12 +67,12 @@ Reset sequencing
 
 ``rst_core_n`` belongs to the coherent fabric. It must be asserted together with the resets of the home node, the probe network and every agent's coherent cache, and held for at least 8 ``clk_core`` cycles. After it is released, the slice initializes its arrays and raises ``hn_req_ready`` 256 to 270 cycles later. It then pulses ``prb_rx_credit`` eight times, and the network may return probe credits only after the first of these pulses.
 
-``rst_cfg_n`` clears only the register port side and must be held for at least 4 ``clk_cfg`` cycles. The two resets may be asserted in any order and at any time. A register access made during a core reset is performed after initialization. One in flight when the core reset starts may instead have been performed just before it, so a write racing a core reset must be repeated.
+``rst_cfg_n`` clears only the register port side and must be held for at least 4 ``clk_cfg`` cycles. The two resets may be asserted in any order and at any time. A register access made during a core reset is performed after initialization. One in flight when the core reset starts may instead have been performed just before it, and a write is then cleared by the reset, so a write racing a core reset must be repeated. The read data survives a core reset, so a read cut short by the reset returns the value read.
 
 Rules for the environment
 -------------------------
 
-The home node, the agents and the probe network must follow the rules in the sections Rules for the home node, the agents and the network, Full rate on the link and Order of the interface specification. Without them the slice can lose track of a sector, deadlock on a back-invalidation or hand out stale data. One lookup per cycle is sustained only when the probe round trip and the acknowledgment credit loop meet the full-rate condition given there.
+The home node, the agents and the probe network must follow the rules in the sections Rules for the home node, the agents and the network, Full rate on the link and Order of the interface specification. Without them the slice can lose track of a sector, deadlock on a back-invalidation or hand out stale data. One lookup per cycle is sustained only when the probe round trip and the acknowledgment credit loop meet the full-rate condition given there. With ``BIQ_DEPTH`` at 28, the probe round trip may be at most 20 cycles and the credit loop at most 8 cycles, of which the slice takes one.
 
 Slice number
 ------------
@@ -92,15 +92,17 @@ The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, built
      - length
    * - 0 to 6
      - ``clk_core``
-     - open
+     - 1,227 or 1,228 flip-flops each
    * - 7
      - ``clk_cfg``
-     - open
+     - 72 flip-flops
+
+The lengths are those of the placed netlist of run r02, where ``scripts/scan_shift.py`` shifted a pattern through every chain. They change with the netlist, and the final netlist sets them.
 
 Power
 -----
 
-Power enters at feed points on the package's 40 um bump grid, at (20 + 40i, 20 + 40j) um from the lower-left corner of the die, VDD where i + j is even and VSS where it is odd. Each feed point lands on an M7 strap of its net. The package's bump map must place the same net on each site. The static IR drop of the slice, at most 21 mV (3% of 0.70 V) on each net, is measured from these feed points down, so any drop in the bumps and the package above them is outside it.
+Power enters at bump sites on the package's 40 um grid, at (20 + 40i, 20 + 40j) um from the lower-left corner of the die, VDD where i + j is even and VSS where it is odd. Each site feeds the six M7 straps of its net beside it, and each of those straps is a feed point of the IR analysis at the site's height (the ``[power]`` table of ``signoff/sf_slice.toml``). The package's bump map must place the same net on each site. The static IR drop of the slice, at most 21 mV (3% of 0.70 V) on each net, is measured from these feed points down, so any drop in the bumps and the package above them is outside it.
 
 .. list-table::
    :header-rows: 1
@@ -109,11 +111,14 @@ Power enters at feed points on the package's 40 um bump grid, at (20 + 40i, 20 +
      - limit
      - measured
    * - die size
-     - near 215 x 143 um core
-     - open
+     - about 3:2 at 52% utilization
+     - 228.37 x 153.12 um die, 224.05 x 149.34 um core (r02), final at RTL freeze
+   * - bump sites per net
+     -
+     - 12 of 24
    * - feed points per net
      -
-     - open
+     - 72, six per site
    * - static IR drop, VDD
      - at most 21 mV
      - open
@@ -132,15 +137,13 @@ Open items
 
    * - item
      - state
-   * - ``BIQ_DEPTH`` and with it the probe round trip allowed at full rate
-     - open, set at the first synthesis
    * - outline and pin positions
-     - open, fixed at RTL freeze
+     - measured at r02, fixed at RTL freeze
    * - insertion delay, skew and clock slew
      - open
    * - scan chain lengths
-     - open
+     - measured at r02, set by the final netlist
    * - IR drop and power
-     - open
+     - open, grid built and not analysed
    * - sign-off result
      - open

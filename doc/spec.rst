@@ -4,7 +4,7 @@ Specification of sf_slice
 Design
 ------
 
-``sf_slice`` is one of eight snoop filter slices of the coherent fabric, each placed beside its home node and serving the lines that the address interleave gives it. The slice records which of six agents may hold each 32-byte sector of 4,096 lines of 128 bytes. It answers each lookup with the per-agent presence of the touched sectors, so that the home node probes only the agents that may hold them, and it back-invalidates a line that it must drop while agents still hold it. The ports, the request and response formats, the registers and the rules that the home node, the agents and the probe network must follow are given in the interface specification (``doc/interface.rst``). This document gives the implementation.
+``sf_slice`` is one of eight snoop filter slices of the coherent fabric, each placed beside its home node and serving the lines that the address interleave gives it. The slice records which of six agents may hold each 32-byte sector of 4,096 lines of 128 bytes. It answers each lookup with the per-agent presence of the touched sectors, so that the home node probes only the agents that may hold them, and it back-invalidates a line that it must drop while agents still hold it. The ports, the request and response formats, the registers and the rules that the home node, the agents and the probe network must follow are given in the interface specification. This document gives the implementation.
 
 The slice is built on ASAP7 with the reduced seven-layer stack (M1 to M7) and hardened flat as a single level. The core runs on ``clk_core`` at 1.0 GHz and the register port on ``clk_cfg`` at 100 MHz, asynchronous to ``clk_core``.
 
@@ -18,7 +18,7 @@ line address inside the slice  33 bits                          bank (1), set (8
 SRAM macros                    8 ``fakeram_256x128``            4 per bank, 256 rows of 128 bits, one row per set
 throughput                     one lookup per cycle             two banks, each taking a lookup every second cycle
 latency without contention     6 or 7 cycles                    limit 8
-back-invalidation queue        ``BIQ_DEPTH`` entries, 16 to 28  chosen at the first synthesis, see `Back-invalidation queue sizing`_
+back-invalidation queue        28 entries (``BIQ_DEPTH``)       accepted range 16 to 28, see `Back-invalidation queue sizing`_
 =============================  ===============================  ====================================================================
 
 Storage
@@ -55,7 +55,7 @@ Units
      - function
    * - ingress
      - ``sf_ingress``
-     - registers requests, checks their fields, queues them per bank (eight entries per bank), issues the oldest eligible request of a bank in its read slot and owns the slot toggle
+     - registers requests, checks their fields, passes each one to its bank's issue register or queues it (eight entries per bank), issues the oldest eligible request of a bank in its read slot and owns the slot toggle
    * - conflict tracker
      - ``sf_conflict``
      - holds a request whose set is between read and write-back in its bank, or whose line is in the back-invalidation queue, and keeps requests to one set in arrival order
@@ -64,10 +64,10 @@ Units
      - reads all eight ways, corrects them, compares tags, returns presence, chooses the victim, merges the update and writes the row back, and runs the initialization engine
    * - back-invalidation queue
      - ``sf_biq``
-     - ``BIQ_DEPTH`` victims waiting for acknowledgments, entry reservation, and the address match for the conflict tracker
+     - ``BIQ_DEPTH`` victims waiting for acknowledgments, entry reservation, the pick of the lowest free entry and of the next probe, and the address match for the conflict tracker
    * - egress
      - ``sf_egress``
-     - response selector, probe transmitter with its credit counter, acknowledgment receiver with its eight-entry buffer
+     - response selector, probe transmitter with its credit counter, acknowledgment receiver with its field check and credit return
    * - control
      - ``sf_regs``, ``sf_cfg_port``
      - registers in the ``clk_core`` domain, and the ``clk_cfg`` side of the register port with its handshake crossing
@@ -87,12 +87,12 @@ Edge E0 is the rising edge of ``clk_core`` at which the home node transfers the 
 edge  action
 ====  =========================================================================================================
 E0    request enters the ingress register
-E1    field check, conflict check and bank queue, and the bank's issue register is loaded
+E1    field check and conflict check, and the bank's issue register is loaded from the ingress register or the bank queue
 E2    the bank's four macros sample the read address (bank read slot)
 E3    512 raw bits are captured beside the macros
 E4    entries corrected, eight tag compares with the valid bits give the hit way
-E5    hit presence, victim and merged row registered, response register loaded
-E6    merged row encoded, with error injection, into the write register, and the home node samples the response
+E5    victim choice, write decision, response, victim and the corrected row with its hit and fill one-hot registered
+E6    row merged and encoded, with error injection, into the write register, and the home node samples the response
 E7    the four macros sample the write (bank write slot, opposite in parity to its reads)
 ====  =========================================================================================================
 
@@ -100,16 +100,24 @@ A request whose bank is in its write slot at E2 waits one edge. The latency from
 
 A row is written back after a lookup that changed it or found a correctable error in it. A lookup that changes nothing leaves its write slot unused. A row with an uncorrectable error is left as it is, and the response is untracked. A rejected request passes through the pipeline of its bank, changes nothing and only produces its response. The victim choice and the outcome of each request are given in the interface specification.
 
+The row is merged in the E5 to E6 stage together with the encoding, and not in the E4 to E5 stage as first planned. The E4 to E5 stage carries the victim choice, the write decision and the response. The latency and the slots are the same as in the plan.
+
+The error injection pattern is prepared a cycle ahead. Each bank decodes the fields of ``ERR_INJECT`` into local flip-flops (a 31-bit flip pattern and an eight-bit way select for each array), and ``sf_regs`` holds the armed bit back for the cycle after a write of ``ERR_INJECT``, so that an injection is armed only once its pattern is in place. In run r01 the fields fanned out from the register block to every entry bit of both banks' write registers and set the worst placed paths.
+
 Hazards and ordering
 --------------------
 
-**Same set.** A set is busy from its read at E2 until its write at E7, so the next read of that set is at E8 at the earliest, which is the bank's next read slot after the write. The conflict tracker holds a later request to a busy set in the bank queue and lets requests to other sets of that bank pass it. Requests to one set, eviction notices included, leave the queue in arrival order.
+**Issue.** A request that the conflict tracker finds eligible goes from the ingress register straight to its bank's issue register when no queued request of that bank is eligible. Otherwise it enters the bank queue, and the bank issues the oldest eligible queued request in each of its read slots.
+
+**Same set.** A set is busy from its read at E2 until its write at E7, so the next read of that set is at E8 at the earliest, which is the bank's next read slot after the write. The conflict tracker holds a later request to a busy set in the bank queue and lets requests to other sets of that bank pass it. Requests to one set, eviction notices included, leave the queue in arrival order. This order also holds behind a request that is held because its line is in the back-invalidation queue.
 
 **Victims.** A victim with sharers enters the back-invalidation queue at E5, two edges before the write-back removes it from the arrays at E7. A later lookup of that line therefore finds it in the arrays or in the queue, because the same-set rule holds it until E8. A request whose line matches a queued victim is held until that entry retires and is then performed as a miss.
 
+A request whose set matches a queued victim always goes through the bank queue, even when its line differs. The decision to pass the queue is taken on the set alone, because the exact 33-bit match is too deep for that path. Such a request is answered within 8 cycles when nothing else holds it.
+
 **Queue space.** A lookup is issued at E1 only with a queue entry reserved for it. The reservation is released at E5 when no victim with sharers results. Eviction notices need no entry and pass lookups to other sets that wait for one. They can still wait behind lookups on the request channel, and the queue's progress does not depend on them.
 
-**Progress.** Acknowledgments are always accepted, because the network sends them only against credits and the receive buffer returns a credit for each one taken. An entry retires when its last acknowledgment is taken, and the queue drains as long as agents acknowledge. The agents acknowledge every probe and wait for nothing that depends on the slice.
+**Progress.** Acknowledgments are always accepted, because the network sends them only against credits and the queue takes one acknowledgment in every cycle. An entry retires when its last acknowledgment is taken, and the queue drains as long as agents acknowledge. The agents acknowledge every probe and wait for nothing that depends on the slice.
 
 **Invariant.** An agent that holds a sector, or has a fill of it on the way, has its presence bit set, or has an acknowledgment outstanding for that line in the back-invalidation queue, or has an invalidation from the home node outstanding for that sector.
 
@@ -121,8 +129,9 @@ rule                     what it protects                                       
 acknowledge every probe  progress of the queue                                                                                     R1
 fill in flight           the invariant, because a fill landing after the acknowledgment would install an untracked line            R1
 read held in the slice   progress, because the held read can only complete after the entry retires                                 R16
-modified data first      data, because the entry may retire and a held read proceed only after the home node owns the data         R17
+modified data first      data, because the entry may retire and a held read proceed only after the home node owns the data         R17, R22
 eviction before read     the invariant, because a notice overtaken by the same agent's read would clear the bit that the read set  R18
+point-to-point order     the invariant and data, which the message model checks with channels that keep this order
 fabric reset             the invariant across a core reset, which clears every entry                                               R8
 credits after reset      probe credits returned while the slice's reset is still applied would be lost                             R9
 response room            the response channel, which has no ready signal
@@ -131,17 +140,27 @@ response room            the response channel, which has no ready signal
 Back-invalidation queue sizing
 ------------------------------
 
-``BIQ_DEPTH`` is the parameter that moves the area most. It is set at the first synthesis, within 16 to 28, to bring the placed design nearest 50,000 instances, and 24 is the planned value. An entry holds a 33-bit line address, 24 presence bits and six outstanding-acknowledgment bits, and carries a 33-bit comparator for the conflict tracker and its share of the probe selector. This is an estimated 200 to 300 instances per entry, and the accepted range spans about 3,000 instances.
+``BIQ_DEPTH`` is 28, the default of ``rtl/sf_slice.sv``. It is the parameter that moves the area most, and it was to be set within the accepted range of 16 to 28 to bring the placed design nearest the estimate of 50,000 instances. An entry holds a 33-bit line address, 24 presence bits and six outstanding-acknowledgment bits, and carries a 33-bit comparator for the conflict tracker and its share of the probe selector. The plan estimated 200 to 300 instances per entry. Two syntheses of the r01 design, at 24 and 28 entries, measured about 172 cells per entry. The rows of r02 and r03 also include the banks' local injection flip-flops, which r01 lacks.
+
+=====  =================  ================  ===
+depth  synthesized cells  placed instances  run
+=====  =================  ================  ===
+24     39,859             43,970            r01
+28     41,143             45,335            r02
+28     40,961             45,153            r03
+=====  =================  ================  ===
+
+No depth from 16 to 28 reaches 50,000 placed instances, and 28 comes nearest. The corrected estimate is about 45,000 placed instances before the clock tree and the hold buffers are added. Run r03 differs from r02 only by the log-depth pick in ``sf_biq``.
 
 The depth also sets the probe round trip at which the slice keeps one lookup per cycle. Under address-uniform traffic with uniform 24-bit tags, almost no lookup hits after the warm-up, and every miss falls in a full set. Each miss then queues a victim with one sharer. The queue takes one entry per cycle, and the link carries one probe and one acknowledgment per cycle. An entry is held from its reservation at E1 to its release after the last acknowledgment:
 
 * four cycles from E1 to E5, where the victim is queued
-* up to four cycles for the probe's way out (selection and the transmit register) and the acknowledgment's way in (receive buffer, match and release), which the egress must not exceed
+* up to four cycles for the probe's way out (selection and the transmit register) and the acknowledgment's way in (receive register, match and release), which the egress must not exceed
 * the probe round trip, from the probe flit leaving the slice to its acknowledgment flit arriving
 
-At one new entry per cycle, the depth must cover the entry's whole lifetime, so ``BIQ_DEPTH >= round trip + 8``. With 24 entries the round trip may be 16 cycles, with 16 entries only 8, and with 28 entries 20.
+At one new entry per cycle, the depth must cover the entry's whole lifetime, so ``BIQ_DEPTH >= round trip + 8``. With 28 entries the probe round trip at full rate is at most 20 cycles.
 
-The receiver's buffer sets the acknowledgment rate in the same way. With ``C`` credits and a credit loop of ``T`` cycles, from a ``prb_rx_credit`` pulse to the acknowledgment that spends it, at most ``C/T`` acknowledgments arrive per cycle. Four credits with an eight-cycle loop would allow 0.5 per cycle, which halves the lookup rate, so the buffer has eight entries. The full-rate condition of the interface specification (round trip at most ``BIQ_DEPTH - 8``, credit loop at most 8 cycles) follows from these two bounds. A longer round trip lowers the rate in proportion and does not stop the slice.
+The acknowledgment credits bound the acknowledgment rate in the same way. With ``C`` credits and a credit loop of ``T`` cycles, as the interface specification defines it, at most ``C/T`` acknowledgments arrive per cycle, so one per cycle over an eight-cycle loop needs eight credits. The receiver keeps no buffer storage. The queue takes one acknowledgment in every cycle, so the receiver grants eight credits after initialization and returns each one in the cycle after its acknowledgment arrives. This one-cycle turnaround is counted in the credit loop of 8 cycles. The full-rate condition of the interface specification (round trip at most ``BIQ_DEPTH - 8``, credit loop at most 8 cycles) follows from these two bounds. A longer round trip lowers the rate in proportion and does not stop the slice.
 
 Clocks and resets
 -----------------
@@ -151,6 +170,8 @@ The slice has two clock domains. ``clk_core`` clocks everything but the ``clk_cf
 Both resets are active low, asynchronous at the pins, synchronized in their own domain by ``sf_sync`` and applied synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. Every clock gate's enable includes the synchronized reset, so that the clearing edge reaches gated registers (R11). Both clocks must run while their reset is asserted.
 
 The minimum lengths of the interface specification are derived from the synchronizer and the clearing edge. After the pin falls, the synchronizer presents the reset within three edges (two stages, and one more when the first stage resolves late), and one edge with the synchronized reset asserted clears every register. A reset is therefore complete after four edges of its clock. ``rst_core_n`` is held for 8 ``clk_core`` cycles, twice that. ``rst_cfg_n`` is held for 4 ``clk_cfg`` cycles, which covers the same four edges with the late resolution included. The register handshake does not lengthen the core reset, because ``core_ack_level`` stays low from the clearing edge through the 256 cycles of initialization, far longer than the two ``clk_cfg`` cycles that the port side needs to see it low.
+
+The core reset does not clear the read data register of ``sf_regs``. The port side can still capture an acknowledgment that the reset cuts short, and a read cut short in this way returns the value read. A register access in flight when the core reset starts is performed either before the reset, when a write is then cleared by it, or after initialization, as the Order table of the interface specification gives (R21).
 
 Modes, scan and clock gating
 ----------------------------
@@ -164,7 +185,7 @@ mode       ``clk_core``  ``clk_cfg``  ``scan_en``
 
 Every flip-flop is a mux-D scan flip-flop (``SDFHx1``). Its output inverts, and a chain with an odd number of flip-flops returns its input inverted. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 hold the ``clk_core`` flip-flops and chain 7 the ``clk_cfg`` flip-flops, so no chain crosses clocks and no lock-up latch is needed. No chain ends on the first stage of a synchronizer. Flip-flops are swapped to scan cells after synthesis and stitched by location after placement. In shift mode the SRAM enables are held low by ``sf_sram`` and the clock gates are opened by their test enable.
 
-Clock gating uses ``sf_clock_gate`` on every register group with a common enable: pipeline stages, queue entries, bank queues, the acknowledgment buffer and the registers. The enable of each gate is the group's load condition or the synchronized reset (R11). The fanout of a gate is limited by the clock slew limit at the slow corner (R15, R20), derived in `Clock tree`_.
+Clock gating uses ``sf_clock_gate`` on every register group with a common enable: pipeline stages, queue entries, bank queues, the acknowledgment register and the registers. The enable of each gate is the group's load condition or the synchronized reset (R11). The fanout of a gate is limited by the clock slew limit at the slow corner (R15, R20), derived in `Clock tree`_.
 
 Timing
 ------
@@ -183,17 +204,30 @@ clock slew            60 ps at every clock-tree pin at the SS corner
 
 Setup is closed at the SS corner with scan cells, clock gates, OCV and uncertainty in. The SRAM has a typical-only Liberty view, and figures for paths that start or end at a macro are estimates.
 
-========  =======================================================================  =============================
-stage     path                                                                     estimate at SS
-========  =======================================================================  =============================
-E1 to E2  issue register to the macro address pins, up to about 200 um for bank 1  short, repeated wire
-E2 to E3  macro read (240 ps) to the capture registers in the channel              about 700 ps left for capture
-E3 to E4  SEC-DED correction of eight entries and eight 24-bit tag compares        about 610 ps
-E4 to E5  presence select, fewest-sharers victim choice, merge and response        600 to 800 ps
-E5 to E7  encoding, error injection and the macro write setup                      short
-========  =======================================================================  =============================
+========  =======================================================================  ===============================  ======================
+stage     path                                                                     plan estimate at SS              slack at r01 placement
+========  =======================================================================  ===============================  ======================
+E1 to E2  issue register to the macro address pins, up to about 200 um for bank 1  short, repeated wire             not reported
+E2 to E3  macro read (240 ps) to the capture registers in the channel              about 700 ps left for capture    not reported
+E3 to E4  SEC-DED correction of eight entries and eight 24-bit tag compares        about 610 ps                     193 ps
+E4 to E5  presence select, fewest-sharers victim choice, write decision, response  600 to 800 ps, merge included    187 ps
+E5 to E6  merge, encoding and error injection into the write register              short without the merge          11.3 ps
+E6 to E7  write register to the macro data pins                                    short                            not reported
+========  =======================================================================  ===============================  ======================
 
-The two long stages fit in the 970 ps that the period leaves after the uncertainty, and E4 to E5 is the one with the least margin. Flip-flops, clock buffers and most logic use LVT. SLVT is held to 32% of cells and serves the two long stages first. RVT may be used where speed is not needed.
+The plan expected E3 to E4 and E4 to E5 to bind. At placement in r01 each had about 190 ps of slack, and the worst paths lay in the control logic. The E5 to E6 figure of r01 is the error injection path that was then moved a cycle ahead (see `Bank pipeline`_). The placement runs give the following slack at the SS corner in ``func`` with ideal clocks. TNS was 0 after repair in each.
+
+===  =================  ================  ===================================================================
+run  WNS before repair  WNS after repair  worst endpoint
+===  =================  ================  ===================================================================
+r01  -25.0 ps           +11.3 ps          bank write registers, from the error injection fields of ``sf_regs``
+r02  -12 ps             +4.8 ps           ``sf_egress.flit_index``, from the probe selection of the 28-entry queue
+r03  -66.7 ps           +0.5 ps           ``sf_egress.flit_index``, from the probe selection
+===  =================  ================  ===================================================================
+
+In r03 the paths that end within a few picoseconds of zero after repair are the probe selection into ``sf_egress.flit_index``, the arrival bypass into ``sf_biq.used`` and the bank's busy state into the issue registers of ``sf_ingress``. Repair stops at zero slack, so placement leaves no set margin for the clock tree, and the tree's own repair must absorb its skew.
+
+Flip-flops, clock buffers and most logic use LVT. SLVT is held to 32% of cells. At placement it was 22.9% of cells in r02 and 22.2% in r03. RVT may be used where speed is not needed.
 
 Port budgets count from the mean clock arrival at the registers, because the fabric spine balances the launch clocks of the home node and the probe network to the slice's insertion delay. A port register that is clocked earlier or later than the mean spends that difference from its budget.
 
@@ -213,68 +247,67 @@ The paths between ``clk_core`` and ``clk_cfg`` are bounded by ``set_max_delay -i
 Floorplan
 ---------
 
-The outline is a rectangle of about 3:2, wider than tall, whose area follows from a utilization of 52% (cells, taps and macros over the core area).
+The outline is a rectangle of about 3:2, wider than tall, whose area follows from a utilization of 52% (cells, taps and macros over the core area). ``scripts/floorplan.tcl`` computes it from the synthesized netlist. It rounds the core to whole rows and raises the macro row by up to seven rows until the macro pins fall on M4 tracks. The figures below are those of run r02. The outline becomes final at RTL freeze.
 
-============  =============================  =========================================================================
-item          value                          derivation
-============  =============================  =========================================================================
-macro area    11,236 um2                     8 x 16.72 x 84.0 um
-cell area     4,500 to 5,500 um2 (estimate)  about 50,000 instances at 0.1 um2 on average, with ``SDFHx1`` at 0.36 um2
-core area     30,300 to 32,200 um2           (macros + cells) / 0.52
-core outline  near 215 x 143 um              3:2 aspect
-logic band    about 59 um tall               143 um less the 84 um macro height
-============  =============================  =========================================================================
-
-The measured cell area at RTL freeze sets the outline.
+============  ===================  =====================================================================
+item          value                derivation
+============  ===================  =====================================================================
+macro area    11,236 um2           8 x 16.72 x 84.0 um
+cell area     5,862 um2            r02 synthesis, 17,098 um2 less the macros
+core outline  224.05 x 149.34 um   (macros + cells + taps) / 0.52 at 3:2, rounded to rows and M4 tracks
+die           228.37 x 153.12 um   core and the margins of ``scripts/floorplan.tcl``
+utilization   52%, 54% placed      at the floorplan, and after placement
+logic band    about 65 um tall     149.34 um less the 84 um macro height
+============  ===================  =====================================================================
 
 The eight macros stand in one row along the north edge of the core, flush with it. A macro has its pins on one long edge on M4, with the clock, write and chip enables at one end of that edge. The macros are flipped so that this end faces south toward the logic band. From west to east, each bank is placed as ``tag_lo``, ``tag_hi``, ``pres_lo``, ``pres_hi``, with bank 0 west of bank 1.
 
-==================  =========  ===========  ==================================================
-macro               pins face  orientation  x from the core edge (um, with 7.6 um end columns)
-==================  =========  ===========  ==================================================
-bank 0 ``tag_lo``   east       R180 (S)     7.6
-bank 0 ``tag_hi``   west       MX (FS)      39.3
-bank 0 ``pres_lo``  east       R180 (S)     58.0
-bank 0 ``pres_hi``  west       MX (FS)      89.7
-bank 1 ``tag_lo``   east       R180 (S)     108.5
-bank 1 ``tag_hi``   west       MX (FS)      140.2
-bank 1 ``pres_lo``  east       R180 (S)     158.9
-bank 1 ``pres_hi``  west       MX (FS)      190.6
-==================  =========  ===========  ==================================================
+==================  =========  ===========  ==========================================
+macro               pins face  orientation  x from the core's west edge at r02 (um)
+==================  =========  ===========  ==========================================
+bank 0 ``tag_lo``   east       R180 (S)     12.1
+bank 0 ``tag_hi``   west       MX (FS)      43.8
+bank 0 ``pres_lo``  east       R180 (S)     62.5
+bank 0 ``pres_hi``  west       MX (FS)      94.2
+bank 1 ``tag_lo``   east       R180 (S)     113.0
+bank 1 ``tag_hi``   west       MX (FS)      144.7
+bank 1 ``pres_lo``  east       R180 (S)     163.4
+bank 1 ``pres_hi``  west       MX (FS)      195.2
+==================  =========  ===========  ==========================================
 
-Each facing pair shares a channel of about 15 um that holds its capture registers, correction, the tag compares (tag pairs) and the write registers. A channel of 15 x 84 um holds about 1,260 um2, which leaves room for the 512 capture and write flip-flops of a pair (about 190 um2) and their logic. Back-to-back macros stand about 2 um apart, and each macro has a keep-out ring of 1 um. The width is 8 x 16.72 um of macros, 4 x 15 um of channels and 3 x 2 um of gaps, 199.8 um in all, which leaves narrow columns of about 7.6 um at the west and east ends. The middle of the core falls in the gap between the banks.
+Each facing pair shares a channel of about 15 um that holds its capture registers, correction, the tag compares (tag pairs) and the write registers. A channel of 15 x 84 um holds about 1,260 um2, which leaves room for the 512 capture and write flip-flops of a pair (about 190 um2) and their logic. Back-to-back macros stand 2 um apart, and each macro has a keep-out ring of 1 um. The row is 8 x 16.72 um of macros, 4 x 15 um of channels and 3 x 2 um of gaps, 199.8 um in all, which leaves columns of about 12.1 um at the west and east ends in the r02 core. These end columns are kept free of cell rows beside the macros. The middle of the core falls in the gap between the banks.
 
 The logic band below the macros runs the full width. The ingress, the conflict tracker and the response selector are placed at its west end next to the home-node pins. Each bank's issue registers, victim choice and merge are placed under its channels. The back-invalidation queue is placed in the middle between the banks. The probe transmitter and acknowledgment receiver are placed at the east end, and the registers and the ``clk_cfg`` logic at the south middle next to the register port.
 
 ===========================  ===============================================================  =====  ======================
 side                         pins                                                             count  pitch
 ===========================  ===============================================================  =====  ======================
-west, within the logic band  ``clk_core``, ``rst_core_n``, ``hn_req_*``, ``hn_rsp_*``         117    0.50 um over 59 um
-east, within the logic band  ``prb_tx_*``, ``prb_rx_*``                                       132    0.45 um over 59 um
-south                        ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``, ``scan_*``, ``slice_id``  105    about 2 um over 215 um
+west, within the logic band  ``clk_core``, ``rst_core_n``, ``hn_req_*``, ``hn_rsp_*``         117    0.56 um over 65 um
+east, within the logic band  ``prb_tx_*``, ``prb_rx_*``                                       132    0.49 um over 65 um
+south                        ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``, ``scan_*``, ``slice_id``  105    1.1 um over 91 um for ``cfg_*``
 ===========================  ===============================================================  =====  ======================
 
-The densest side, east, needs one pin every 0.45 um, about nine M4 tracks (48 nm pitch), and each side fits on one pin layer (M4 on the west and east sides, M5 on the south). ``clk_core`` is placed near the top of the logic band on the west edge, where the clock trunk starts.
+The densest side, east, needs one pin every 0.49 um, about ten M4 tracks (48 nm pitch), and each side fits on one pin layer (M4 on the west and east sides, M5 on the south). The 85 pins of the register port are kept in the middle 40% of the south edge, near the registers, and the scan pins and ``slice_id`` take the rest of that edge. ``clk_core`` is placed on the west edge 2 um below the macro row, at the top of the logic band where the clock trunk starts.
 
 Power grid
 ----------
 
-M1 and M2 follow the cell rows. M5 straps run north to south and reach the M4 supply stripes of the macros, which block M1 to M4 only. M6 straps run east to west, and M7 straps run north to south and carry the feed points.
+``scripts/power_grid.tcl`` builds the grid. M1 and M2 follow the cell rows. M5 straps run north to south and reach the M4 supply stripes of the macros, which block M1 to M4 only. M6 straps run east to west, and M7 straps run north to south and carry the feed points.
 
-Power enters at bump sites on the package's 40 um grid, at (20 + 40i, 20 + 40j) um from the lower-left corner of the die. The sites form a checkerboard, VDD where i + j is even and VSS where it is odd, so that each net is fed evenly over the die (R14). A die near 215 x 143 um holds five site columns and four site rows, 20 sites with 10 for each net. Each site column carries VDD and VSS M7 straps side by side, and a site feeds the strap of its net at the site's height. Because the installed kit has no bump cell, each site is a feed point of the IR analysis.
+Power enters at bump sites on the package's 40 um grid, at (20 + 40i, 20 + 40j) um from the lower-left corner of the die. The sites form a checkerboard, VDD where i + j is even and VSS where it is odd, so that each net is fed evenly over the die (R14). The r02 die of 228.37 x 153.12 um holds six site columns and four site rows, 24 sites with 12 for each net. Each site column carries six VDD straps on M7 to the west of the sites' x position and six VSS straps to the east. A site feeds each of the six straps of its net at the site's height. Because the installed kit has no bump cell, each of these is a feed point of the IR analysis, 144 in all and 72 on each net, listed in the ``[power]`` table of ``signoff/sf_slice.toml``.
 
-The limit is 3% of 0.70 V, 21 mV, on each net. For the budget, each SRAM is taken at 2.5 mW spread over its footprint, 20 mW for the eight, and the logic at an estimated 10 mW (about 0.2 uW per instance at 1.0 GHz), which is replaced by the power check's figure from the workload run. That is about 43 mA on each net, or 4.3 mA per site on average. The SRAM power sits under the two northern site rows. A site over the macro row carries about 6 mA and a site over the logic band about 3 mA.
+=================  ===============  ==========  ==========  ===================================================
+layer              direction        width       pitch       arrangement
+=================  ===============  ==========  ==========  ===================================================
+M1, M2             east to west     0.018 um    row pitch   rails along the cell rows
+M5                 north to south   0.12 um     5.376 um    a VDD and a VSS strap 0.072 um apart in each pitch
+M6                 east to west     0.544 um    5.376 um    a VDD and a VSS strap 0.096 um apart in each pitch
+M7                 north to south   0.544 um    0.768 um    six VDD and six VSS straps at each site column
+=================  ===============  ==========  ==========  ===================================================
 
-The 21 mV are shared as 8 mV for the M7 straps, 8 mV for the M6 and M5 straps and 5 mV for the vias and the M1 and M2 rails. On one net, the M7 straps of a column carry a site's current north and south, half each way, and the current is drawn along the 40 um to the midpoint toward the next site of that net in the column. The drop at the midpoint is ``I * R40 / 4``, so with 6 mA the straps of one net in a column may have at most 5.3 ohm over 40 um. With the platform's M7 figure of about 0.4 ohm per square, that is about 3 um of total width per net and column if the M6 mesh carries none of the current. M7 straps are at most 0.544 um wide, and each column carries several VDD and VSS strap pairs. The M6 straps pass part of the current to the neighbouring columns. The widths needed are therefore below this bound, and the IR check on the final layout decides them. The remaining M6 and M7 tracks are left to the macro buses and the clock trunk.
+The M7 groups repeat at the 40 um pitch of the site columns. M6 connects to M7 through via arrays with a cut pitch of 0.078 um, because the arrays that ``pdngen`` builds by default break the 45 nm cut spacing of the DRC deck. The macro grid connects the macros' M4 stripes to the M5 straps, with a 1 um halo around each macro.
 
-======  =========================================  =====  =========
-layer   direction                                  width  pitch
-======  =========================================  =====  =========
-M1, M2  rows                                       rails  row pitch
-M5      north to south                             open   open
-M6      east to west                               open   open
-M7      north to south, pairs at each site column  open   open
-======  =========================================  =====  =========
+The limit is 3% of 0.70 V, 21 mV, on each net. For IR analysis each SRAM is taken at 2.5 mW spread over its footprint, 20 mW for the eight. The strap widths come from a first-order mesh model with 60 mW of logic and the SRAM power, fed at the bump sites, which predicts about 14 mV of the 21 mV. The grid leaves about three quarters of the M6 and M7 tracks to the macro buses and the clock trunk. The width tables of the platform stop straps at 0.544 um on M6 and M7, which is why each site column carries six straps of each net. The ``ir`` check of ``signoff`` has not yet confirmed the prediction.
 
 Clock tree
 ----------
@@ -319,29 +352,100 @@ Verification
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Two Murphi models are checked with Rumur before the RTL of the units they cover. ``make model`` runs them outside CI.
+Two Murphi models were checked with Rumur before the RTL of the units that they cover. ``make model`` runs them outside CI (``model/run.sh``) with two threads and a limit of 300 s per case. Each rule of the environment or of the conflict tracker has a switch, and a case with a switch off must fail with the named error. At commit 28ce40b all ten cases gave the expected result.
 
 .. list-table::
    :header-rows: 1
 
    * - model
-     - contents
-     - checks
+     - setting
+     - result
+     - states
+     - run time
    * - ``model/sf_messages.m``
-     - home node, slice, two agents with fills in flight, one set of two ways, one queue entry, a home node that may forward reads and notices in either order, and a switch for each rule of the agents and the home node
-     - any message that a state does not expect is an error, the invariant, data of modified sectors, same-set order, and deadlock, each with the rules switched on and off
+     - all rules on
+     - pass
+     - 2,423,837
+     - 152 s
+   * - ``model/sf_messages.m``
+     - ``RULE_FILL_IN_FLIGHT`` off
+     - invariant "held or incoming sector is tracked" fails
+     - 4,214
+     -
+   * - ``model/sf_messages.m``
+     - ``RULE_READ_HELD`` off
+     - deadlock
+     - 207,346
+     -
+   * - ``model/sf_messages.m``
+     - ``RULE_DATA_FIRST`` off
+     - fill from memory while an agent holds newer data
+     - 139,596
+     -
+   * - ``model/sf_messages.m``
+     - ``RULE_DATA_BEFORE_REQUEST`` off
+     - fill from memory while an agent holds newer data
+     - 1,041
+     -
+   * - ``model/sf_messages.m``
+     - ``RULE_EVICT_BEFORE_READ`` off
+     - invariant "held or incoming sector is tracked" fails
+     - 2,155
+     -
    * - ``model/sf_pipeline.m``
-     - one bank cycle by cycle with its bank queue, busy sets, queue entries, reservations and read and write slots, with only the stalls and bypasses given here
-     - the invariant, same-set order, slot use and deadlock
+     - bank queue depth 2, two queue entries
+     - pass
+     - 4,281,040
+     - 173 s
+   * - ``model/sf_pipeline.m``
+     - bank queue depth 1, one queue entry
+     - pass
+     - 448,484
+     - 13 s
+   * - ``model/sf_pipeline.m``
+     - ``RULE_NOTICE_KEEPS_SET_ORDER`` off
+     - same-set requests out of order
+     - 150,601
+     -
+   * - ``model/sf_pipeline.m``
+     - bank queue depth 1, one queue entry, ``RULE_RESERVE_ENTRY`` off
+     - no entry for the victim
+     - 133,233
+     -
 
-What each model leaves out, its state count and its run time are recorded with its results. Each counterexample becomes a bench test.
+For a case that fails, the state count is the number of states explored when the error was found.
 
-=======================  ======  ========  ======
-model                    states  run time  result
-=======================  ======  ========  ======
-``model/sf_messages.m``  open    open      open
-``model/sf_pipeline.m``  open    open      open
-=======================  ======  ========  ======
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - contents and checks
+     - left out
+   * - ``model/sf_messages.m``
+     - The home node, the slice, two agents, one set of two ways, three lines in that set and one back-invalidation entry. It checks the invariant, a single writer per sector and the data: every fill carries the latest value, memory is never used while newer data exists, and modified data is never lost. A message that a state does not expect is an error. It also checks for deadlock and that every state can return to idle (liveness property "every request completes").
+     - Sectors, since the model has one per line (a run with two sectors went past 280 s and 6.8 million states). Untracked and rejected responses, ECC, way disables, resets, probe credits, more than one read and one eviction notice per agent, and more than two open lookups at the home node.
+   * - ``model/sf_pipeline.m``
+     - One bank cycle by cycle with two sets, two lines per set and one way, its bank queue, busy sets, queue entries, reservations and read and write slots, with only the stalls and bypasses of this specification. It checks that slots never collide and keep their parity, same-set arrival order, that no busy set is read (the next same-set read is at E8 at the earliest), that the idle latency is 6 or 7 cycles (both are reached), that every issued lookup holds a reserved entry and that a queued line is not in the array. It checks for deadlock with acknowledgments after any delay and probe credits starting at zero.
+     - A second agent or way, read unique, rejects, ECC, way disables, the second bank, more than three lookups in the bank, a realistic link (the model has one probe per cycle, one credit and a one-entry acknowledgment buffer) and the victim choice.
+
+The models changed the interface specification in four places:
+
+* Modified data first was widened. An agent sends no acknowledgment, eviction notice or read of the line before the home node has accepted its modified data (R22).
+* The wait under fill in flight ends with the fill of the read that was outstanding when the probe arrived. The probed sectors are dropped as that fill lands, and the agent sends no other read of the line before it acknowledges.
+* Point-to-point order is stated for fills and invalidations to one agent, and for one agent's data and invalidation responses.
+* Same-set order holds also behind a request that is held for a queued line.
+
+The models rest on the following decisions, taken while they were written:
+
+* The home node's answer to the question whether a read's response has arrived is atomic with the question, because the home node samples the response at E6.
+* An agent sends no eviction notice while it has a read of the same line outstanding. The model assumes this and has no switch for it.
+* An owner writes its line as soon as its fill lands.
+* The home node downgrades the owner for a read shared.
+* A miss may take any way tied for the fewest sharers, which covers every position of the rotating pointer.
+* Lookups of one line complete in order at the home node.
+* In the pipeline model the row is updated at its read. The busy set makes this equivalent to the write at E7.
+
+Each counterexample is kept as a case of ``make model`` that must fail. The testbench's agents follow every rule, so the bench runs the correct side of each rule and not its counterexample. The testbench has no data model, so the data rules (R17, R22) rest on the message model alone.
 
 Reference model and testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,7 +482,17 @@ The reference model (``tb/sf_ref_model.sv``) predicts the responses, probes and 
    * - ``reset_cfg_xfer``
      - ``rst_cfg_n`` in each cycle of a register transfer, and both resets together at their minimum lengths from a random start
 
-Random bank bits load each bank to its full capacity, so no finite bank queue reaches one lookup per cycle in ``random_addr``. A cycle model of the plan gives about 0.94 with eight-entry bank queues (estimate). That figure is reported beside ``lookups_per_cycle``, whose goal is at least 0.99.
+Random bank bits load each bank to its full capacity, so no finite bank queue reaches one lookup per cycle in ``random_addr``. A cycle model of the plan gave about 0.94 with eight-entry bank queues. That figure is reported beside ``lookups_per_cycle``, whose goal is at least 0.99.
+
+At commit 28ce40b all twelve runs pass in ``signoff run --only lock,design,bench``.
+
+==============================  ======  ====================================
+figure                          value   run
+==============================  ======  ====================================
+``lookups_per_cycle``           1.0     ``workload``
+``random_lookups_per_cycle``    0.9443  ``random_addr``
+``idle_latency_cycles``         7       ``idle_latency``, 6 or 7 by bank and slot parity
+==============================  ======  ====================================
 
 Sign-off checks and scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -393,27 +507,26 @@ Short scripts of the project cover the remaining targets:
    * - script
      - checks
      - state
-   * - scan shift simulation
+   * - ``scripts/scan_shift.py``
      - a pattern shifted through each of the eight chains, inversion included
-     - planned
-   * - four-state reset check
-     - a short Icarus simulation in which no control output is unknown after reset
-     - planned
-   * - insertion and skew
-     - insertion delay and skew over every ``clk_core`` sink, macro pins included, at every corner
-     - planned
-   * - clock slew
-     - slew at every pin of the clock tree at every corner and mode against 60 ps
-     - planned
+     - passes on the placed netlist of r02, and fails on a cut chain (``make test-scan-shift``)
+   * - ``scripts/reset_xcheck.py``
+     - a short Icarus simulation from an all-unknown state in which no control output is unknown after reset, on the RTL and on a netlist
+     - passes on the RTL and on the placed netlist
+   * - ``scripts/clock_report.tcl``
+     - insertion delay and skew over every ``clk_core`` sink, macro pins included, and the slew at every pin of the clock tree against 60 ps, at every corner and mode
+     - being written
    * - ``scripts/check_slvt.tcl``
      - SLVT share of cells against 32%
      - in place
-   * - floorplan and scan targets
-     - utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers of the placed design, run in CI
-     - planned
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, keep-outs, pin sides, macro orientation, scan chains, feed points and routing layers of the placed design, run in CI
+     - in place
    * - ``scripts/check_upper_metal.py``
      - no shape on M8, M9, V7 or V8 in the GDS or the LEF abstract
      - in place
+
+On the placed netlist of r02, chains 0 to 6 hold 1,227 or 1,228 flip-flops each and chain 7 holds 72.
 
 The slice is the only level. There is no hierarchy, so no flat timing script is needed and the whole IR-drop limit belongs to this level.
 
@@ -424,24 +537,26 @@ The flow is OpenROAD-flow-scripts for synthesis, followed by the project's Tcl s
 
 The platform set-up script (``scripts/setup_platform.tcl``) builds the seven-layer platform from the installed kit. It copies the kit's ASAP7 platform and removes M8, M9, V7 and V8 from the technology LEF, the RC data, the extraction rules, the KLayout layer map and the routing tracks. V9 and the pad layer stand on M9 and go with it. Nothing else changes, and the kit's DRC and LVS decks apply as they are. Signals and the power grid share M1 to M7.
 
-Figures to be measured
-----------------------
+Figures
+-------
 
-================================  =================  ========  ==========================
-figure                            target             measured  source
-================================  =================  ========  ==========================
-``BIQ_DEPTH``                     16 to 28           open      first synthesis
-placed instances                  about 50,000       open      placement
-cell area                                            open      synthesis at RTL freeze
-core outline                      near 215 x 143 um  open      floorplan at RTL freeze
-``lookups_per_cycle``             at least 0.99      open      bench run ``workload``
-``random_lookups_per_cycle``      reported           open      bench run ``random_addr``
-``idle_latency_cycles``           at most 8          open      bench run ``idle_latency``
-worst setup and hold slack        not negative       open      ``signoff`` slack
-insertion delay at SS             at most 350 ps     open      insertion and skew script
-skew                              at most 80 ps      open      insertion and skew script
-clock slew at SS                  at most 60 ps      open      clock slew script
-SLVT share                        at most 32%        open      ``scripts/check_slvt.tcl``
-static IR drop, VDD and VSS       at most 21 mV      open      ``signoff`` ir
-power at the workload's activity                     open      ``signoff`` power
-================================  =================  ========  ==========================
+Figures marked open are not measured yet. The core outline becomes final at RTL freeze.
+
+================================  ============================  ==================  ==============================================
+figure                            target                        measured            source
+================================  ============================  ==================  ==============================================
+``BIQ_DEPTH``                     16 to 28                      28                  syntheses of r01 and r02
+placed instances                  about 50,000                  45,153              placement, r03
+cell area                                                       5,838 um2           synthesis, r03
+core outline                      about 3:2 at 52%              224.05 x 149.34 um  floorplan, r02
+``lookups_per_cycle``             at least 0.99                 1.0                 bench run ``workload``, commit 28ce40b
+``random_lookups_per_cycle``      reported                      0.9443              bench run ``random_addr``, commit 28ce40b
+``idle_latency_cycles``           at most 8                     7                   bench run ``idle_latency``, commit 28ce40b
+worst setup and hold slack        not negative                  open                ``signoff`` slack
+insertion delay at SS             at most 350 ps                open                ``scripts/clock_report.tcl``
+skew                              at most 80 ps                 open                ``scripts/clock_report.tcl``
+clock slew at SS                  at most 60 ps                 open                ``scripts/clock_report.tcl``
+SLVT share                        at most 32%                   22.2%               placement, r03
+static IR drop, VDD and VSS       at most 21 mV                 open                ``signoff`` ir
+power at the workload's activity                                open                ``signoff`` power
+================================  ============================  ==================  ==============================================

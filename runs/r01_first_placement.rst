@@ -23,4 +23,4 @@ The bit positions were decoded in the E5 to E6 stage and fanned out through buff
 
 Each entry of the back-invalidation queue cost about 172 cells (two syntheses at 24 and 28 entries), so no depth from 16 to 28 reaches 50,000 placed instances, and 28 comes nearest.
 
-Fix for r02: the bank decodes the injection fields into 40 local flops a cycle ahead (``inject_flip``, ``inject_tag_way``, ``inject_presence_way``), and ``sf_regs`` holds the armed bit back for the cycle after a write of the fields; ``BIQ_DEPTH`` is set to 28.
+Fix for r02: the bank decodes the injection fields into 47 local flops per bank a cycle ahead (``inject_flip``, ``inject_tag_way``, ``inject_presence_way``), and ``sf_regs`` holds the armed bit back for the cycle after a write of the fields; ``BIQ_DEPTH`` is set to 28.

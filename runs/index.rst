@@ -46,3 +46,13 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - not run
      - 5,838 (synthesis, ``BIQ_DEPTH`` 28)
      - 45,153
+   * - `r04 <r04_busy_stages.rst>`_
+     - 6d14057
+     - placement
+     - +20.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,764 (synthesis, ``BIQ_DEPTH`` 28)
+     - 44,557

@@ -122,5 +122,35 @@ The plan was reviewed against the requirements before design work started. The r
      - Under the narrower rule modified data first, an eviction notice or a read of the same agent could overtake its modified data, and a later fill came from stale memory. Found by ``model/sf_messages.m``.
      - Modified data first is widened. The agent sends no acknowledgment, eviction notice or read of the line until the home node has accepted its data.
      - ``model/sf_messages.m``, switch ``RULE_DATA_BEFORE_REQUEST``
+   * - R23
+     - serious
+     - The full-rate arithmetic counted four cycles from reservation at E1 to the queued victim. A lookup that waits a cycle for its bank's read slot would take five, and at a round trip of ``BIQ_DEPTH - 8`` the rate would fall to 28/29.
+     - The entry is reserved when the lookup enters the issue register, at the edge before its read, so the time to the queue is four cycles in both slot phases. The documents now say so.
+     - ``workload``, measured in both slot phases
+   * - R24
+     - serious
+     - An agent with one read of the probed line answered and its fill in flight, and a second read of the line held in the slice, met two rules at once. Acknowledging at once for the held read let the answered read's fill install an untracked sector.
+     - Fill in flight takes precedence: the agent waits for the fills of every answered read of the line, drops the probed sectors as they land, and then acknowledges. Reads not yet answered do not delay it.
+     - ``model/sf_messages.m``, switch ``RULE_ANSWERED_FILLS_FIRST``, and the two-read case in ``same_set``
+   * - R25
+     - minor
+     - The interface said that error injection applies to the next write-back, while the armed bit reaches the bank a cycle after the fields, so a write-back loaded right after the register write is not injected.
+     - The interface gives the window: the first write-back loaded at least two cycles after the write, earlier ones free. Equal bit positions flip one bit.
+     - ``ecc``
+   * - R26
+     - minor
+     - The initial eight credits and the credits returned for early acknowledgments share one wire, so an acknowledgment during the initial credits could lose one.
+     - The receiver keeps a count of owed credits and pulses while any is owed, so an early acknowledgment only delays the last initial credit. The interface states it.
+     - ``regs``, acknowledgment during the initial credits
+   * - R27
+     - minor
+     - The conflict tracker's window was stated only as busy from E2 to E7, which does not say which stages a candidate must be compared with in each slot phase.
+     - The specification states that the issue register is loaded only at the edge before a read edge R, when the requests read at R - 2 and R - 4 are the only ones between read and write.
+     - ``same_set``, same-set pairs on consecutive edges at both parities
+   * - R28
+     - minor
+     - A read whose acknowledgment a core reset cut short might be performed again after initialization while ``cfg_ack`` is high, so ``cfg_rdata`` could change under the requester.
+     - No fault: the port side lowers its request level when it sees the acknowledgment and loads ``cfg_rdata`` into a ``clk_cfg`` register at that moment, so the core does not perform the read again.
+     - ``resets``, ``reset_cfg_xfer``
 
-The plan carried the fixes of R1 to R15 when the design started. R16 to R20 were found in a later reading of the plan, and their fixes are in the interface specification (R16 to R19) and in the clock tree plan of the specification (R20). R21 was found by the testbench and R22 by the message model, and their fixes are in the interface specification. The last column names testbench runs as ``design.json`` lists them, the models with the switch that turns a rule off, and the project's scripts. Checks marked planned, being written or not yet run have not been run on this design.
+The plan carried the fixes of R1 to R15 when the design started. R16 to R20 were found in a later reading of the plan, and their fixes are in the interface specification (R16 to R19) and in the clock tree plan of the specification (R20). R21 was found by the testbench and R22 by the message model, and their fixes are in the interface specification. R23 to R28 come from a review of the implementation's changes to the plan, made on the documents alone; R28 held. The last column names testbench runs as ``design.json`` lists them, the models with the switch that turns a rule off, and the project's scripts. Checks marked planned, being written or not yet run have not been run on this design.

@@ -307,14 +307,14 @@ A valid victim enters the back-invalidation queue with its line address and its 
      - line address
      - reserved, zero
 
-The receiver grants eight acknowledgment credits. After initialization it pulses ``prb_rx_credit`` eight times, one cycle each, and afterwards once in the cycle after each acknowledgment arrives, because the queue takes one acknowledgment in every cycle. The network sends an acknowledgment only against a credit. An acknowledgment is dropped and counted in ``ACK_DROPPED`` when its slice ID differs from ``slice_id``, its entry index names a free entry or an entry whose probe to that agent is not outstanding, its agent is 6 or 7, or any reserved bit is set. A dropped acknowledgment still returns its credit.
+The receiver grants eight acknowledgment credits. After initialization it owes the network eight credits, and it returns one for each acknowledgment that arrives, in the next cycle, because the queue takes one acknowledgment in every cycle. ``prb_rx_credit`` is high in every cycle in which an acknowledgment arrived in the cycle before or an initial credit is still owed, and an acknowledgment that arrives during the initial credits only delays the last of them. The network sends an acknowledgment only against a credit. An acknowledgment is dropped and counted in ``ACK_DROPPED`` when its slice ID differs from ``slice_id``, its entry index names a free entry or an entry whose probe to that agent is not outstanding, its agent is 6 or 7, or any reserved bit is set. A dropped acknowledgment still returns its credit.
 
 The network returns probe credits only after it has seen the slice's first ``prb_rx_credit`` pulse, so that no credit is lost while the slice is in reset or initializing.
 
 Full rate on the link
 ~~~~~~~~~~~~~~~~~~~~~
 
-Under address-uniform traffic nearly every lookup misses a full set and queues a victim with one sharer, so the link must carry one probe and one acknowledgment per cycle. A queue entry is reserved when its lookup is issued, four cycles before the victim is queued, and stays busy until its last acknowledgment is taken. One lookup per cycle is therefore sustained while the probe round trip, from the probe flit leaving the slice to its acknowledgment flit arriving, is at most ``BIQ_DEPTH`` minus 8 cycles, and while the acknowledgment credit loop, from the arrival of an acknowledgment to the arrival of the acknowledgment that spends the credit it returned, is at most 8 cycles (the slice's own turnaround of one cycle included, so the network's part is at most 7). The network must also return at least one probe credit per cycle on average. Longer round trips lower the rate in proportion, and never stop the slice.
+Under address-uniform traffic nearly every lookup misses a full set and queues a victim with one sharer, so the link must carry one probe and one acknowledgment per cycle. A queue entry is reserved when its lookup is loaded into the bank's issue register, at the edge before its read and four cycles before the victim is queued, whichever slot parity the lookup arrived in, and stays busy until its last acknowledgment is taken. One lookup per cycle is therefore sustained while the probe round trip, from the probe flit leaving the slice to its acknowledgment flit arriving, is at most ``BIQ_DEPTH`` minus 8 cycles, and while the acknowledgment credit loop, from the arrival of an acknowledgment to the arrival of the acknowledgment that spends the credit it returned, is at most 8 cycles (the slice's own turnaround of one cycle included, so the network's part is at most 7). The network must also return at least one probe credit per cycle on average. Longer round trips lower the rate in proportion, and never stop the slice.
 
 Rules for the home node, the agents and the network
 ---------------------------------------------------
@@ -329,9 +329,9 @@ The slice depends on the following rules. The testbench's models follow them, an
    * - acknowledge every probe
      - An agent acknowledges every probe, whether or not it holds the line, and waits for nothing but the cases below.
    * - fill in flight
-     - An agent with a read of the probed line outstanding, whose response the home node has already received, acknowledges after the fill of that read has landed and the probed sectors are dropped as it lands. It sends no other read of the line before it has acknowledged.
+     - An agent with reads of the probed line outstanding acknowledges after the fills of every such read whose response the home node has already received have landed, and the probed sectors are dropped as they land. Reads whose response has not been received do not delay the acknowledgment. The agent sends no new read of the line before it has acknowledged.
    * - read held in the slice
-     - An agent with a read of the probed line outstanding, whose response the home node has not received, drops the probed sectors and acknowledges at once. The home node answers the agent's question whether that response has arrived. The fill that follows installs only sectors that the new lookup has recorded.
+     - An agent whose outstanding reads of the probed line all lack a response at the home node drops the probed sectors and acknowledges at once. The home node answers the agent's question whether a response has arrived. The fill that follows installs only the sectors that the new lookup has recorded. Where one read has been answered and another is held, the rule above applies.
    * - modified data first
      - An agent that holds modified data of a line sends no acknowledgment, eviction notice or read of that line until the home node has accepted the data. The home node orders such data ahead of later reads of the line, and accepts it even while a lookup of the line is held in the slice.
    * - eviction before read
@@ -353,7 +353,7 @@ Order
 
    * - requests that meet
      - outcome
-   * - two requests to the same set, eviction notices included
+   * - two requests to the same set, eviction notices included, accepted on any two edges
      - performed and answered in arrival order; the second reads the set after the first has written it back
    * - two requests to the same line
      - as for the same set
@@ -435,7 +435,7 @@ All registers are 32 bits wide, live in the ``clk_core`` domain and are cleared 
      - read, write clears
      - 15:0 dropped acknowledgments, saturating
 
-Error injection applies to the next write-back of the chosen array in the chosen bank. The bit positions count within the 31-bit tag entry or the 30-bit presence entry of the chosen way, check bits included, and a position beyond the entry flips nothing. When the write-back happens the armed bit clears. An initialization write is never injected.
+Error injection applies to the first write-back of the chosen array in the chosen bank whose write register is loaded at least two ``clk_core`` cycles after the write of ``ERR_INJECT`` completes on the core side. A write-back loaded earlier may or may not be injected. When both bit positions are equal and bit 16 is set, one bit is flipped. The bit positions count within the 31-bit tag entry or the 30-bit presence entry of the chosen way, check bits included, and a position beyond the entry flips nothing. When the write-back happens the armed bit clears. An initialization write is never injected.
 
 ECC counters count entries. A row in which two entries are corrected adds two. The last error fields record the last entry counted, an uncorrectable one taking precedence over corrected ones of the same row.
 

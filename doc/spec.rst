@@ -109,7 +109,7 @@ Hazards and ordering
 
 **Issue.** A request that the conflict tracker finds eligible goes from the ingress register straight to its bank's issue register when no queued request of that bank is eligible. Otherwise it enters the bank queue, and the bank issues the oldest eligible queued request in each of its read slots.
 
-**Same set.** A set is busy from its read at E2 until its write at E7, so the next read of that set is at E8 at the earliest, which is the bank's next read slot after the write. The conflict tracker holds a later request to a busy set in the bank queue and lets requests to other sets of that bank pass it. Requests to one set, eviction notices included, leave the queue in arrival order. This order also holds behind a request that is held because its line is in the back-invalidation queue.
+**Same set.** A set is busy from its read at E2 until its write at E7, so the next read of that set is at E8 at the earliest, which is the bank's next read slot after the write. The conflict tracker holds a later request to a busy set in the bank queue and lets requests to other sets of that bank pass it. The issue register of a bank is loaded only at the edge before one of its read edges R, so the decision is taken in the cycle before that edge. In that cycle the only requests of the bank that have read and not yet written are those read at R - 2 and R - 4, held in the E2 and E4 registers, and the request read at R - 6 writes at R - 1. A candidate whose set matches neither may be loaded, whether it arrived on an even or an odd edge. Requests to one set, eviction notices included, leave the queue in arrival order. This order also holds behind a request that is held because its line is in the back-invalidation queue.
 
 **Victims.** A victim with sharers enters the back-invalidation queue at E5, two edges before the write-back removes it from the arrays at E7. A later lookup of that line therefore finds it in the arrays or in the queue, because the same-set rule holds it until E8. A request whose line matches a queued victim is held until that entry retires and is then performed as a miss.
 
@@ -152,9 +152,9 @@ depth  synthesized cells  placed instances  run
 
 No depth from 16 to 28 reaches 50,000 placed instances, and 28 comes nearest. The corrected estimate is about 45,000 placed instances before the clock tree and the hold buffers are added. Run r03 differs from r02 only by the log-depth pick in ``sf_biq``.
 
-The depth also sets the probe round trip at which the slice keeps one lookup per cycle. Under address-uniform traffic with uniform 24-bit tags, almost no lookup hits after the warm-up, and every miss falls in a full set. Each miss then queues a victim with one sharer. The queue takes one entry per cycle, and the link carries one probe and one acknowledgment per cycle. An entry is held from its reservation at E1 to its release after the last acknowledgment:
+The depth also sets the probe round trip at which the slice keeps one lookup per cycle. Under address-uniform traffic with uniform 24-bit tags, almost no lookup hits after the warm-up, and every miss falls in a full set. Each miss then queues a victim with one sharer. The queue takes one entry per cycle, and the link carries one probe and one acknowledgment per cycle. An entry is held from its reservation to its release after the last acknowledgment. It is reserved when the lookup is loaded into the issue register at the edge before the read, which is E1 for a lookup that arrives in the read slot's phase and E2 for one that waits a cycle, so the time to the queue is the same in both phases:
 
-* four cycles from E1 to E5, where the victim is queued
+* four cycles from the issue register to E5, where the victim is queued
 * up to four cycles for the probe's way out (selection and the transmit register) and the acknowledgment's way in (receive register, match and release), which the egress must not exceed
 * the probe round trip, from the probe flit leaving the slice to its acknowledgment flit arriving
 

@@ -11,13 +11,18 @@ package sf_agents_pkg;
     longint unsigned due;
   } message_t;
 
+  // reads of one line that an agent may have outstanding, answered or not
+  localparam int READS_PER_LINE = 2;
+
   typedef struct {
     logic [3:0] held;
-    bit requesting;
-    bit filling;
-    logic [3:0] fill_sectors;
+    int reads;
+    bit evicting;
+    int fills;
+    logic [3:0] fill_sectors [READS_PER_LINE];
     int invalidations [4];
     bit probe_waiting;
+    int probe_fills;
     logic [3:0] probe_sectors;
     int probe_entry;
   } line_state_t;
@@ -39,6 +44,15 @@ package sf_agents_pkg;
     return {3'(agent), line};
   endfunction
 
+  // held sectors and sectors of fills on the way
+  function automatic logic [3:0] exposed_sectors(line_state_t entry);
+    logic [3:0] sectors = entry.held;
+    for (int i = 0; i < entry.fills; i++) begin
+      sectors |= entry.fill_sectors[i];
+    end
+    return sectors;
+  endfunction
+
   class sf_agents;
     line_state_t lines [logic [35:0]];
     message_t inbox [$];
@@ -58,6 +72,8 @@ package sf_agents_pkg;
     longint unsigned invalidations_sent = 0;
     longint unsigned probes_held_for_fill = 0;
     longint unsigned probes_during_read = 0;
+    longint unsigned reads_behind_fill = 0;
+    longint unsigned probes_with_held_read = 0;
 
     function new(sf_random generator);
       random = generator;
@@ -80,18 +96,20 @@ package sf_agents_pkg;
         return lines[key_of(agent, line)];
       end
       empty.held = '0;
-      empty.requesting = 0;
-      empty.filling = 0;
-      empty.fill_sectors = '0;
+      empty.reads = 0;
+      empty.evicting = 0;
+      empty.fills = 0;
+      empty.fill_sectors = '{default: '0};
       empty.invalidations = '{0, 0, 0, 0};
       empty.probe_waiting = 0;
+      empty.probe_fills = 0;
       empty.probe_sectors = '0;
       empty.probe_entry = -1;
       return empty;
     endfunction
 
     local function automatic void store(int agent, logic [32:0] line, line_state_t entry);
-      bit idle = entry.held == '0 && !entry.requesting && !entry.filling && !entry.probe_waiting;
+      bit idle = entry.held == '0 && entry.reads == 0 && !entry.evicting && entry.fills == 0 && !entry.probe_waiting;
       for (int s = 0; s < 4; s++) begin
         idle &= entry.invalidations[s] == 0;
       end
@@ -102,14 +120,37 @@ package sf_agents_pkg;
       end
     endfunction
 
-    function automatic bit can_request(int agent, logic [32:0] line);
+    // fill in flight: no other read of the line while a probe waits for fills
+    function automatic bit can_read(int agent, logic [32:0] line);
       line_state_t entry = state(agent, line);
-      return !entry.requesting && !entry.filling && !entry.probe_waiting;
+      return !entry.evicting && !entry.probe_waiting && entry.reads + entry.fills < READS_PER_LINE;
+    endfunction
+
+    // eviction before read: no notice while a read of the line is outstanding
+    function automatic bit can_evict(int agent, logic [32:0] line);
+      line_state_t entry = state(agent, line);
+      return !entry.evicting && !entry.probe_waiting && entry.reads == 0 && entry.fills == 0;
+    endfunction
+
+    // a line of the agent with a fill on the way, for a second read
+    function automatic bit line_filling(int agent, output logic [32:0] line);
+      logic [32:0] candidates [$];
+      line = '0;
+      foreach (lines[key]) begin
+        if (int'(key[35:33]) == agent && lines[key].fills != 0) begin
+          candidates.push_back(key[32:0]);
+        end
+      end
+      if (candidates.size() == 0) begin
+        return 0;
+      end
+      line = candidates[random.below(candidates.size())];
+      return 1;
     endfunction
 
     function automatic bit quiet();
       foreach (lines[key]) begin
-        if (lines[key].requesting || lines[key].filling || lines[key].probe_waiting) begin
+        if (lines[key].reads != 0 || lines[key].evicting || lines[key].fills != 0 || lines[key].probe_waiting) begin
           return 0;
         end
         for (int s = 0; s < 4; s++) begin
@@ -127,8 +168,8 @@ package sf_agents_pkg;
       int invalidating = 0;
       int messages = 0;
       foreach (lines[key]) begin
-        requesting += lines[key].requesting;
-        filling += lines[key].filling;
+        requesting += lines[key].reads + int'(lines[key].evicting);
+        filling += lines[key].fills;
         for (int s = 0; s < 4; s++) begin
           invalidating += lines[key].invalidations[s] != 0;
         end
@@ -140,7 +181,10 @@ package sf_agents_pkg;
 
     function automatic void begin_read(int agent, logic [32:0] line);
       line_state_t entry = state(agent, line);
-      entry.requesting = 1;
+      if (entry.fills != 0) begin
+        reads_behind_fill++;
+      end
+      entry.reads++;
       store(agent, line, entry);
     endfunction
 
@@ -149,7 +193,7 @@ package sf_agents_pkg;
       line_state_t entry = state(agent, line);
       trace(line, $sformatf("agent %0d drops %b of %b for an eviction notice", agent, sectors, entry.held));
       entry.held &= ~sectors;
-      entry.requesting = 1;
+      entry.evicting = 1;
       store(agent, line, entry);
     endfunction
 
@@ -175,10 +219,15 @@ package sf_agents_pkg;
     function automatic void response(request_t request, response_t expected, longint unsigned now);
       int a = int'(request.agent);
       line_state_t entry = state(a, request.line);
-      entry.requesting = 0;
+      if (request.opcode == OP_EVICT) begin
+        entry.evicting = 0;
+      end else begin
+        entry.reads--;
+      end
+      // read held in the slice: the fill installs only the sectors that the lookup recorded
       if (request.opcode != OP_EVICT && (expected.status == STATUS_HIT || expected.status == STATUS_MISS)) begin
-        entry.filling = 1;
-        entry.fill_sectors = request.sectors;
+        entry.fill_sectors[entry.fills] = request.sectors;
+        entry.fills++;
         post(a, 0, request.line, request.sectors, now);
         fills++;
       end
@@ -218,15 +267,18 @@ package sf_agents_pkg;
       int a = int'(flit.agent);
       line_state_t entry = state(a, flit.line);
       longint unsigned earliest = now + longint'(random.range(round_trip_low, round_trip_high));
-      trace(flit.line, $sformatf("agent %0d probed for %b, holds %b, filling %0d", a, flit.sectors, entry.held,
-                                 entry.filling));
-      if (entry.filling) begin
+      trace(flit.line, $sformatf("agent %0d probed for %b, holds %b, %0d fills on the way, %0d reads unanswered", a,
+                                 flit.sectors, entry.held, entry.fills, entry.reads));
+      // fill in flight: wait for the fills of every answered read; unanswered reads are held in the slice
+      if (entry.fills != 0) begin
         entry.probe_waiting = 1;
+        entry.probe_fills = entry.fills;
         entry.probe_sectors |= flit.sectors;
         entry.probe_entry = int'(flit.entry);
         probes_held_for_fill++;
+        probes_with_held_read += entry.reads != 0;
       end else begin
-        probes_during_read += entry.requesting;
+        probes_during_read += entry.reads != 0 || entry.evicting;
         entry.held &= ~flit.sectors;
         acknowledge(a, int'(flit.entry), flit.line, earliest);
       end
@@ -249,14 +301,24 @@ package sf_agents_pkg;
         a = message.agent;
         entry = state(a, message.line);
         if (!message.invalidation) begin
+          if (entry.fills == 0 || entry.fill_sectors[0] != message.sectors) begin
+            fail("bench_fill_order", $sformatf("fill of %b for agent %0d line %09h, expected %0d fills, first %b",
+                                               message.sectors, a, message.line, entry.fills, entry.fill_sectors[0]));
+          end
           entry.held |= message.sectors;
-          entry.filling = 0;
-          entry.fill_sectors = '0;
+          for (int f = 1; f < READS_PER_LINE; f++) begin
+            entry.fill_sectors[f - 1] = entry.fill_sectors[f];
+          end
+          entry.fill_sectors[READS_PER_LINE - 1] = '0;
+          entry.fills--;
           if (entry.probe_waiting) begin
             entry.held &= ~entry.probe_sectors;
-            entry.probe_waiting = 0;
-            entry.probe_sectors = '0;
-            acknowledge(a, entry.probe_entry, message.line, now + longint'(return_delay));
+            entry.probe_fills--;
+            if (entry.probe_fills == 0) begin
+              entry.probe_waiting = 0;
+              entry.probe_sectors = '0;
+              acknowledge(a, entry.probe_entry, message.line, now + longint'(return_delay));
+            end
           end
         end else begin
           entry.held &= ~message.sectors;

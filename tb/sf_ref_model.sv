@@ -71,6 +71,7 @@ package sf_ref_pkg;
     int first_bit;
     int second_bit;
     bit both;
+    longint unsigned certain_cycle;
   } injection_t;
 
   typedef struct {
@@ -154,6 +155,8 @@ package sf_ref_pkg;
     injection_t injection;
     ecc_record_t ecc [BANKS][2];
     victim_t queue [$];
+    longint unsigned now = 0;
+    int window_sets [$];
 
     function new();
       reset();
@@ -178,7 +181,8 @@ package sf_ref_pkg;
           clear_ecc(b, array);
         end
       end
-      injection = '{armed: 0, bank: 0, array: 0, way: 0, first_bit: 0, second_bit: 0, both: 0};
+      injection = '{armed: 0, bank: 0, array: 0, way: 0, first_bit: 0, second_bit: 0, both: 0, certain_cycle: 0};
+      window_sets.delete();
       queue.delete();
     endfunction
 
@@ -193,6 +197,48 @@ package sf_ref_pkg;
 
     function automatic void arm(injection_t request);
       injection = request;
+      window_sets.delete();
+    endfunction
+
+    // write-backs loaded from this cycle on are injected
+    function automatic void confirm_injection(longint unsigned cycle);
+      injection.certain_cycle = cycle;
+    endfunction
+
+    function automatic int injection_pattern(output logic [5:0] syndrome);
+      int flips = 0;
+      syndrome = '0;
+      if (injection.first_bit < entry_width(injection.array)) begin
+        flips++;
+        syndrome ^= column_of(injection.array, injection.first_bit);
+      end
+      if (injection.both && injection.second_bit != injection.first_bit &&
+          injection.second_bit < entry_width(injection.array)) begin
+        flips++;
+        syndrome ^= column_of(injection.array, injection.second_bit);
+      end
+      return flips;
+    endfunction
+
+    // the injection landed on the window write-back of this set, and a later lookup of the row has counted it
+    function automatic void resolve_window(int set);
+      logic [5:0] syndrome;
+      int flips = injection_pattern(syndrome);
+      ecc_record_t record = ecc[injection.bank][injection.array];
+      if (flips == 0) begin
+        window_sets.delete();
+        return;
+      end
+      record.corrected = saturate(record.corrected + (flips == 1));
+      record.uncorrectable = saturate(record.uncorrectable + (flips == 2));
+      record.last_valid = 1;
+      record.last_uncorrectable = flips == 2;
+      record.last_ambiguous = 0;
+      record.last_set = set;
+      record.last_way = injection.way;
+      record.last_syndrome = syndrome;
+      ecc[injection.bank][injection.array] = record;
+      window_sets.delete();
     endfunction
 
     function automatic int find_way(logic [32:0] line);
@@ -301,8 +347,8 @@ package sf_ref_pkg;
 
     // write-back with injection
     local function automatic bit write_back(int bank, int set);
-      int flips = 0;
-      logic [5:0] syndrome = '0;
+      int flips;
+      logic [5:0] syndrome;
       for (int array = 0; array < 2; array++) begin
         for (int w = 0; w < WAYS; w++) begin
           error_bits[bank][set][array][w] = 0;
@@ -312,15 +358,16 @@ package sf_ref_pkg;
       if (!injection.armed || injection.bank != bank) begin
         return 0;
       end
-      if (injection.first_bit < entry_width(injection.array)) begin
-        flips++;
-        syndrome ^= column_of(injection.array, injection.first_bit);
+      // a write register loaded less than two cycles after the register write completed may or may not carry the
+      // injection, so such write-backs, and the first certain one after them, are kept for the bench to read back
+      if (now < injection.certain_cycle || window_sets.size() != 0) begin
+        window_sets.push_back(set);
+        if (now >= injection.certain_cycle) begin
+          injection.armed = 0;
+        end
+        return 0;
       end
-      if (injection.both && injection.second_bit != injection.first_bit &&
-          injection.second_bit < entry_width(injection.array)) begin
-        flips++;
-        syndrome ^= column_of(injection.array, injection.second_bit);
-      end
+      flips = injection_pattern(syndrome);
       error_bits[bank][set][injection.array][injection.way] = flips;
       error_syndrome[bank][set][injection.array][injection.way] = syndrome;
       injection.armed = 0;

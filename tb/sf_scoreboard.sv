@@ -50,6 +50,7 @@ package sf_scoreboard_pkg;
     int peak_queue = 0;
     int largest_latency = 0;
     int last_latency = 0;
+    longint unsigned latency_total = 0;
     response_t last_response;
     request_t last_request;
     int allocated_way [$];
@@ -137,6 +138,7 @@ package sf_scoreboard_pkg;
       outstanding.delete(int'(seen.tid));
       tid_busy[int'(seen.tid)] = 0;
       last_latency = int'(now - entry.accepted);
+      latency_total += longint'(last_latency);
       if (last_latency > largest_latency) begin
         largest_latency = last_latency;
       end
@@ -158,6 +160,7 @@ package sf_scoreboard_pkg;
         end
       end
 
+      model.now = now;
       outcome = model.lookup(request);
       trace(request.line, $sformatf("response %s for %s", describe_response(seen), describe(request)));
       if (outcome.victim_valid) begin
@@ -302,7 +305,7 @@ package sf_scoreboard_pkg;
       int index = model.find_victim(line);
       for (int a = 0; a < AGENTS; a++) begin
         line_state_t entry = agents.state(a, line);
-        logic [3:0] exposed = entry.held | (entry.filling ? entry.fill_sectors : 4'b0);
+        logic [3:0] exposed = exposed_sectors(entry);
         bit acknowledging = index >= 0 && model.queue[index].waiting[a];
         for (int s = 0; s < 4; s++) begin
           if (exposed[s] && !tracked[4*a + s] && !acknowledging && entry.invalidations[s] == 0) begin

@@ -30,6 +30,7 @@ module sf_slice_tb;
     int queue_limit;
     bit uniform;
     bit alternate;
+    int phase;
     int bank;
     int set_base;
     int set_count;
@@ -40,6 +41,7 @@ module sf_slice_tb;
     int read_unique;
     int evict;
     int malformed;
+    int second_read;
   } traffic_t;
 
   typedef struct {
@@ -119,7 +121,6 @@ module sf_slice_tb;
   int next_tid = 0;
   traffic_t traffic;
   bit traffic_on = 0;
-  int last_bank = 0;
   int age_limit = 2000;
   bit junk_inputs = 0;
 
@@ -140,6 +141,7 @@ module sf_slice_tb;
 
   int depth = 24;
   int dropped_expected = 0;
+  longint unsigned accepted_in_phase [2] = '{0, 0};
   logic [31:0] expected_way_disable [2] = '{32'h0, 32'h0};
   logic [31:0] expected_inject = 32'h0;
   int syndrome_seen [2][32];
@@ -198,6 +200,8 @@ module sf_slice_tb;
     $display("NOTE fills %0d invalidations %0d probes held for a fill %0d probes during a read %0d peak queue %0d",
              agents.fills, agents.invalidations_sent, agents.probes_held_for_fill, agents.probes_during_read,
              scoreboard.peak_queue);
+    $display("NOTE reads sent with a fill of the line on the way %0d, probes held for a fill with a read unanswered %0d",
+             agents.reads_behind_fill, agents.probes_with_held_read);
     $display("NOTE largest latency %0d", scoreboard.largest_latency);
     $display("NOTE %0d clk_core cycles, longest register transfer %0d clk_cfg cycles", cycle, longest_transfer);
     if (failures == 0) begin
@@ -274,6 +278,7 @@ module sf_slice_tb;
         fail("bench_offer", "request queue changed under a driven request");
       end
       scoreboard.accept(driven_offer.request, driven_offer.from_agent, cycle);
+      accepted_in_phase[(cycle + longint'(bank_of(driven_offer.request.line))) % 2]++;
     end
     if (hn_rsp_valid) begin
       scoreboard.response(hn_rsp_data, cycle);
@@ -347,6 +352,7 @@ module sf_slice_tb;
     profile.queue_limit = 2;
     profile.uniform = 0;
     profile.alternate = 0;
+    profile.phase = 0;
     profile.bank = -1;
     profile.set_base = 3;
     profile.set_count = 12;
@@ -357,6 +363,7 @@ module sf_slice_tb;
     profile.read_unique = 20;
     profile.evict = 30;
     profile.malformed = 4;
+    profile.second_read = 0;
     return profile;
   endfunction
 
@@ -364,14 +371,15 @@ module sf_slice_tb;
     int bank;
     int set;
     logic [23:0] tag;
+    // the bank follows the parity of the edge that the request is first offered at, so that the stream keeps its
+    // phase against the banks' read slots
     if (traffic.alternate) begin
-      bank = 1 - last_bank;
+      bank = int'((cycle + 1 + longint'(traffic.phase)) % 2);
     end else if (traffic.bank >= 0) begin
       bank = traffic.bank;
     end else begin
       bank = random.below(2);
     end
-    last_bank = bank;
     if (traffic.uniform) begin
       set = random.below(SETS);
       tag = 24'(random.next());
@@ -401,7 +409,7 @@ module sf_slice_tb;
   endfunction
 
   function automatic bit send_read(int agent, logic [32:0] line, logic [3:0] sectors, bit exclusive);
-    if (!agents.can_request(agent, line)) begin
+    if (!agents.can_read(agent, line)) begin
       return 0;
     end
     agents.begin_read(agent, line);
@@ -410,7 +418,7 @@ module sf_slice_tb;
   endfunction
 
   function automatic bit send_eviction(int agent, logic [32:0] line, logic [3:0] sectors);
-    if (!agents.can_request(agent, line)) begin
+    if (!agents.can_evict(agent, line)) begin
       return 0;
     end
     agents.begin_eviction(agent, line, sectors);
@@ -441,6 +449,10 @@ module sf_slice_tb;
     end
     line = pick_line();
     if (pick < traffic.read_shared + traffic.read_unique) begin
+      logic [32:0] filling_line;
+      if (traffic.second_read != 0 && random.chance(traffic.second_read) && agents.line_filling(agent, filling_line)) begin
+        line = filling_line;
+      end
       void'(send_read(agent, line, random.sectors(), pick >= traffic.read_shared));
     end else begin
       line_state_t entry = agents.state(agent, line);
@@ -812,20 +824,21 @@ module sf_slice_tb;
     end_run();
   endtask
 
-  task automatic wait_sent(int agent, logic [32:0] line);
-    while (!agents.can_request(agent, line)) begin
+  // until the agent has nothing outstanding on the line
+  task automatic wait_line_idle(int agent, logic [32:0] line);
+    while (!agents.can_evict(agent, line)) begin
       @(core_edge_done);
     end
   endtask
 
   task automatic directed_read(int agent, logic [32:0] line, logic [3:0] sectors, bit exclusive);
-    wait_sent(agent, line);
+    wait_line_idle(agent, line);
     void'(send_read(agent, line, sectors, exclusive));
     drain("directed read");
   endtask
 
   task automatic directed_eviction(int agent, logic [32:0] line, logic [3:0] sectors);
-    wait_sent(agent, line);
+    wait_line_idle(agent, line);
     void'(send_eviction(agent, line, sectors));
     drain("directed eviction");
   endtask
@@ -878,16 +891,40 @@ module sf_slice_tb;
       traffic.set_count = 4 + 8 * phase;
       traffic.tag_count = 10 + 2 * phase;
       traffic.malformed = 6;
+      traffic.second_read = 20;
       run_requests(1200, "random mix");
     end
   endtask
 
+  typedef struct {
+    real rate;
+    real latency;
+    int phase;
+    real in_phase;
+  } window_t;
+
+  // acceptance phase counts (edge plus bank) modulo 2, and the mean latency of the responses in the window
+  task automatic measure_window(int length, output window_t result);
+    longint unsigned start_count = scoreboard.accepted;
+    longint unsigned start_cycle = cycle;
+    longint unsigned start_responses = scoreboard.responses;
+    longint unsigned start_latency = scoreboard.latency_total;
+    longint unsigned start_phase [2] = accepted_in_phase;
+    longint unsigned in_phase [2];
+    cycles(length);
+    in_phase[0] = accepted_in_phase[0] - start_phase[0];
+    in_phase[1] = accepted_in_phase[1] - start_phase[1];
+    result.rate = real'(scoreboard.accepted - start_count) / real'(cycle - start_cycle);
+    result.latency = real'(scoreboard.latency_total - start_latency) / real'(scoreboard.responses - start_responses);
+    result.phase = in_phase[1] > in_phase[0] ? 1 : 0;
+    result.in_phase = real'(in_phase[result.phase]) / real'(in_phase[0] + in_phase[1]);
+  endtask
+
   // workload and random_addr
   task automatic test_throughput(bit alternate);
-    longint unsigned start_count;
-    longint unsigned start_cycle;
     int window = 4000;
-    real rate;
+    window_t measured [2];
+    int idle_latency [2];
     begin_run();
     agents.round_trip_low = depth - 8;
     agents.round_trip_high = depth - 8;
@@ -900,28 +937,47 @@ module sf_slice_tb;
     network.credit_return_high = 1;
     traffic = default_traffic();
     traffic.rate = 100;
-    traffic.queue_limit = 2;
+    traffic.queue_limit = alternate ? 1 : 2;
     traffic.uniform = 1;
     traffic.alternate = alternate;
     traffic.read_shared = 70;
     traffic.read_unique = 30;
     traffic.evict = 0;
     traffic.malformed = 0;
+    // idle latency of one lookup in each acceptance phase, to name the phases of the two windows
+    for (int phase = 0; phase < 2 && alternate; phase++) begin
+      while (int'((cycle + 1) % 2) != phase) begin
+        @(core_edge_done);
+      end
+      void'(send_read(random.below(AGENTS), make_line(24'(random.next()), random.below(SETS), 0), 4'b0001, 0));
+      drain("phase latency");
+      idle_latency[phase] = scoreboard.last_latency;
+    end
     traffic_on = 1;
     while (scoreboard.accepted < 8000) begin
       @(core_edge_done);
     end
-    start_count = scoreboard.accepted;
-    start_cycle = cycle;
-    cycles(window);
-    rate = real'(scoreboard.accepted - start_count) / real'(cycle - start_cycle);
-    if (alternate) begin
-      $display("FIGURE lookups_per_cycle %0.4f", rate);
+    measure_window(window, measured[0]);
+    if (!alternate) begin
+      $display("FIGURE random_lookups_per_cycle %0.4f", measured[0].rate);
     end else begin
-      $display("FIGURE random_lookups_per_cycle %0.4f", rate);
+      // the same stream one edge later against the banks' slots
+      traffic.phase = 1;
+      cycles(500);
+      measure_window(window, measured[1]);
+      $display("FIGURE lookups_per_cycle %0.4f", measured[0].rate < measured[1].rate ? measured[0].rate :
+               measured[1].rate);
+      for (int w = 0; w < 2; w++) begin
+        note($sformatf("workload window %0d: %0.4f lookups per cycle, mean latency %0.2f cycles, %0.1f%% accepted in phase %0d (idle latency %0d)",
+                       w, measured[w].rate, measured[w].latency, 100.0 * measured[w].in_phase, measured[w].phase,
+                       idle_latency[measured[w].phase]));
+      end
+      if (measured[0].phase == measured[1].phase) begin
+        fail("workload_phase", $sformatf("both windows were accepted mostly in phase %0d", measured[0].phase));
+      end
     end
-    note($sformatf("%0d lookups accepted in %0d cycles, %0d victims queued so far", scoreboard.accepted - start_count,
-                   cycle - start_cycle, scoreboard.reads_with_victim));
+    note($sformatf("%0d lookups accepted in %0d cycles, %0d victims queued so far", scoreboard.accepted,
+                   cycle, scoreboard.reads_with_victim));
     drain("throughput");
   endtask
 
@@ -974,7 +1030,7 @@ module sf_slice_tb;
     for (int w = 0; w < ways; w++) begin
       logic [32:0] line = make_line(tag_base + 24'(w), set, bank);
       int agent = w % AGENTS;
-      wait_sent(agent, line);
+      wait_line_idle(agent, line);
       void'(send_read(agent, line, 4'b0001 << (w % 4), 0));
       filled.push_back(line);
     end
@@ -993,6 +1049,7 @@ module sf_slice_tb;
     traffic.set_count = 2;
     traffic.tag_count = 12;
     traffic.evict = 35;
+    traffic.second_read = 15;
     run_requests(1200, "same-set conflicts");
 
     traffic.set_count = 1;
@@ -1025,30 +1082,19 @@ module sf_slice_tb;
       end
     end
 
-    // same-set pairs at every spacing and edge parity
+    // same-set pairs at every spacing and edge parity, gap 1 being consecutive edges
     for (int bank = 0; bank < 2; bank++) begin
       for (int gap = 1; gap <= 8; gap++) begin
         for (int parity = 0; parity < 2; parity++) begin
-          int set = 60 + 2 * gap + parity;
-          int first = random.below(AGENTS);
-          int second = (first + 1 + random.below(AGENTS - 1)) % AGENTS;
-          logic [3:0] sectors = random.sectors();
-          logic [32:0] line = make_line(24'h32_0000 + 24'(gap), set, bank);
-          longint unsigned target = scoreboard.accepted + 1;
-          drain("pair spacing");
-          while (int'(cycle % 2) == parity) begin
-            @(core_edge_done);
-          end
-          void'(send_read(first, line, sectors, random.chance(50)));
-          while (scoreboard.accepted < target) begin
-            @(core_edge_done);
-          end
-          cycles(gap - 1);
-          void'(send_read(second, line, 4'b1111, 0));
-          drain("pair spacing");
-          expect_last("pair_spacing", STATUS_HIT, spread(sectors, 6'd1 << first));
+          same_set_pair(bank, 60 + 2 * gap + parity, gap, parity, 0);
+          same_set_pair(bank, 80 + 2 * gap + parity, gap, parity, 1);
         end
       end
+    end
+
+    for (int bank = 0; bank < 2; bank++) begin
+      second_read_during_probe(bank, 140 + 2 * bank, 0);
+      second_read_during_probe(bank, 141 + 2 * bank, 1);
     end
 
     traffic = default_traffic();
@@ -1057,7 +1103,113 @@ module sf_slice_tb;
     traffic.set_count = 3;
     traffic.tag_count = 24;
     traffic.evict = 15;
+    traffic.second_read = 15;
     run_requests(800, "full sets");
+  endtask
+
+  // the second request reads the first one's line, or another line of the set, and must see the first one's
+  // allocation
+  task automatic same_set_pair(int bank, int set, int gap, int parity, bit other_line);
+    int first = random.below(AGENTS);
+    int second = (first + 1 + random.below(AGENTS - 1)) % AGENTS;
+    logic [3:0] sectors = random.sectors();
+    logic [32:0] line = make_line(24'h32_0000 + 24'(gap), set, bank);
+    logic [32:0] second_line = other_line ? make_line(24'h33_0000 + 24'(gap), set, bank) : line;
+    longint unsigned target = scoreboard.accepted + 1;
+    longint unsigned first_cycle;
+    drain("pair spacing");
+    scoreboard.allocated_way.delete();
+    while (int'(cycle % 2) == parity) begin
+      @(core_edge_done);
+    end
+    void'(send_read(first, line, sectors, random.chance(50)));
+    while (scoreboard.accepted < target) begin
+      @(core_edge_done);
+    end
+    first_cycle = cycle;
+    cycles(gap - 1);
+    void'(send_read(second, second_line, 4'b1111, 0));
+    while (scoreboard.accepted < target + 1) begin
+      @(core_edge_done);
+    end
+    if (int'(first_cycle % 2) != parity || cycle != first_cycle + longint'(gap)) begin
+      fail("pair_spacing_edges", $sformatf("bank %0d set %0d: pair accepted at cycles %0d and %0d, meant %0d apart from an edge of parity %0d",
+                                           bank, set, first_cycle, cycle, gap, parity));
+    end
+    drain("pair spacing");
+    if (!other_line) begin
+      expect_last("pair_spacing", STATUS_HIT, spread(sectors, 6'd1 << first));
+    end else begin
+      expect_last("pair_spacing_other_line", STATUS_MISS, 24'h0);
+      if (scoreboard.allocated_way.size() != 2 || scoreboard.allocated_way[0] == scoreboard.allocated_way[1]) begin
+        fail("pair_spacing_other_line", $sformatf("bank %0d set %0d gap %0d: two misses allocated ways %p", bank, set,
+                                                  gap, scoreboard.allocated_way));
+      end
+    end
+  endtask
+
+  // seven ways shared by two agents each, so that a line of one sharer is the victim of the next miss
+  task automatic fill_set_shared(int bank, int set, logic [23:0] tag_base);
+    for (int w = 0; w < WAYS - 1; w++) begin
+      logic [32:0] line = make_line(tag_base + 24'(w), set, bank);
+      void'(send_read(1 + w % 4, line, 4'b0001, 0));
+      void'(send_read(1 + (w + 1) % 4, line, 4'b0001, 0));
+    end
+    drain("shared set fill");
+  endtask
+
+  // agent 0 reads sector 1 of a line whose fill is slow, then sector 2 either after a miss of agent 5 that evicts
+  // the line (held in the slice) or before it (answered); the probe waits for the fills of the answered reads only
+  task automatic second_read_during_probe(int bank, int set, bit answered);
+    logic [32:0] line = make_line(24'h34_0000 + 24'(set), set, bank);
+    logic [32:0] intruder = make_line(24'h36_0000 + 24'(set), set, bank);
+    logic [3:0] probed = answered ? 4'b0110 : 4'b0010;
+    logic [3:0] kept = answered ? 4'b0000 : 4'b0100;
+    int saved_low = agents.fill_delay_low;
+    int saved_high = agents.fill_delay_high;
+    int waited = 0;
+    line_state_t entry;
+    fill_set_shared(bank, set, 24'h35_0000 + 24'(16 * set));
+
+    agents.fill_delay_low = 80;
+    agents.fill_delay_high = 80;
+    void'(send_read(0, line, 4'b0010, 0));
+    while (agents.state(0, line).fills == 0) begin
+      @(core_edge_done);
+    end
+    if (answered) begin
+      void'(send_read(0, line, 4'b0100, 0));
+      while (agents.state(0, line).fills != 2) begin
+        @(core_edge_done);
+      end
+      void'(send_read(5, intruder, 4'b0001, 0));
+    end else begin
+      void'(send_read(5, intruder, 4'b0001, 0));
+      void'(send_read(0, line, 4'b0100, 0));
+    end
+    agents.fill_delay_low = saved_low;
+    agents.fill_delay_high = saved_high;
+
+    while (!agents.state(0, line).probe_waiting && waited < 60) begin
+      @(core_edge_done);
+      waited++;
+    end
+    entry = agents.state(0, line);
+    if (!entry.probe_waiting || entry.probe_sectors != probed || entry.probe_fills != (answered ? 2 : 1) ||
+        entry.reads != (answered ? 0 : 1)) begin
+      fail("second_read_probe", $sformatf("bank %0d set %0d: agent 0 probe waiting %0d for sectors %b behind %0d fills with %0d reads unanswered, expected %b behind %0d fills with %0d",
+                                          bank, set, entry.probe_waiting, entry.probe_sectors, entry.probe_fills,
+                                          entry.reads, probed, answered ? 2 : 1, answered ? 0 : 1));
+    end
+    drain("second read during a probe");
+    if (!answered) begin
+      expect_last("second_read_held", STATUS_MISS, 24'h0);
+    end
+    entry = agents.state(0, line);
+    if (entry.held != kept || model.line_presence(line) != spread(kept, 6'd1)) begin
+      fail("second_read_sectors", $sformatf("bank %0d set %0d: agent 0 holds %b of line %09h tracked as %06h, expected %b",
+                                            bank, set, entry.held, line, model.line_presence(line), kept));
+    end
   endtask
 
   task automatic test_biq_full();
@@ -1329,8 +1481,6 @@ module sf_slice_tb;
   task automatic arm_injection(int bank, int array, int way, int first_bit, int second_bit, bit both);
     injection_t injection;
     logic [31:0] value = {15'b0, both, 5'(second_bit), 5'(first_bit), 3'(way), 1'(array), 1'(bank), 1'b1};
-    cfg_write_register(ERR_INJECT, value);
-    expected_inject = value;
     injection.armed = 1;
     injection.bank = bank;
     injection.array = array;
@@ -1338,7 +1488,19 @@ module sf_slice_tb;
     injection.first_bit = first_bit;
     injection.second_bit = second_bit;
     injection.both = both;
-    model.arm(injection);
+    injection.certain_cycle = '1;
+    // the write completes on the core side after cfg_req rises and before cfg_ack is seen, so write-backs between
+    // the two, and up to two cycles after cfg_ack, may or may not carry the injection
+    fork
+      cfg_write_register(ERR_INJECT, value);
+      begin
+        wait (cfg_req);
+        model.arm(injection);
+        wait (cfg_ack);
+        model.confirm_injection(cycle + 2);
+      end
+    join
+    expected_inject = value;
   endtask
 
   task automatic ecc_case(int bank, int set, int array, int way, int first_bit, int second_bit, bit both,
@@ -1346,6 +1508,8 @@ module sf_slice_tb;
     logic [32:0] filled [$];
     logic [32:0] target;
     logic [31:0] data;
+    logic [31:0] counts_before;
+    logic [15:0] offset = 16'(4 * (2 * bank + array));
     int holder;
     int reader;
     bit single;
@@ -1354,6 +1518,9 @@ module sf_slice_tb;
     holder = way % AGENTS;
     reader = (holder + 1 + random.below(AGENTS - 1)) % AGENTS;
 
+    if (both && second_bit == first_bit) begin
+      cfg_read_register(ECC_COUNT + offset, counts_before);
+    end
     arm_injection(bank, array, way, first_bit, second_bit, both);
     cycles(4);
     directed_read(reader, target, 4'b1111, 0);
@@ -1366,9 +1533,16 @@ module sf_slice_tb;
     single = (first_bit < entry_width(array)) !=
              (both && second_bit != first_bit && second_bit < entry_width(array));
     directed_read((reader + 1) % AGENTS, filled[random.below(filled.size())], 4'b0010, 0);
+    // equal positions flip one bit, or none beyond the entry
+    if (both && second_bit == first_bit) begin
+      cfg_read_register(ECC_COUNT + offset, data);
+      if (data[31:16] != counts_before[31:16] || data[15:0] != counts_before[15:0] + 16'(first_bit < entry_width(array))) begin
+        fail("inject_equal_bits", $sformatf("bank %0d array %0d bits %0d and %0d: ECC_COUNT went from %08h to %08h",
+                                            bank, array, first_bit, second_bit, counts_before, data));
+      end
+    end
     check_ecc_registers("ecc_after_error");
     if (single) begin
-      logic [15:0] offset = 16'(4 * (2 * bank + array));
       int position = (first_bit < entry_width(array)) ? first_bit : second_bit;
       cfg_read_register(ECC_LAST + offset, data);
       if (syndrome_seen[array][position] < 0) begin
@@ -1382,7 +1556,7 @@ module sf_slice_tb;
       int agent = random.below(AGENTS);
       logic [32:0] line = (i % 2 == 0) ? filled[random.below(filled.size())] :
                                          make_line(24'hB0_0000 + 24'(i), set, bank);
-      wait_sent(agent, line);
+      wait_line_idle(agent, line);
       case (i % 3)
         0: void'(send_read(agent, line, random.sectors(), 1));
         1: void'(send_eviction(agent, line, random.sectors()));
@@ -1483,8 +1657,63 @@ module sf_slice_tb;
     check_ecc_registers("ecc_double");
   endtask
 
+  // an injection armed while its bank writes back a row every other cycle lands on exactly one write-back, at the
+  // latest the first one loaded two cycles after the write completed; every row is then looked up once
+  task automatic ecc_window_case(int bank, int set_base, int array);
+    int way = random.below(WAYS);
+    int position = random.below(entry_width(array));
+    int rows = 64;
+    int found = -1;
+    int window_size;
+    logic [15:0] offset = 16'(4 * (2 * bank + array));
+    longint unsigned started = scoreboard.responses;
+    logic [31:0] counts_armed;
+    logic [31:0] counts_probed;
+    logic [31:0] last;
+    cfg_read_register(ECC_COUNT + offset, counts_armed);
+    for (int i = 0; i < rows; i++) begin
+      void'(send_read(i % AGENTS, make_line(24'hB8_0000 + 24'(i), set_base + i, bank), 4'b0001, 0));
+    end
+    while (scoreboard.responses < started + 4) begin
+      @(core_edge_done);
+    end
+    arm_injection(bank, array, way, position, 0, 0);
+    drain("injection window");
+    window_size = model.window_sets.size();
+    if (model.injection.armed) begin
+      fail("bench_injection_window", $sformatf("%0d write-backs after the register write, none of them certain",
+                                               window_size));
+    end
+
+    for (int i = 0; i < rows; i++) begin
+      void'(send_eviction((i + 1) % AGENTS, make_line(24'hB9_0000 + 24'(i), set_base + i, bank), 4'b0001));
+    end
+    drain("injection window lookups");
+    if (window_size != 0) begin
+      cfg_read_register(ECC_COUNT + offset, counts_probed);
+      cfg_read_register(ECC_LAST + offset, last);
+      foreach (model.window_sets[i]) begin
+        if (model.window_sets[i] == int'(last[7:0])) begin
+          found = i;
+        end
+      end
+      if (counts_probed != counts_armed + 32'h1 || found < 0 || last[10:8] != 3'(way)) begin
+        fail("inject_window", $sformatf("bank %0d array %0d way %0d: ECC_COUNT %08h to %08h, ECC_LAST %08h, window sets %p",
+                                        bank, array, way, counts_armed, counts_probed, last, model.window_sets));
+      end else begin
+        note($sformatf("injection in bank %0d landed on write-back %0d of %0d, the last being the first certain one",
+                       bank, found + 1, window_size));
+      end
+      model.resolve_window(found >= 0 ? model.window_sets[found] : model.window_sets[window_size - 1]);
+    end
+    expect_register("inject_armed_clear", ERR_INJECT, expected_inject & ~32'h1);
+    expected_inject &= ~32'h1;
+    check_ecc_registers("ecc_window");
+  endtask
+
   task automatic test_ecc();
     int set = 10;
+    int position;
     begin_run();
     agents.round_trip_low = 2;
     agents.round_trip_high = 8;
@@ -1498,6 +1727,9 @@ module sf_slice_tb;
         ecc_case(bank, set, array, random.below(WAYS), entry_width(array), random.below(entry_width(array)), 1, 2);
         set += 3;
         ecc_case(bank, set, array, random.below(WAYS), 31, 31, 1, 1);
+        set += 3;
+        position = random.below(entry_width(array));
+        ecc_case(bank, set, array, random.below(WAYS), position, position, 1, 2);
         set += 3;
       end
     end
@@ -1517,6 +1749,7 @@ module sf_slice_tb;
       ecc_armed_across_idle_lookups(bank, 80);
       ecc_sweep(bank, 100);
       ecc_double_sweep(bank, 120);
+      ecc_window_case(bank, 136, random.below(2));
     end
 
     // uncorrectable rows
@@ -1715,7 +1948,7 @@ module sf_slice_tb;
       end
     end
     held_request = make_request(OP_READ_SHARED, 4, 4'b0001, victim);
-    wait_sent(4, victim);
+    wait_line_idle(4, victim);
     agents.begin_read(4, victim);
     offer(held_request, 1);
     cycles(200);
@@ -1861,6 +2094,39 @@ module sf_slice_tb;
       end
     end
     drain("reset sweep");
+
+    // the first acknowledgment credit spent at once, then at each later place in the initial burst
+    for (int delay = 1; delay <= ACK_BUFFER; delay++) begin
+      ack_in_credit_burst(delay);
+    end
+  endtask
+
+  // a dropped acknowledgment returns its credit even while the eight initial pulses are still going out
+  task automatic ack_in_credit_burst(int delay);
+    int saved_delay = network.ack_credit_delay;
+    string pulses = "";
+    core_reset(CORE_RESET_CYCLES);
+    network.ack_credit_delay = delay;
+    send_bad_ack(3'(random.below(AGENTS)), slice_id ^ 3'(1 + random.below(7)), random.below(depth), '0);
+    wait_ready();
+    while (network.rx_pulses == 0) begin
+      @(core_edge_done);
+    end
+    for (int i = 0; i < 24; i++) begin
+      longint unsigned counted = network.rx_pulses;
+      @(core_edge_done);
+      pulses = {pulses, network.rx_pulses != counted ? "1" : "0", prb_rx_valid ? "a" : ""};
+    end
+    cycles(16);
+    if (network.acks_delivered != 1 || network.rx_pulses != ACK_BUFFER + 1) begin
+      fail("credit_burst_ack", $sformatf("acknowledgment %0d cycles after the first prb_rx_credit pulse: %0d pulses for %0d acknowledgments, expected %0d (edges %s)",
+                                         delay, network.rx_pulses, network.acks_delivered, ACK_BUFFER + 1, pulses));
+    end
+    if (delay == 1) begin
+      note($sformatf("prb_rx_credit at each edge from its first pulse, a where an acknowledgment arrives: 1%s", pulses));
+    end
+    expect_register("credit_burst_ack", ACK_DROPPED, 32'(dropped_expected));
+    network.ack_credit_delay = saved_delay;
   endtask
 
   // rst_cfg_n across a register transfer

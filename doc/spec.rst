@@ -352,7 +352,7 @@ Verification
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Two Murphi models were checked with Rumur before the RTL of the units that they cover. ``make model`` runs them outside CI (``model/run.sh``) with two threads and a limit of 300 s per case. Each rule of the environment or of the conflict tracker has a switch, and a case with a switch off must fail with the named error. At commit 28ce40b all ten cases gave the expected result.
+Two Murphi models were checked with Rumur before the RTL of the units that they cover. ``make model`` runs them outside CI (``model/run.sh``) with two threads and a limit of 300 s per case. Each rule of the environment or of the conflict tracker has a switch, and a case with a switch off must fail with the named error. At the commit that added ``RULE_ANSWERED_FILLS_FIRST`` all eleven cases gave the expected result. The older cases' state counts of the message model were taken before that change, at commit 28ce40b. A second read of a line by one agent is sent only while its first read is answered and unfilled and the line is in the back-invalidation queue, which is where the two probe rules meet; with no such restriction the all-rules case ran for 392 s.
 
 .. list-table::
    :header-rows: 1
@@ -363,10 +363,15 @@ Two Murphi models were checked with Rumur before the RTL of the units that they 
      - states
      - run time
    * - ``model/sf_messages.m``
-     - all rules on
+     - all rules on, two reads of a line per agent
      - pass
-     - 2,423,837
-     - 152 s
+     - 2,698,457
+     - 189 s
+   * - ``model/sf_messages.m``
+     - ``RULE_ANSWERED_FILLS_FIRST`` off
+     - invariant "held or incoming sector is tracked" fails
+     - 7,986
+     -
    * - ``model/sf_messages.m``
      - ``RULE_FILL_IN_FLIGHT`` off
      - invariant "held or incoming sector is tracked" fails

@@ -21,6 +21,7 @@ runs=(
   "sf_messages | RULE_DATA_FIRST=false | fill from memory while an agent holds newer data"
   "sf_messages | RULE_DATA_BEFORE_REQUEST=false | fill from memory while an agent holds newer data"
   "sf_messages | RULE_EVICT_BEFORE_READ=false | invariant \"held or incoming sector is tracked\" failed"
+  "sf_messages | RULE_ANSWERED_FILLS_FIRST=false | invariant \"held or incoming sector is tracked\" failed"
   "sf_pipeline | | pass"
   "sf_pipeline | QUEUE_DEPTH=1 BIQ_DEPTH=1 | pass"
   "sf_pipeline | RULE_NOTICE_KEEPS_SET_ORDER=false | same-set requests out of order"

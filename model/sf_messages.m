@@ -5,6 +5,7 @@ const
   SECTOR_COUNT : 1;
   LOOKUP_LIMIT : 2;
   READ_LIMIT : 1;
+  READ_DEPTH : 2;
   EVICT_LIMIT : 1;
   LINK_DEPTH : 4;
   DATA_DEPTH : 4;
@@ -15,6 +16,7 @@ const
   RULE_DATA_FIRST : true;
   RULE_DATA_BEFORE_REQUEST : true;
   RULE_EVICT_BEFORE_READ : true;
+  RULE_ANSWERED_FILLS_FIRST : true;
 
 type
   Agent : scalarset(AGENT_COUNT);
@@ -55,14 +57,22 @@ type
   LookupIndex : 0..LOOKUP_LIMIT-1;
   LookupCount : 0..LOOKUP_LIMIT;
 
+  ReadIndex : 0..READ_DEPTH-1;
+  ReadCount : 0..READ_DEPTH;
+
+  AgentRead : record
+    unique : boolean;
+    sectors : Mask;
+  end;
+
   AgentLine : record
     state : array [Sector] of CacheState;
     -- a fresh copy holds the latest written value
     fresh : Mask;
-    reading : boolean;
-    readUnique : boolean;
-    readSectors : Mask;
-    readQueued : boolean;
+    -- reads oldest first, of which the home node has forwarded the first readsForwarded
+    reads : ReadCount;
+    readsForwarded : ReadCount;
+    read : array [ReadIndex] of AgentRead;
     evicting : boolean;
     evictSectors : Mask;
     evictQueued : boolean;
@@ -164,7 +174,7 @@ var n : 0..LINE_COUNT;
 begin
   n := 0;
   for l : Line do
-    if agents[a][l].reading then n := n + 1; end;
+    if agents[a][l].reads > 0 then n := n + 1; end;
   end;
   return n;
 end;
@@ -324,29 +334,23 @@ begin
   return false;
 end;
 
--- properties
-function Holds(a : Agent; l : Line; s : Sector) : boolean;
+function Held(a : Agent; l : Line) : boolean;
 begin
-  return agents[a][l].state[s] != INVALID;
-end;
-
-function FillOnWay(a : Agent; l : Line; s : Sector) : boolean;
-begin
+  if agents[a][l].readsForwarded < agents[a][l].reads then return true; end;
   for i : LookupIndex do
-    if i < answeredCount then
-      if lookups[i].opcode != EVICTION & lookups[i].agent = a & lookups[i].line = l & lookups[i].sectors[s] then
-        return true;
-      end;
-    end;
-  end;
-  for i : 0..LINK_DEPTH-1 do
-    if i < links[a].count then
-      if links[a].slot[i].kind = FILL & links[a].slot[i].line = l & links[a].slot[i].sectors[s] then
+    if i >= answeredCount & i < lookupCount then
+      if lookups[i].opcode != EVICTION & lookups[i].agent = a & lookups[i].line = l then
         return true;
       end;
     end;
   end;
   return false;
+end;
+
+-- properties
+function Holds(a : Agent; l : Line; s : Sector) : boolean;
+begin
+  return agents[a][l].state[s] != INVALID;
 end;
 
 function Tracked(a : Agent; l : Line; s : Sector) : boolean;
@@ -367,6 +371,32 @@ begin
     end;
   end;
   return false;
+end;
+
+-- every sector of an answered read or of a fill in flight
+function IncomingTracked() : boolean;
+begin
+  for i : LookupIndex do
+    if i < answeredCount then
+      if lookups[i].opcode != EVICTION then
+        for s : Sector do
+          if lookups[i].sectors[s] & !Tracked(lookups[i].agent, lookups[i].line, s) then return false; end;
+        end;
+      end;
+    end;
+  end;
+  for a : Agent do
+    for i : 0..LINK_DEPTH-1 do
+      if i < links[a].count then
+        if links[a].slot[i].kind = FILL then
+          for s : Sector do
+            if links[a].slot[i].sectors[s] & !Tracked(a, links[a].slot[i].line, s) then return false; end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 function FreshCopy(l : Line; s : Sector) : boolean;
@@ -395,7 +425,7 @@ begin
       return false;
     end;
     for l : Line do
-      if agents[a][l].reading | agents[a][l].evicting then return false; end;
+      if agents[a][l].reads > 0 | agents[a][l].evicting then return false; end;
     end;
   end;
   return true;
@@ -592,19 +622,21 @@ begin
   PushLink(r.agent, m);
 end;
 
--- requests of one agent may be forwarded in any order
+-- requests of one agent may be forwarded in any order, except two reads of one line
 ruleset a : Agent; l : Line do
   rule "home node forwards read"
-    agents[a][l].readQueued
+    agents[a][l].readsForwarded < agents[a][l].reads
     & lookupCount < LOOKUP_LIMIT
   ==>
+  var r : AgentRead;
   begin
-    if agents[a][l].readUnique then
-      AddLookup(READ_UNIQUE, a, l, agents[a][l].readSectors);
+    r := agents[a][l].read[agents[a][l].readsForwarded];
+    if r.unique then
+      AddLookup(READ_UNIQUE, a, l, r.sectors);
     else
-      AddLookup(READ_SHARED, a, l, agents[a][l].readSectors);
+      AddLookup(READ_SHARED, a, l, r.sectors);
     end;
-    agents[a][l].readQueued := false;
+    agents[a][l].readsForwarded := agents[a][l].readsForwarded + 1;
   end;
 
   rule "home node forwards eviction notice"
@@ -712,31 +744,55 @@ ruleset a : Agent do
 end;
 
 -- agents
+procedure AddRead(a : Agent; l : Line; unique : boolean; code : MaskCode);
+var n : ReadCount;
+begin
+  n := agents[a][l].reads;
+  agents[a][l].read[n].unique := unique;
+  agents[a][l].read[n].sectors := MaskOf(code);
+  agents[a][l].reads := n + 1;
+end;
+
 ruleset a : Agent; l : Line; unique : boolean; code : MaskCode do
   rule "agent reads"
-    !agents[a][l].reading
-    & (!RULE_EVICT_BEFORE_READ | !agents[a][l].evicting)
-    & (!RULE_DATA_BEFORE_REQUEST | !DataPending(a, l))
+    agents[a][l].reads = 0
     & Reads(a) < READ_LIMIT
+    & (!RULE_EVICT_BEFORE_READ | !agents[a][l].evicting)
     & forall s : Sector do
         !InMask(code, s)
         | (unique & agents[a][l].state[s] != MODIFIED)
         | (!unique & agents[a][l].state[s] = INVALID)
       end
+    & (!RULE_DATA_BEFORE_REQUEST | !DataPending(a, l))
   ==>
   begin
-    agents[a][l].reading := true;
-    agents[a][l].readUnique := unique;
-    agents[a][l].readSectors := MaskOf(code);
-    agents[a][l].readQueued := true;
+    AddRead(a, l, unique, code);
+  end;
+end;
+
+-- with one sector per line, a read unique behind a read shared stands in for a read of another sector.
+-- it is sent only while the first read is answered but not filled and the line is queued, where fill
+-- in flight meets read held in the slice, to keep the run within its time limit
+ruleset a : Agent; l : Line; code : MaskCode do
+  rule "agent reads unique behind its read shared"
+    agents[a][l].reads = 1
+    & !agents[a][l].read[0].unique
+    & agents[a][l].read[0].sectors = MaskOf(code)
+    & biq.valid & biq.line = l
+    & Answered(a, l)
+    & !(probes[a].step = PROBE_WAIT_FILL & probes[a].line = l)
+    & (!RULE_DATA_BEFORE_REQUEST | !DataPending(a, l))
+  ==>
+  begin
+    AddRead(a, l, true, code);
   end;
 end;
 
 ruleset a : Agent; l : Line; s : Sector do
   rule "agent writes back"
     agents[a][l].state[s] = MODIFIED
-    & !DataPending(a, l)
     & channels[a].count < DATA_DEPTH - 2
+    & !DataPending(a, l)
   ==>
   var m : Mask;
   begin
@@ -748,7 +804,7 @@ ruleset a : Agent; l : Line; s : Sector do
 
   rule "agent evicts"
     agents[a][l].state[s] = SHARED
-    & !agents[a][l].reading
+    & agents[a][l].reads = 0
     & !agents[a][l].evicting
     & (!RULE_DATA_BEFORE_REQUEST | !DataPending(a, l))
     & Evictions(a) < EVICT_LIMIT
@@ -772,12 +828,13 @@ ruleset a : Agent do
   begin
     m := links[a].slot[0];
     l := m.line;
+    PopLink(a);
     switch m.kind
     case FILL:
-      if !agents[a][l].reading | agents[a][l].readQueued then
+      if agents[a][l].readsForwarded = 0 then
         error "fill without a read";
       end;
-      if agents[a][l].readSectors != m.sectors | agents[a][l].readUnique != m.unique then
+      if agents[a][l].read[0].sectors != m.sectors | agents[a][l].read[0].unique != m.unique then
         error "fill does not match the read";
       end;
       for s : Sector do
@@ -792,12 +849,18 @@ ruleset a : Agent do
           end;
         end;
       end;
-      agents[a][l].reading := false;
-      undefine agents[a][l].readUnique;
-      undefine agents[a][l].readSectors;
-      agents[a][l].readQueued := false;
+      for k : ReadIndex do
+        if k + 1 < agents[a][l].reads then
+          agents[a][l].read[k] := agents[a][l].read[k + 1];
+        end;
+      end;
+      agents[a][l].reads := agents[a][l].reads - 1;
+      agents[a][l].readsForwarded := agents[a][l].readsForwarded - 1;
+      undefine agents[a][l].read[agents[a][l].reads];
       if probes[a].step = PROBE_WAIT_FILL & probes[a].line = l then
-        DropProbed(a);
+        if agents[a][l].reads = 0 | (RULE_READ_HELD & !Answered(a, l)) then
+          DropProbed(a);
+        end;
       end;
     case INVALIDATE, SHARE:
       dirty := NoSectors();
@@ -820,16 +883,19 @@ ruleset a : Agent do
       end;
       SendControl(a, SNOOP_DONE, l);
     end;
-    PopLink(a);
   end;
 
   rule "agent takes probe"
     probes[a].step = PROBE_SENT
   ==>
+  var l : Line;
   begin
-    if !agents[a][probes[a].line].reading | !RULE_FILL_IN_FLIGHT then
+    l := probes[a].line;
+    if agents[a][l].reads = 0 | !RULE_FILL_IN_FLIGHT then
       DropProbed(a);
-    elsif RULE_READ_HELD & !Answered(a, probes[a].line) then
+    elsif RULE_READ_HELD & !Answered(a, l) then
+      DropProbed(a);
+    elsif RULE_READ_HELD & !RULE_ANSWERED_FILLS_FIRST & Held(a, l) then
       DropProbed(a);
     else
       probes[a].step := PROBE_WAIT_FILL;
@@ -870,8 +936,8 @@ begin
       for s : Sector do
         agents[a][l].state[s] := INVALID;
       end;
-      agents[a][l].reading := false;
-      agents[a][l].readQueued := false;
+      agents[a][l].reads := 0;
+      agents[a][l].readsForwarded := 0;
       agents[a][l].evicting := false;
       agents[a][l].evictQueued := false;
     end;
@@ -886,9 +952,10 @@ begin
 end;
 
 invariant "held or incoming sector is tracked"
-  forall a : Agent do forall l : Line do forall s : Sector do
-    (Holds(a, l, s) | FillOnWay(a, l, s)) -> Tracked(a, l, s)
-  end end end;
+  IncomingTracked()
+  & forall a : Agent do forall l : Line do forall s : Sector do
+      Holds(a, l, s) -> Tracked(a, l, s)
+    end end end;
 
 invariant "single writer"
   forall l : Line do forall s : Sector do forall a : Agent do

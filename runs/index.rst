@@ -56,3 +56,13 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - not run
      - 5,764 (synthesis, ``BIQ_DEPTH`` 28)
      - 44,557
+   * - `r05 <r05_clock_tree_first.rst>`_
+     - r02's database
+     - detailed route, iteration 0
+     - +1.7 (global route)
+     - 0
+     - +4.7 (global route)
+     - none reported
+     - 23,864 after iteration 0
+     - r02
+     - r02 and the tree's buffers

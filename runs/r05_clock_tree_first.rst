@@ -1,0 +1,22 @@
+r05: first clock tree and global route
+======================================
+
+The placed database of r02 was taken through the project's own clock tree (``scripts/cts.tcl``), the routing stage's global route and its repair (``scripts/route.tcl``), on 4 threads. The tree is built by the script rather than by ``clock_tree_synthesis``. Registers hang on ``BUFx16f`` leaves of at most 36 flip-flops within 30 um, leaves share ``BUFx24`` split buffers, every clock gate drives split buffers only, and each of the eight macro clock pins has its own ``BUFx8`` leaf with shared split and channel buffers above it. Local and branch buffers lead to trunk drivers at the middle of the die, 2 um below the macro row, and the root sits at the west pin. Only the trunk nets carry a non-default rule, double width and spacing, on M6 and M7.
+
+.. code-block:: text
+
+   clock tree, SS, after repair (report_clock_latency)
+     clk_core rise   min 130.21 ps  u_bank1.init_row[0]/CLK
+                     max 261.75 ps  u_biq.g_entry[7].stored_line[31]/CLK
+                     skew 131.54 ps
+   first paths of the tree stage's setup report   +35.3 ps (slice_id to u_biq.used, the max-delay group)
+   first paths of its hold report                 +9.8 ps (cfg_addr to u_cfg_port.cfg_fwd_addr)
+
+   global route, before repair     WNS -172.0 ps, TNS -19,897 ps, hold -28.5 ps, TNS -5,917 ps
+     repair_design                 113 slew and 3 capacitance faults
+     repair_timing                 134 setup and 1,324 hold endpoints
+   global route, after repair      WNS +1.7 ps, TNS 0, hold +4.7 ps, no congestion report (no overflow)
+
+   detailed route, iteration 0     23,864 violations, 20 minutes on 4 threads
+
+Insertion meets its 350 ps limit, with 88 ps to spare, but the skew of 131.5 ps is over the 80 ps limit. The spread runs from the first leaf in bank 1 to the far entries of the back-invalidation queue, so the leaves nearest the root need padding or the branches to the middle of the die need balancing; the macro leaves are within the same range. The tree stage's reports were read only for their first paths, not for the worst slack over every group. Setup and hold close at global route after repair. Detailed routing had not finished when this record was written, and its DRC count, the ECO, the GDS and the views are open. The project's own clock report (``scripts/clock_report.tcl``), which measures insertion, skew and the clock slew at every tree pin at every corner and mode, was not run on a routed database.

@@ -1,0 +1,384 @@
+source flow/settings.tcl
+source scripts/flow_checks.tcl
+
+# libraries by corner
+source $platform_dir/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} kit_corner {SS FF} {
+    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${kit_corner}_nldm_2{11120,20122,20123}.lib*]] {
+        read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
+}
+
+read_db build/sf_slice/placed.odb
+read_checked_sdc $constraints
+source $rc_settings
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+
+proc pin_location {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Cuts pins into groups of at most limit pins whose bounding box has no side longer than span. Each cut
+# goes across the longer side of the box and splits the count evenly.
+proc location_groups {pins limit span} {
+    if {![llength $pins]} {
+        return {}
+    }
+    set count [expr {int(ceil(double([llength $pins]) / $limit))}]
+    if {$count <= 1} {
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            lassign [pin_location $pin] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $span} {
+            return [list $pins]
+        }
+        set count 2
+    }
+    set groups {}
+    foreach part [split_groups $pins $count] {
+        lappend groups {*}[location_groups $part $limit $span]
+    }
+    return $groups
+}
+
+proc split_groups {pins count} {
+    if {$count <= 1} {
+        return [list $pins]
+    }
+    set placed [lmap pin $pins { concat [pin_location $pin] [list $pin] }]
+    set xs [lmap entry $placed { lindex $entry 0 }]
+    set ys [lmap entry $placed { lindex $entry 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap entry [lsort -real -index [expr {$width >= $height ? 0 : 1}] $placed] { lindex $entry 2 }]
+    set first_count [expr {$count / 2}]
+    set cut [expr {round(double([llength $pins]) * $first_count / $count)}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
+        [split_groups [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+}
+
+proc centroid {pins} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [pin_location $pin] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+# One buffer for each group of loads, at the group's centroid. Returns the buffers.
+proc buffer_loads {net groups cell name} {
+    set buffers {}
+    foreach group $groups {
+        if {[llength $group] == 1} {
+            set buffer [insert_buffer -load_pins $group -buffer_cell $cell -location [centroid $group] \
+                -buffer_name $name -net_name $name]
+        } else {
+            set buffer [insert_buffer -net $net -load_pins $group -buffer_cell $cell -location [centroid $group] \
+                -buffer_name $name -net_name $name]
+        }
+        lappend buffers $buffer
+    }
+    return $buffers
+}
+
+proc input_pins {cells} {
+    return [get_pins -of_objects $cells -filter "direction == input"]
+}
+
+proc output_net {cell} {
+    return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+proc register_clock_pins {net} {
+    return [get_pins -of_objects [get_cells -of_objects $net -filter "ref_name =~ SDF*"] -filter "name == CLK"]
+}
+
+# clk_core trunk
+# Root at the west pin and trunk drivers at the middle of the die below the macro row. The tree below the
+# drivers is built from the sinks up, and the trunk then runs east and west from the middle to the branch
+# buffers, each driver taking up to two branches of one side.
+set macros [get_cells -filter "ref_name == fakeram_256x128"]
+set macro_row_bottom [tcl::mathfunc::min {*}[lmap macro $macros { [[sta::sta_to_db_inst $macro] getBBox] yMin }]]
+set trunk_y [expr {double($macro_row_bottom) / $dbu - 2.0}]
+set clock_pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root [insert_buffer -net clk_core -buffer_cell BUFx24_ASAP7_75t_L \
+    -location [list [expr {double([$clock_pin_box xMax]) / $dbu + 1.0}] $trunk_y] -buffer_name clk_core_root]
+set trunk [output_net $root]
+
+# register leaves
+# Registers hang on leaf buffers of at most 36 flip-flops within 30 um, and up to four leaves within 40 um
+# share a split buffer. A clock gate drives split buffers only, which keeps its net short however far its
+# registers are spread. Ungated registers get a buffer at the gates' level, so that every clk_core sink is
+# seven stages from the pin.
+proc leaf_tree {net registers} {
+    set leaves [buffer_loads $net [location_groups $registers 36 30] BUFx16f_ASAP7_75t_L clock_leaf]
+    return [buffer_loads $net [location_groups [input_pins $leaves] 4 40] BUFx24_ASAP7_75t_L clock_split]
+}
+
+set clock_gates [get_cells -filter "ref_name =~ ICG*"]
+foreach gate $clock_gates {
+    set gated_net [output_net $gate]
+    leaf_tree $gated_net [register_clock_pins $gated_net]
+}
+
+# clock gate places
+# Each gate moves to the middle of the split buffers that it drives, since the placer put it by its enable.
+foreach gate $clock_gates {
+    lassign [centroid [get_pins -of_objects [output_net $gate] -filter "direction == input"]] x y
+    [sta::sta_to_db_inst $gate] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+
+set splits [leaf_tree $trunk [register_clock_pins $trunk]]
+buffer_loads $trunk [location_groups [input_pins $splits] 4 40] BUFx16f_ASAP7_75t_L clock_ungated
+
+# macro leaves
+# Each macro clock pin has a leaf buffer of its own. The two macros that face each other across a channel
+# share the split and gate-level buffers above their leaves.
+set macro_pins [get_pins -of_objects $trunk -filter "direction == input && name == clk"]
+set leaves [lmap pin $macro_pins { buffer_loads $trunk [list [list $pin]] BUFx8_ASAP7_75t_L macro_leaf }]
+foreach split [buffer_loads $trunk [location_groups [input_pins $leaves] 2 40] BUFx16f_ASAP7_75t_L macro_split] {
+    buffer_loads $trunk [list [input_pins $split]] BUFx16f_ASAP7_75t_L macro_channel
+}
+
+# local trees and branches
+# Up to six gate-level cells within 30 um share a local buffer, and up to five locals within 50 um a branch.
+set locals [buffer_loads $trunk [location_groups [get_pins -of_objects $trunk -filter "direction == input"] 6 30] \
+    BUFx16f_ASAP7_75t_L clock_local]
+set branches [buffer_loads $trunk [location_groups [input_pins $locals] 5 50] BUFx24_ASAP7_75t_L clk_core_branch]
+
+set middle_x [expr {$die_width / 2}]
+set middles {}
+set side_middles {}
+foreach side {west east} {
+    set side_pins [lmap pin [input_pins $branches] {
+        if {([lindex [pin_location $pin] 0] < $middle_x) != ($side eq "west")} {
+            continue
+        }
+        set pin
+    }]
+    foreach group [location_groups $side_pins 2 $die_width] {
+        if {[llength $group] == 1} {
+            set middle [insert_buffer -load_pins $group -buffer_cell BUFx24_ASAP7_75t_L \
+                -location [list $middle_x $trunk_y] -buffer_name clk_core_middle]
+        } else {
+            set middle [insert_buffer -net $trunk -load_pins $group -buffer_cell BUFx24_ASAP7_75t_L \
+                -location [list $middle_x $trunk_y] -buffer_name clk_core_middle]
+        }
+        lappend middles $middle
+        dict lappend side_middles $side $middle
+    }
+}
+
+# A second root at the pin drives the east side's middle drivers, so that each trunk wire from the pin to
+# the middle carries half of their input load.
+set east_root [lindex [buffer_loads $trunk [list [input_pins [dict get $side_middles east]]] \
+    BUFx24_ASAP7_75t_L clk_core_root] 0]
+[sta::sta_to_db_inst $east_root] setLocation {*}[[sta::sta_to_db_inst $root] getLocation]
+set east_root_input [get_full_name [get_pins -of_objects $east_root -filter "direction == input"]]
+disconnect_pin [get_full_name $trunk] $east_root_input
+connect_pin clk_core $east_root_input
+set roots [list $root $east_root]
+
+# The trunk nets alone are clock nets for the router, so that its clock layer range puts them on M6 and M7.
+# The local trees stay signal nets and route among the data on M2 to M7.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_names {clk_core_trunk_west clk_core_trunk_east}
+foreach middle $middles {
+    lappend trunk_names clk_core_branch_[expr {[llength $trunk_names] - 1}]
+}
+foreach buffer [concat $roots $middles] name $trunk_names {
+    set trunk_net [sta::sta_to_db_net [output_net $buffer]]
+    $trunk_net rename $name
+    $trunk_net setSigType CLOCK
+    assign_ndr -ndr clock_trunk -net $name
+}
+
+# clk_cfg tree
+# A root at the south pin drives the port side's two clock gates and a leaf for its ungated registers.
+set cfg_pin_box [[lindex [[$block findBTerm clk_cfg] getBPins] 0] getBBox]
+set cfg_root [insert_buffer -net clk_cfg -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clk_cfg_root \
+    -location [list [expr {double([$cfg_pin_box xMin]) / $dbu}] [expr {double([$cfg_pin_box yMax]) / $dbu + 1.0}]]]
+set cfg_net [output_net $cfg_root]
+buffer_loads $cfg_net [location_groups [register_clock_pins $cfg_net] 36 30] BUFx16f_ASAP7_75t_L clock_leaf
+
+# sizes for the slew limit
+# Drivers are sized from the root down at the slow corner, to 40 ps at the loads of the branches and locals
+# and 45 ps below them on the placement estimate, which leaves 15 ps of the limit to the routed wires. The
+# second pass sees the final loads. The trunk wires are estimated on M4 and M5 here, which overstates their
+# slews, since the router puts them on M6 and M7 at double width.
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layers {M4 M5}
+estimate_parasitics -placement
+
+# Tries each size on all cells still over the limit at any load pin. A resized cell's nets lose their
+# estimate, so the parasitics are estimated again before the slews are read.
+proc size_for_slew {cells candidates limit} {
+    set pending $cells
+    foreach candidate $candidates {
+        if {![llength $pending]} {
+            break
+        }
+        foreach cell $pending {
+            replace_cell $cell $candidate
+        }
+        estimate_parasitics -placement
+        # get_property reads the slews of the last update
+        sta::find_delays
+        set pending [lmap cell $pending {
+            set loads [get_pins -of_objects [output_net $cell] -filter "direction == input"]
+            if {[tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max }]] <= $limit} {
+                continue
+            }
+            set cell
+        }]
+    }
+    if {[llength $pending]} {
+        puts "cts: [llength $pending] cells over $limit ps at their largest size: [lmap cell $pending { get_full_name $cell }]"
+    }
+}
+
+set strong_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
+    ICGx8DC_ASAP7_75t_L}
+foreach pass {1 2} {
+    size_for_slew [concat $branches $cfg_root [get_cells clock_local*]] $strong_buffers 40
+    size_for_slew $clock_gates $gate_sizes 45
+    size_for_slew [get_cells {clock_ungated* macro_channel* clock_split* macro_split*}] $strong_buffers 45
+    size_for_slew [get_cells {clock_leaf* macro_leaf*}] $strong_buffers 45
+}
+
+# balance
+# The trunk is SLVT. Below it, level by level from the top, a cell whose sinks arrive more than 8 ps after
+# the level's median is swapped to SLVT and one more than 8 ps before it to RVT, which moves its delay by
+# about a fifth. Sizes stay, so the slews hold.
+proc is_tree_cell {cell} {
+    return [expr {[string match ICG* [get_property $cell ref_name]] || [regexp {^(clock|macro|clk_core|clk_cfg)_} [get_full_name $cell]]}]
+}
+
+proc tree_sinks {cell} {
+    set sinks {}
+    foreach pin [get_pins -of_objects [output_net $cell] -filter "direction == input"] {
+        set load [get_cells -of_objects $pin]
+        if {[is_tree_cell $load]} {
+            lappend sinks {*}[tree_sinks $load]
+        } else {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+proc tree_cells {cell} {
+    set cells {}
+    foreach load [get_cells -of_objects [get_pins -of_objects [output_net $cell] -filter "direction == input"]] {
+        if {[is_tree_cell $load]} {
+            lappend cells [get_full_name $load] {*}[tree_cells $load]
+        }
+    }
+    return $cells
+}
+
+proc swap_flavor {cells flavor} {
+    foreach cell $cells {
+        replace_cell $cell [regsub {_(L|R|SL)$} [get_property $cell ref_name] _$flavor]
+    }
+}
+
+proc balance_level {cells tolerance} {
+    estimate_parasitics -placement
+    sta::find_delays
+    set means {}
+    foreach cell $cells {
+        set arrivals [lmap pin [tree_sinks $cell] { get_property $pin arrival_max_rise }]
+        lappend means [list $cell [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    }
+    set median [lindex [lsort -real -index 1 $means] [expr {[llength $means] / 2}] 1]
+    foreach entry $means {
+        lassign $entry cell mean
+        if {$mean > $median + $tolerance} {
+            swap_flavor $cell SL
+        } elseif {$mean < $median - $tolerance} {
+            swap_flavor $cell R
+        }
+    }
+}
+
+proc core_level {core_cells patterns} {
+    set names {}
+    foreach pattern $patterns {
+        lappend names {*}[lsearch -all -inline -glob $core_cells $pattern]
+    }
+    return [get_cells $names]
+}
+
+set core_cells [concat [tree_cells $root] [tree_cells $east_root]]
+set core_gates [lmap gate $clock_gates {
+    if {[get_full_name $gate] ni $core_cells} {
+        continue
+    }
+    set gate
+}]
+swap_flavor [concat $roots $middles $branches] SL
+balance_level [core_level $core_cells clock_local*] 8
+balance_level [concat $core_gates [core_level $core_cells {clock_ungated* macro_channel*}]] 8
+balance_level [core_level $core_cells {clock_split* macro_split*}] 8
+balance_level [core_level $core_cells {clock_leaf* macro_leaf*}] 8
+
+# timing with the tree
+# The SDC is read again with the tree built, so that the port delays count from the mean register arrival.
+# Its set_load on every port reaches VDD and VSS, which crashes OpenSTA once a timing graph exists, so the
+# graph is dropped first.
+set ::clock_tree_built 1
+sta::network_changed
+read_checked_sdc $constraints
+estimate_parasitics -placement
+file mkdir $report_dir
+report_clock_latency -clocks clk_core > $report_dir/cts_latency_before_repair.rpt
+report_worst_slack -max
+report_worst_slack -min
+
+# repair at both corners
+# Hold is repaired to 10 ps over the limit, because routing and the extracted wires move it by a few.
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_connect
+
+# legal placement
+detailed_placement
+check_legal_placement
+check_supplies
+check_constrained
+write_db build/sf_slice/cts.odb
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_clock_latency -clocks clk_core > $report_dir/cts_latency.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format short \
+    > $report_dir/cts_setup_paths.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+    > $report_dir/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+    > $report_dir/cts_hold.rpt
+report_cell_usage

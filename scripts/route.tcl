@@ -1,0 +1,110 @@
+source flow/settings.tcl
+source scripts/flow_checks.tcl
+
+# libraries by corner
+source $platform_dir/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} kit_corner {SS FF} {
+    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${kit_corner}_nldm_2{11120,20122,20123}.lib*]] {
+        read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
+}
+
+read_db build/sf_slice/cts.odb
+set ::clock_tree_built 1
+read_checked_sdc $constraints
+source $rc_settings
+set_dont_use $dont_use_cells
+file mkdir $report_dir
+
+proc report_timing_summary {label} {
+    puts "$label:"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns -max
+    report_tns -min
+}
+
+# routing layers
+# Only the trunk nets are clock nets for the router (the clock tree stage marks them), so the clock range
+# keeps the trunk on M6 and M7. The congestion map after the tree shows no hot spot, so the platform's
+# 0.25 reduction stays on every layer.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# global route
+pin_access
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_summary "global route"
+
+# repair at global route
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+global_connect
+check_legal_placement
+
+estimate_parasitics -global_routing
+report_timing_summary "after repair at global route"
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+    > $report_dir/grt_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+    > $report_dir/grt_hold.rpt
+write_guides build/sf_slice/route.guide
+write_db build/sf_slice/route_global.odb
+
+# antennas
+# The kit's technology LEF has no antenna rules, and its libraries have no diode. check_antennas then finds
+# nothing, but spends hours on the 8,800 pins of scan_en, so it runs only where a layer has a rule.
+proc antenna_rules {} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer hasDefaultAntennaRule]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+if {[antenna_rules]} {
+    check_antennas -report_file $report_dir/grt_antennas.rpt
+} else {
+    puts "antennas: the technology has no antenna rules, nothing to check or repair"
+}
+
+# detailed route
+detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log \
+    -drc_report_iter_step 10 -verbose 1
+puts "detailed route: [detailed_route_num_drvs] violations"
+if {[antenna_rules]} {
+    check_antennas -report_file $report_dir/route_antennas.rpt
+}
+if {![design_is_routed]} {
+    utl::error FLW 40 "the design has unrouted nets"
+}
+write_db build/sf_slice/route_detailed.odb
+
+# fill
+# Plain fillers only: decap cells placed after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_legal_placement
+check_supplies
+report_design_area
+
+write_db build/sf_slice/routed.odb
+
+# parasitics for the ECO
+# Extraction drops the router's patches, so it runs after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/sf_slice/routed.spef

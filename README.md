@@ -4,30 +4,32 @@
 
 ![placed sf_slice](runs/placed.png)
 
-Placed design of run r02 (commit 5e79ab9): the eight SRAMs along the north edge, registers coloured by unit (bank 0 blue, bank 1 cyan, back-invalidation queue red, ingress green, conflict tracker light green, registers purple, egress orange), other cells grey, M7 strap pairs brown.
+Placed design of run r04 (commit 6d14057): the eight SRAMs along the north edge, registers coloured by unit (bank 0 blue, bank 1 cyan, back-invalidation queue red, ingress green, conflict tracker light green, registers purple, egress orange), other cells grey, M7 strap pairs brown.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C with OCV, `func` | WNS >= 0 | +4.8 ps at placement, ideal clocks | r02, 5e79ab9 |
-| hold at SS and FF | >= 0 | open: no clock tree yet | |
-| `clk_core` insertion delay | <= 350 ps | open | |
-| `clk_core` skew, macro clock pins included | <= 80 ps | open | |
-| SLVT share of cells | <= 32% | 22.9% at placement | r02, 5e79ab9 |
+| setup at SS 0.63 V 100 C with OCV, `func` | WNS >= 0 | +20.7 ps at placement, ideal clocks; +1.7 ps at global route after the clock tree | r04, 6d14057; r05 |
+| hold at SS and FF | >= 0 | +4.7 ps at global route (estimated parasitics); not signed off | r05 |
+| `clk_core` insertion delay | <= 350 ps | 262 ps at SS after the tree stage, before routing | r05 |
+| `clk_core` skew, macro clock pins included | <= 80 ps | 131.5 ps at SS after the tree stage: missed | r05 |
+| SLVT share of cells | <= 32% | 23.1% at placement | r04, 6d14057 |
 | static IR drop, VDD and VSS | <= 3% | open: grid built, not analysed | |
 | shapes on M8, M9, V7, V8 | none | platform without them; GDS and abstract not built yet | |
-| utilization at the floorplan | 52% | 52% (core 224.05 x 149.34 um, die 228.37 x 153.12 um) | r02, 5e79ab9 |
-| placed instances | about 50,000 | 45,335 at `BIQ_DEPTH` 28, the largest accepted depth | r02, 5e79ab9 |
-| `lookups_per_cycle` | >= 0.99 | 1.0 | bench, 5e79ab9 |
-| `random_lookups_per_cycle` | reported | 0.944 | bench, 5e79ab9 |
-| `idle_latency_cycles` | <= 8 | 7 | bench, 5e79ab9 |
+| utilization at the floorplan | 52% | 52% (core 223.40 x 148.80 um, die 227.72 x 153.12 um) | r04, 6d14057 |
+| placed instances | about 50,000 | 44,557 at `BIQ_DEPTH` 28, the largest accepted depth | r04, 6d14057 |
+| `lookups_per_cycle` | >= 0.99 | 1.0 in both slot phases | bench, 5a95a01 |
+| `random_lookups_per_cycle` | reported | 0.944 | bench, 5a95a01 |
+| `idle_latency_cycles` | <= 8 | 7 | bench, 5a95a01 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | bench, 5a95a01 |
+| coverage | 90% lines and branches | 100% and 100% | bench, 5a95a01 |
 
 ## Status
 
-Closed: the specification, the RTL at full size, the testbench with its twelve runs (all pass in `signoff run --only lock,design,bench`), the seven-layer platform, the constraints for `func` and `shift`, synthesis, floorplan, power grid, scan swap and stitching of eight chains, and placement, which meets 1.0 ns at SS with ideal clocks.
+Closed: the specification and its review table (R1 to R28), the two Murphi models (eleven cases, `make model`), the RTL at full size, the testbench with its twelve runs, coverage and mutants (all pass in `signoff run --only lock,design,bench,coverage,mutants`), the seven-layer platform, the constraints for `func` and `shift`, synthesis, floorplan, power grid, scan swap and stitching of eight chains, and placement, which meets 1.0 ns at SS with ideal clocks. Gate-level simulation of the synthesized netlist of commit 5e79ab9 passed all twelve runs from three random starts and from all ones (`signoff run --only gatesim`; the final netlist did not exist yet).
 
-Open: the clock tree, routing, ECO, GDS and hand-off views; the whole sign-off run; mutants and coverage in CI; the Murphi models' results in the documents. The design is not signed off.
+Open: the clock tree misses the skew limit (131.5 ps against 80 ps, r05); detailed routing, the ECO, GDS and hand-off views have not finished; the whole sign-off run, the IR analysis and the project's clock report on a routed database have not been run. The figures of r05 come from the database of r02 with the tree stage's scripts of the commit that carries this README. The design is not signed off, and the RTL is not frozen.
 
 ## Use
 
@@ -38,7 +40,8 @@ The project needs the installed tools: `signoff` (the sign-off command), OpenROA
 | `make ci` | the test command: bench, the checks' failure cases, the flow through placement, `signoff run --early` and the floorplan check |
 | `make bench` | `signoff run signoff/sf_slice.toml --only lock,design,bench` |
 | `make place` | platform, synthesis, floorplan, power grid, scan swap, placement and stitching |
-| `make model` | the two Murphi models, outside CI |
+| `make model` | the two Murphi models, eleven cases, outside CI |
+| `make cts route eco finish views` | clock tree, routing, ECO, GDS and hand-off views |
 | `make picture-placed` | the layout picture of the placed database |
 
 Build results go to `build/`. A stage is redone when the content of its inputs changes.

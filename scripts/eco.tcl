@@ -60,12 +60,22 @@ foreach inst [$block getInsts] {
 }
 
 # repairs
+# The routing layers are set as for the routing stage, since the incremental global route starts afresh.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
+if {$slews || $caps} {
+    repair_design
+}
+if {$setup < 0.0} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+}
+if {$hold < 0.0} {
+    repair_timing -hold -hold_margin 5
+}
 global_connect
+report_violations repaired
 
 # legal placement
 # Cells that the repair left alone are locked, so that only new and resized cells move.

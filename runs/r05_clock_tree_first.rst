@@ -1,7 +1,7 @@
 r05: first clock tree and global route
 ======================================
 
-The placed database of r02 was taken through the project's own clock tree (``scripts/cts.tcl``), the routing stage's global route and its repair (``scripts/route.tcl``), on 4 threads. The tree is built by the script rather than by ``clock_tree_synthesis``. Registers hang on ``BUFx16f`` leaves of at most 36 flip-flops within 30 um, leaves share ``BUFx24`` split buffers, every clock gate drives split buffers only, and each of the eight macro clock pins has its own ``BUFx8`` leaf with shared split and channel buffers above it. Local and branch buffers lead to trunk drivers at the middle of the die, 2 um below the macro row, and the root sits at the west pin. Only the trunk nets carry a non-default rule, double width and spacing, on M6 and M7.
+The placed database of r02 was taken through the project's own clock tree (``scripts/cts.tcl``), the routing stage's global route and its repair (``scripts/route.tcl``), on 4 threads, with the tree script in a state earlier than the one committed, which has not been run since. The tree is built by the script rather than by ``clock_tree_synthesis``. Registers hang on ``BUFx16f`` leaves of at most 36 flip-flops within 30 um, leaves share ``BUFx24`` split buffers, every clock gate drives split buffers only, and each of the eight macro clock pins has its own ``BUFx8`` leaf with shared split and channel buffers above it. Local and branch buffers lead to trunk drivers at the middle of the die, 2 um below the macro row, and the root sits at the west pin. Only the trunk nets carry a non-default rule, double width and spacing, on M6 and M7.
 
 .. code-block:: text
 

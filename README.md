@@ -27,7 +27,7 @@ Placed design of run r04 (commit 6d14057): the eight SRAMs along the north edge,
 
 ## Status
 
-Closed: the specification and its review table (R1 to R28), the two Murphi models (eleven cases, `make model`), the RTL at full size, the testbench with its twelve runs, coverage and mutants (all pass in `signoff run --only lock,design,bench,coverage,mutants`), the seven-layer platform, the constraints for `func` and `shift`, synthesis, floorplan, power grid, scan swap and stitching of eight chains, and placement, which meets 1.0 ns at SS with ideal clocks. Gate-level simulation of the synthesized netlist of commit 5e79ab9 passed all twelve runs from three random starts and from all ones (`signoff run --only gatesim`; the final netlist did not exist yet).
+Closed: the specification and its review table (R1 to R28), the two Murphi models (eleven cases, `make model`), the RTL at full size, the testbench with its twelve runs, coverage and mutants (all pass in `signoff run --only lock,design,bench,coverage,mutants`), the seven-layer platform, the constraints for `func` and `shift`, synthesis, floorplan, power grid, scan swap and stitching of eight chains, and placement, which meets 1.0 ns at SS with ideal clocks. Gate-level simulation of the synthesized netlist of commit 5e79ab9 passed all twelve runs of the bench as it then stood (before the cases of 59a34fb and 5a95a01), from three random starts and from all ones (`signoff run --only gatesim`; the final netlist did not exist yet, so that item failed).
 
 Open: the clock tree misses the skew limit (131.5 ps against 80 ps, r05); detailed routing stalled near 110 markers, nearly all the rectangle-only rule on the trunk's via stacks, whose double-width rule must be limited to M6 and M7 (r05); the ECO, GDS and hand-off views have not been built; the whole sign-off run, the IR analysis and the project's clock report on a routed database have not been run. The figures of r05 come from the database of r02 with the tree stage's scripts of the commit that carries this README. The design is not signed off, and the RTL is not frozen.
 

@@ -58,11 +58,11 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - 44,557
    * - `r05 <r05_clock_tree_first.rst>`_
      - r02's database
-     - detailed route, iteration 14, not finished
+     - detailed route, stopped at iteration 18
      - +1.7 (global route)
      - 0
      - +4.7 (global route)
      - none reported
-     - 109 to 114 after iterations 10 to 13
+     - 107 to 233 after iterations 10 to 17
      - r02
      - r02 and the tree's buffers

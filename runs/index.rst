@@ -66,3 +66,13 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - 107 to 233 after iterations 10 to 17
      - r02
      - r02 and the tree's buffers
+   * - `r06 <r06_trunk_rule.rst>`_
+     - r02's database
+     - ECO after detailed route
+     - -30.2 routed, 0.0 after ECO (before rerouting)
+     - -134
+     - -16.9 routed, 0.0 after ECO (before rerouting)
+     - none
+     - 0 (route and ECO)
+     - r02
+     - r02 and the tree's buffers

@@ -196,8 +196,10 @@ connect_pin clk_core $east_root_input
 set roots [list $root $east_root]
 
 # The trunk nets alone are clock nets for the router, so that its clock layer range puts them on M6 and M7.
-# The local trees stay signal nets and route among the data on M2 to M7.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The local trees stay signal nets and route among the data on M2 to M7. The double width and spacing apply
+# on M6 and M7 only: on the lower layers of the via stacks at the buffer pins they broke the router's rect
+# only rule on M2, M4 and M5.
+create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2} -spacing {M1:M5 *1 M6:M7 *2}
 set trunk_names {clk_core_trunk_west clk_core_trunk_east}
 foreach middle $middles {
     lappend trunk_names clk_core_branch_[expr {[llength $trunk_names] - 1}]

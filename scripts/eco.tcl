@@ -122,7 +122,15 @@ if {![design_is_routed]} {
 }
 
 # fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match FILLER* [$master getName]]} {
+            lappend fillers [$master getName]
+        }
+    }
+}
+filler_placement $fillers
 global_connect
 check_legal_placement
 check_supplies

@@ -24,7 +24,15 @@ if {$antenna_rules} {
 # Every free site must hold a filler. Placing fillers here must find nothing left to fill; the result is
 # not written.
 set cell_count [llength [$block getInsts]]
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match FILLER* [$master getName]]} {
+            lappend fillers [$master getName]
+        }
+    }
+}
+filler_placement $fillers
 set missing [expr {[llength [$block getInsts]] - $cell_count}]
 if {$missing} {
     utl::error FLW 61 "final.odb leaves $missing filler sites empty"

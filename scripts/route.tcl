@@ -94,8 +94,17 @@ if {![design_is_routed]} {
 write_db build/sf_slice/route_detailed.odb
 
 # fill
-# Plain fillers only: decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, since decap cells placed after routing can break spacing to the wires. Each threshold
+# flavor has its own, because a row's implant follows its cells.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match FILLER* [$master getName]]} {
+            lappend fillers [$master getName]
+        }
+    }
+}
+filler_placement $fillers
 global_connect
 check_legal_placement
 check_supplies

@@ -81,16 +81,18 @@ proc centroid {pins} {
     return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
 }
 
-# One buffer for each group of loads, at the group's centroid. Returns the buffers.
+# One buffer for each group of loads, at the group's centroid. Returns the buffers. A buffer and its output net
+# must not share a name: a SPEF reader takes the net's internal nodes, such as clock_leaf660:160, for pins of
+# the buffer and drops their parasitics.
 proc buffer_loads {net groups cell name} {
     set buffers {}
     foreach group $groups {
         if {[llength $group] == 1} {
             set buffer [insert_buffer -load_pins $group -buffer_cell $cell -location [centroid $group] \
-                -buffer_name $name -net_name $name]
+                -buffer_name $name -net_name ${name}_net]
         } else {
             set buffer [insert_buffer -net $net -load_pins $group -buffer_cell $cell -location [centroid $group] \
-                -buffer_name $name -net_name $name]
+                -buffer_name $name -net_name ${name}_net]
         }
         lappend buffers $buffer
     }
@@ -117,7 +119,7 @@ set macros [get_cells -filter "ref_name == fakeram_256x128"]
 set macro_row_bottom [tcl::mathfunc::min {*}[lmap macro $macros { [[sta::sta_to_db_inst $macro] getBBox] yMin }]]
 set trunk_y [expr {double($macro_row_bottom) / $dbu - 2.0}]
 set clock_pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set root [insert_buffer -net clk_core -buffer_cell BUFx24_ASAP7_75t_L \
+set root [insert_buffer -net clk_core -buffer_cell BUFx16f_ASAP7_75t_SL \
     -location [list [expr {double([$clock_pin_box xMax]) / $dbu + 1.0}] $trunk_y] -buffer_name clk_core_root]
 set trunk [output_net $root]
 
@@ -174,10 +176,10 @@ foreach side {west east} {
     }]
     foreach group [location_groups $side_pins 2 $die_width] {
         if {[llength $group] == 1} {
-            set middle [insert_buffer -load_pins $group -buffer_cell BUFx24_ASAP7_75t_L \
+            set middle [insert_buffer -load_pins $group -buffer_cell BUFx16f_ASAP7_75t_SL \
                 -location [list $middle_x $trunk_y] -buffer_name clk_core_middle]
         } else {
-            set middle [insert_buffer -net $trunk -load_pins $group -buffer_cell BUFx24_ASAP7_75t_L \
+            set middle [insert_buffer -net $trunk -load_pins $group -buffer_cell BUFx16f_ASAP7_75t_SL \
                 -location [list $middle_x $trunk_y] -buffer_name clk_core_middle]
         }
         lappend middles $middle
@@ -185,30 +187,70 @@ foreach side {west east} {
     }
 }
 
-# A second root at the pin drives the east side's middle drivers, so that each trunk wire from the pin to
-# the middle carries half of their input load.
-set east_root [lindex [buffer_loads $trunk [list [input_pins [dict get $side_middles east]]] \
-    BUFx24_ASAP7_75t_L clk_core_root] 0]
-[sta::sta_to_db_inst $east_root] setLocation {*}[[sta::sta_to_db_inst $root] getLocation]
-set east_root_input [get_full_name [get_pins -of_objects $east_root -filter "direction == input"]]
-disconnect_pin [get_full_name $trunk] $east_root_input
-connect_pin clk_core $east_root_input
-set roots [list $root $east_root]
+# repeaters
+# Extracted, a 110 um trunk wire read 3.3 kOhm and 25 fF, and its far end had slews of 200 ps. The trunk from
+# the root to the middle, and each wire from a middle driver to its branch buffer, get repeaters evenly
+# spaced along it, so that no segment is longer than repeater_span. Every branch wire gets the same number of
+# them, the most that the longest one needs, so that every branch is as many stages from the pin. The trunk
+# ends on a hub at the middle, so that the input load of the middle drivers hangs on a short wire.
+# BUFx16f is the repeater: about 20 ps at SS on a segment of 14 fF, against 25 ps for BUFx24.
+set repeater_span 70.0
+set repeater_cell BUFx16f_ASAP7_75t_SL
+
+proc manhattan {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Puts count repeaters between the point from and the loads, the one nearest the loads first. Returns them
+# in order from the driver.
+proc repeat_wire {net loads from count} {
+    global repeater_cell
+    set to [centroid $loads]
+    set repeaters {}
+    for {set i $count} {$i >= 1} {incr i -1} {
+        set location [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $i / ($count + 1.0)}] \
+            [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $i / ($count + 1.0)}]]
+        if {[llength $loads] == 1} {
+            set repeater [insert_buffer -load_pins $loads -buffer_cell $repeater_cell -location $location \
+                -buffer_name clk_core_repeater -net_name clk_core_repeater_net]
+        } else {
+            set repeater [insert_buffer -net $net -load_pins $loads -buffer_cell $repeater_cell \
+                -location $location -buffer_name clk_core_repeater -net_name clk_core_repeater_net]
+        }
+        set repeaters [linsert $repeaters 0 $repeater]
+        set loads [input_pins $repeater]
+    }
+    return $repeaters
+}
+
+set middle_location [list $middle_x $trunk_y]
+set root_location [list [expr {double([$clock_pin_box xMax]) / $dbu + 1.0}] $trunk_y]
+set hub [insert_buffer -net $trunk -load_pins [input_pins $middles] -buffer_cell $repeater_cell \
+    -location $middle_location -buffer_name clk_core_hub -net_name clk_core_hub_net]
+set repeaters [repeat_wire {} [input_pins $hub] $root_location \
+    [expr {int(ceil([manhattan $root_location $middle_location] / $repeater_span)) - 1}]]
+lappend repeaters $hub
+set branch_pins [input_pins $branches]
+set branch_count [expr {max(0, int(ceil([tcl::mathfunc::max {*}[lmap pin $branch_pins {
+    manhattan $middle_location [pin_location $pin] }]] / $repeater_span)) - 1)}]
+foreach pin $branch_pins {
+    lappend repeaters {*}[repeat_wire {} [list $pin] $middle_location $branch_count]
+}
+puts "cts: [llength $middles] middle drivers, [llength $repeaters] repeaters and hub, $branch_count on each branch wire"
+set roots [list $root]
 
 # The trunk nets alone are clock nets for the router, so that its clock layer range puts them on M6 and M7.
 # The local trees stay signal nets and route among the data on M2 to M7. The double width and spacing apply
 # on M6 and M7 only: on the lower layers of the via stacks at the buffer pins they broke the router's rect
 # only rule on M2, M4 and M5.
 create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2} -spacing {M1:M5 *1 M6:M7 *2}
-set trunk_names {clk_core_trunk_west clk_core_trunk_east}
-foreach middle $middles {
-    lappend trunk_names clk_core_branch_[expr {[llength $trunk_names] - 1}]
-}
-foreach buffer [concat $roots $middles] name $trunk_names {
+set trunk_index 0
+foreach buffer [concat $roots $repeaters $middles] {
     set trunk_net [sta::sta_to_db_net [output_net $buffer]]
-    $trunk_net rename $name
+    $trunk_net rename clk_core_trunk_$trunk_index
     $trunk_net setSigType CLOCK
-    assign_ndr -ndr clock_trunk -net $name
+    assign_ndr -ndr clock_trunk -net clk_core_trunk_$trunk_index
+    incr trunk_index
 }
 
 # clk_cfg tree
@@ -219,11 +261,34 @@ set cfg_root [insert_buffer -net clk_cfg -buffer_cell BUFx12f_ASAP7_75t_L -buffe
 set cfg_net [output_net $cfg_root]
 buffer_loads $cfg_net [location_groups [register_clock_pins $cfg_net] 36 30] BUFx16f_ASAP7_75t_L clock_leaf
 
+# scan enable tree
+# scan_en is held by case analysis in func, so timing repair leaves its net alone, and one port would drive
+# the SE pins of 8,800 flip-flops. Leaves of at most 32 SE pins within 30 um, up to 12 leaves within 80 um on
+# a middle buffer, and a root beside the port.
+set scan_enable [get_nets [[[$block findBTerm scan_en] getNet] getName]]
+# the port comes back among the net's pins
+set enable_pins [lmap pin [get_pins -of_objects $scan_enable -filter "direction == input"] {
+    if {[string first / [get_full_name $pin]] < 0} {
+        continue
+    }
+    set pin
+}]
+set scan_leaves [buffer_loads $scan_enable [location_groups $enable_pins 32 30] BUFx6f_ASAP7_75t_L scan_en_leaf]
+set scan_middles [buffer_loads $scan_enable [location_groups [input_pins $scan_leaves] 12 80] BUFx12f_ASAP7_75t_L \
+    scan_en_middle]
+set scan_pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set scan_root_x [expr {min(max([$scan_pin_box xMin], [$core_box xMin]), [$core_box xMax] - 2 * $dbu) / double($dbu)}]
+set scan_root_y [expr {min(max([$scan_pin_box yMin], [$core_box yMin]), [$core_box yMax] - $dbu) / double($dbu)}]
+insert_buffer -net $scan_enable -load_pins [input_pins $scan_middles] -buffer_cell BUFx16f_ASAP7_75t_L \
+    -location [list $scan_root_x $scan_root_y] -buffer_name scan_en_root -net_name scan_en_root_net
+
 # sizes for the slew limit
-# Drivers are sized from the root down at the slow corner, to 40 ps at the loads of the branches and locals
-# and 45 ps below them on the placement estimate, which leaves 15 ps of the limit to the routed wires. The
-# second pass sees the final loads. The trunk wires are estimated on M4 and M5 here, which overstates their
-# slews, since the router puts them on M6 and M7 at double width.
+# Drivers are sized from the root down at the slow corner, to 35 ps at the loads of the branches and locals
+# and 40 ps below them on the placement estimate. Routed, the local nets of r06 read up to 19 ps more than
+# their estimate, which this leaves within the 60 ps limit. The second pass sees the final loads. The trunk
+# wires are estimated on M4 and M5 here, which overstates their slews, since the router puts them on M6 and
+# M7 at double width.
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layers {M4 M5}
 estimate_parasitics -placement
@@ -259,16 +324,17 @@ set strong_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
     ICGx8DC_ASAP7_75t_L}
 foreach pass {1 2} {
-    size_for_slew [concat $branches $cfg_root [get_cells clock_local*]] $strong_buffers 40
-    size_for_slew $clock_gates $gate_sizes 45
-    size_for_slew [get_cells {clock_ungated* macro_channel* clock_split* macro_split*}] $strong_buffers 45
-    size_for_slew [get_cells {clock_leaf* macro_leaf*}] $strong_buffers 45
+    size_for_slew [concat $branches $cfg_root [get_cells clock_local*]] $strong_buffers 35
+    size_for_slew $clock_gates $gate_sizes 40
+    size_for_slew [get_cells {clock_ungated* macro_channel* clock_split* macro_split*}] $strong_buffers 40
+    size_for_slew [get_cells {clock_leaf* macro_leaf*}] $strong_buffers 40
 }
 
 # balance
-# The trunk is SLVT. Below it, level by level from the top, a cell whose sinks arrive more than 8 ps after
-# the level's median is swapped to SLVT and one more than 8 ps before it to RVT, which moves its delay by
-# about a fifth. Sizes stay, so the slews hold.
+# The whole clk_core tree is SLVT, which takes about a fifth off each stage below the trunk and keeps the
+# insertion within its limit. Below the trunk, level by level from the top, a cell whose sinks arrive more
+# than 8 ps before the level's median is swapped to LVT, which adds about a fifth to its delay. Sizes stay,
+# so the slews hold.
 proc is_tree_cell {cell} {
     return [expr {[string match ICG* [get_property $cell ref_name]] || [regexp {^(clock|macro|clk_core|clk_cfg)_} [get_full_name $cell]]}]
 }
@@ -313,10 +379,8 @@ proc balance_level {cells tolerance} {
     set median [lindex [lsort -real -index 1 $means] [expr {[llength $means] / 2}] 1]
     foreach entry $means {
         lassign $entry cell mean
-        if {$mean > $median + $tolerance} {
-            swap_flavor $cell SL
-        } elseif {$mean < $median - $tolerance} {
-            swap_flavor $cell R
+        if {$mean < $median - $tolerance} {
+            swap_flavor $cell L
         }
     }
 }
@@ -329,14 +393,14 @@ proc core_level {core_cells patterns} {
     return [get_cells $names]
 }
 
-set core_cells [concat [tree_cells $root] [tree_cells $east_root]]
+set core_cells [tree_cells $root]
 set core_gates [lmap gate $clock_gates {
     if {[get_full_name $gate] ni $core_cells} {
         continue
     }
     set gate
 }]
-swap_flavor [concat $roots $middles $branches] SL
+swap_flavor [concat $roots [get_cells $core_cells]] SL
 balance_level [core_level $core_cells clock_local*] 8
 balance_level [concat $core_gates [core_level $core_cells {clock_ungated* macro_channel*}]] 8
 balance_level [core_level $core_cells {clock_split* macro_split*}] 8
@@ -357,7 +421,10 @@ report_worst_slack -min
 
 # repair at both corners
 # Hold is repaired to 10 ps over the limit, because routing and the extracted wires move it by a few.
+# scan_en's case analysis is lifted for repair_design, so that it buffers the enable's nets across the die.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_connect
@@ -384,3 +451,11 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
     > $report_dir/cts_hold.rpt
 report_cell_usage
+# scan_en's slews are read with its case analysis lifted, since a constant net has no transition
+unset_case_analysis [get_ports scan_en]
+sta::find_delays
+set scan_slews [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins scan_en_*/*]] -filter "direction == input"] {
+    get_property $pin slew_max
+}]
+puts [format "cts: scan_en tree, %d buffers, worst slew %.1f ps at SS" [llength [get_cells scan_en_*]] \
+    [tcl::mathfunc::max {*}$scan_slews]]

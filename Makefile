@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/sf_slice.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all bench model ci signoff
+.PHONY: all bench model ci signoff slvt
 
 all: bench
 
@@ -55,3 +55,21 @@ ci:
 picture-%:
 	DB=build/sf_slice/$*.odb DUMP=build/sf_slice/$*.dump openroad -no_init -exit scripts/layout_dump.tcl > build/sf_slice/logs/picture_$*.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py --dump build/sf_slice/$*.dump --png runs/$*.png
+
+# sign-off
+# Builds every stage from the committed files, then runs the project's own checks on the final database and
+# the whole sign-off command in a folder of its own. Every part runs, and the target fails if any of them does.
+SIGNOFF_OUT := build/signoff/sf_slice
+OWN_CHECKS := clock-report scan-shift reset-xcheck slvt check-floorplan upper-metal
+
+slvt: build/sf_slice/final.odb
+	DB=build/sf_slice/final.odb openroad -no_init -exit scripts/check_slvt.tcl
+
+signoff: views
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "signoff: $$check"; \
+	    $(MAKE) --no-print-directory $$check || { failed=1; echo "signoff: $$check FAILED"; }; \
+	done; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 6 || failed=1; \
+	exit $$failed

@@ -27,3 +27,5 @@ The placed database of r02 was taken through the project's own clock tree (``scr
        2  Lef58EolKeepOut
 
 Insertion meets its 350 ps limit, with 88 ps to spare, but the skew of 131.5 ps is over the 80 ps limit. The spread runs from the first leaf in bank 1 to the far entries of the back-invalidation queue, so the leaves nearest the root need padding or the branches to the middle of the die need balancing; the macro leaves are within the same range. The tree stage's reports were read only for their first paths, not for the worst slack over every group. Setup and hold close at global route after repair. Detailed routing stalled near 110 markers, rose again to 233 at iteration 17, and was stopped as not converging. Almost all of them are the kit's rectangle-only rule on M2 to M5, at the via stacks that take the trunk and branch nets from M6 and M7 down to their buffer pins: the double-width rule of ``create_ndr -width *2`` applies on every layer, so the landing shapes on the lower layers become L-shaped. The fix for the next run is to give the rule its width on M6 and M7 only and default widths below. The ECO, the GDS and the views are open. The project's own clock report (``scripts/clock_report.tcl``), which measures insertion, skew and the clock slew at every tree pin at every corner and mode, was not run on a routed database.
+
+Correction: the skew of 131.5 ps above is the spread between the fast corner's earliest arrival and the slow corner's latest, as ``report_clock_latency`` gives them with both corners loaded. The project's clock report, one corner a session, is in r07.

@@ -25,4 +25,4 @@ The database of r05 (r02's placement) was taken through the tree, routing and EC
      repaired   13 slew faults (20 buffers), 10 setup endpoints, 469 hold buffers
                 1,009 nets routed again, 0 violations after 25 minutes
 
-The rule's change removed the rectangle-only markers, and detailed routing converged in eight iterations. Three faults remain for the next run on the current netlist. The skew, 143 ps, is where r05 left it, since the tree's structure did not change. Of the 8,925 slew violations, 8,803 are the pins of ``scan_en``, one unbuffered net from the port to every SE pin: the stages read the SDC in ``func``, where ``scan_en`` is held at 0 by case analysis, and ``repair_design`` leaves constant nets alone. The ECO's SPEF read gave ``STA-1652`` for pins such as ``clock_leaf660:160``: each tree buffer and its output net have the same name, so the reader takes the net's internal nodes for pins of the buffer, and the clock nets lose part of their parasitics. No GDS or views were made from this database, since its RTL is older than the current one.
+The rule's change removed the rectangle-only markers, and detailed routing converged in eight iterations. Three faults remain for the next run on the current netlist. The skew of 143 ps given above mixes the corners as in r05 (see r07); one corner a session it was 73.0 ps at SS, and the clock slew on the trunk, up to 198 ps, was the limit missed. Of the 8,925 slew violations, 8,803 are the pins of ``scan_en``, one unbuffered net from the port to every SE pin: the stages read the SDC in ``func``, where ``scan_en`` is held at 0 by case analysis, and ``repair_design`` leaves constant nets alone. The ECO's SPEF read gave ``STA-1652`` for pins such as ``clock_leaf660:160``: each tree buffer and its output net have the same name, so the reader takes the net's internal nodes for pins of the buffer, and the clock nets lose part of their parasitics. No GDS or views were made from this database, since its RTL is older than the current one.

@@ -1,0 +1,43 @@
+r07: repeated trunk and the clock report at the tree stage
+==========================================================
+
+The placement of r04 (its RTL, scripts and constraints are unchanged up to placement at this commit) was taken through the tree stage of commit 68c51fe on 4 threads, and then into routing.
+
+Reading of r05 and r06 corrected
+--------------------------------
+
+The skew of 131.5 ps (r05) and 143 ps (r06) came from ``report_clock_latency`` in a session with both corners loaded, whose ``min`` column is the earliest arrival at the fast corner and whose ``max`` column the latest at the slow one. The project's clock report (``scripts/clock_report.tcl``, one corner a session) gave for the tree of r06:
+
+.. code-block:: text
+
+   r06 tree, func, placement estimate   SS  skew 37.7 ps, insertion 302.2 ps
+                                        TT  skew 42.1 ps, insertion 250.0 ps
+                                        clock slew up to 125.5 ps at 19 trunk pins (limit 60)
+   r06 routed, routing stage's SPEF     SS  skew 73.0 ps, insertion 343.5 ps
+                                        clock slew up to 198.3 ps at 43 pins, the middle and branch inputs
+
+So the limit that r06 missed was the 60 ps clock slew on the trunk, not the skew, and the routed insertion came within 7 ps of its limit.
+
+Changes
+-------
+
+* The trunk has repeaters: the root at the pin, one repeater, and a hub at the middle of the die that drives the nine middle drivers on a short wire; each wire from a middle driver to a branch buffer has one repeater at its midpoint, the count that the longest wire (139 um) needs for segments of at most 70 um, so that every branch is equally many stages from the pin. Trunk cells are ``BUFx16f`` in SLVT, which at a segment's load is about 5 ps faster than ``BUFx24``. Spans of 35 um (three repeaters on each wire, ``BUFx24``) and 60 um were tried first: they gave 399 ps and 322 ps of insertion at SS.
+* The whole ``clk_core`` tree is SLVT, and a cell whose sinks arrive more than 8 ps before its level's median is swapped to LVT.
+* The slew targets of the tree's sizing are 35 ps above the gate level and 40 ps below it, 5 ps under those of r06.
+* ``scan_en`` has a buffer tree: leaves of at most 32 SE pins within 30 um, middle buffers of up to 12 leaves within 80 um, and a root at the port; the case analysis on ``scan_en`` is lifted for ``repair_design``, which then buffers the middle buffers' die-wide net.
+* Buffers and their output nets no longer share a name.
+
+Figures
+-------
+
+.. code-block:: text
+
+   tree stage (cts.log)          9 middle drivers, 18 repeaters and the hub, 1 on each branch wire
+                                 WNS +10.9 ps, hold -1.2 ps (TNS -1.6 ps) after repair and legalization
+                                 51,017 instances, 18,651 um2
+                                 scan_en tree 329 buffers, worst slew 209.8 ps at SS
+   clock report, func,           SS  skew 50.1 ps, insertion 307.8 ps, clock slew 45.1 ps   pass
+   placement estimate            TT  skew 47.7 ps, insertion 246.7 ps, clock slew 43.0 ps   pass
+                                 FF  skew 47.4 ps, insertion 214.7 ps, clock slew 43.4 ps   pass
+
+The tree meets all three clock limits on the placement estimate. The routed figures are open: r06 added 41 ps of insertion from the estimate to the routing stage's extraction, most of it on the unrepeated trunk.

@@ -10,10 +10,11 @@ Placed design of run r04 (commit 6d14057): the eight SRAMs along the north edge,
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C with OCV, `func` | WNS >= 0 | +20.7 ps at placement, ideal clocks; +1.7 ps at global route after the clock tree | r04, 6d14057; r05 |
-| hold at SS and FF | >= 0 | +4.7 ps at global route (estimated parasitics); not signed off | r05 |
-| `clk_core` insertion delay | <= 350 ps | 262 ps at SS after the tree stage, before routing | r05 |
-| `clk_core` skew, macro clock pins included | <= 80 ps | 131.5 ps at SS after the tree stage: missed | r05 |
+| setup at SS 0.63 V 100 C with OCV, `func` | WNS >= 0 | +20.7 ps at placement, ideal clocks; +10.9 ps after the clock tree (placement estimate); not signed off | r04, 6d14057; r07, 68c51fe |
+| hold at SS and FF | >= 0 | -1.2 ps after the clock tree (placement estimate); 0 after the ECO on r02's database (r06); not signed off | r07, 68c51fe; r06 |
+| `clk_core` insertion delay | <= 350 ps | 307.8 ps at SS after the tree stage (placement estimate, `scripts/clock_report.tcl`); routed: open | r07, 68c51fe |
+| `clk_core` skew, macro clock pins included | <= 80 ps | 50.1 ps at SS, 47.7 at TT, 47.4 at FF after the tree stage (placement estimate); routed: open | r07, 68c51fe |
+| clock slew on every tree pin | <= 60 ps at SS | 45.1 ps after the tree stage (placement estimate); routed: open | r07, 68c51fe |
 | SLVT share of cells | <= 32% | 23.1% at placement | r04, 6d14057 |
 | static IR drop, VDD and VSS | <= 3% | open: grid built, not analysed | |
 | shapes on M8, M9, V7, V8 | none | platform without them; GDS and abstract not built yet | |
@@ -29,7 +30,7 @@ Placed design of run r04 (commit 6d14057): the eight SRAMs along the north edge,
 
 Closed: the specification and its review table (R1 to R28), the two Murphi models (eleven cases, `make model`), the RTL at full size, the testbench with its twelve runs, coverage and mutants (all pass in `signoff run --only lock,design,bench,coverage,mutants`), the seven-layer platform, the constraints for `func` and `shift`, synthesis, floorplan, power grid, scan swap and stitching of eight chains, and placement, which meets 1.0 ns at SS with ideal clocks. Gate-level simulation of the synthesized netlist of commit 5e79ab9 passed all twelve runs of the bench as it then stood (before the cases of 59a34fb and 5a95a01), from three random starts and from all ones (`signoff run --only gatesim`; the final netlist did not exist yet, so that item failed).
 
-Open: the clock tree misses the skew limit (131.5 ps against 80 ps, r05); detailed routing stalled near 110 markers, nearly all the rectangle-only rule on the trunk's via stacks, whose double-width rule must be limited to M6 and M7 (r05); the ECO, GDS and hand-off views have not been built; the whole sign-off run, the IR analysis and the project's clock report on a routed database have not been run. The figures of r05 come from the database of r02 with the tree stage's scripts of the commit that carries this README. The design is not signed off, and the RTL is not frozen.
+Open: routing, ECO, GDS and the hand-off views of the current netlist (run r07 reached the tree stage at 68c51fe and was routing when this README was written); the whole sign-off run (`make signoff`), the IR analysis, and the clock report on a routed database. On the older database of r02, detailed routing and the ECO reached 0 markers (r06). The skew figures of r05 and r06 mixed the fast and slow corners; r07 gives them one corner a session. The design is not signed off, and the RTL is not frozen. `runs/signoff.csv`, which the sign-off command's record check reads, has not been written, since no whole run has reached a routed database.
 
 ## Use
 
@@ -42,6 +43,8 @@ The project needs the installed tools: `signoff` (the sign-off command), OpenROA
 | `make place` | platform, synthesis, floorplan, power grid, scan swap, placement and stitching |
 | `make model` | the two Murphi models, eleven cases, outside CI |
 | `make cts route eco finish views` | clock tree, routing, ECO, GDS and hand-off views |
+| `make clock-report` | insertion, skew and clock slew of the final database at SS, TT and FF in both modes |
+| `make signoff` | every stage from the committed files, the project's own checks (clock report, scan shift, four-state reset check, SLVT share, floorplan and utilization, no M8/M9 shapes) and the whole `signoff run` into `build/signoff/sf_slice` |
 | `make picture-placed` | the layout picture of the placed database |
 
 Build results go to `build/`. A stage is redone when the content of its inputs changes.

@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work started. The r
      - serious
      - The eight macro clock pins (25 fF each) hung on the trunk load it with about 255 fF. The macros arrive at 150 to 240 ps and the registers near 360 ps at SS, a skew of about 210 ps and an insertion delay of 360 ps.
      - Each macro clock pin has a leaf buffer at the register leaves' depth, and the trunk is driven from the middle of the core.
-     - ``scripts/clock_report.tcl`` over every sink, macro pins included, at every corner (being written), and ``signoff`` clocks
+     - ``scripts/clock_report.tcl`` over every sink, macro pins included, one corner a session: run on the tree stage of r07 (macro pins 8 of 8 on the tree, skew 50.1 ps at SS, placement estimate); on a routed database not yet run. ``signoff`` clocks not yet run
    * - R14
      - serious
      - Bump columns given wholly to one net leave VSS with two columns. A mesh model gives 25.8 mV on VSS against the 21 mV limit.
@@ -111,7 +111,7 @@ The plan was reviewed against the requirements before design work started. The r
      - minor
      - The clock slew limit was set at registers at the typical corner. The tree must meet it at the slow corner and at every clock-tree pin, buffers and clock gates included, so a tree built to the plan fails at sign-off.
      - 60 ps at SS on every clock-tree pin. The clock gate fanout and the insertion budget are derived from SS figures.
-     - ``scripts/clock_report.tcl`` on the final layout at every corner and mode (being written), and ``signoff`` clocks
+     - ``scripts/clock_report.tcl`` at every clock-tree pin: run on the tree stage of r07 (45.1 ps at SS, placement estimate) and on r06's routed database (198 ps on the unrepeated trunk, missed); on the final layout not yet run. ``signoff`` clocks not yet run
    * - R21
      - serious
      - A register write performed just before ``rst_core_n`` and then cleared by it still raised ``cfg_ack``. This broke the earlier promise of the Order table that such an access is performed after initialization. Found by the ``resets`` run.

@@ -344,7 +344,7 @@ cells                                                                           
 wire, 5% late derate and margin                                                       50 ps
 ============================================================  ======================  ============
 
-The trunk wire on double-width M6 and M7 adds only a few picoseconds per 100 um, and the stages dominate. All leaves are at the same depth, which keeps the skew well inside 80 ps. The macro pin loads and the SRAM timing come from the typical-only view, so these figures are estimates.
+All leaves are at the same depth, which keeps the skew well inside 80 ps. The budget above assumed that the trunk wire on double-width M6 and M7 adds only a few picoseconds per 100 um. Extracted in run r06, a 110 um trunk wire read 3.3 kOhm and 25 fF, and the far end's slew was 198 ps. The tree as built (``scripts/cts.tcl``, run r07) therefore repeats the trunk: the root at the west pin, one ``BUFx16f`` repeater, and a hub at the middle of the die that drives the middle drivers on a short wire; each wire from a middle driver to a branch buffer has one repeater at its midpoint, so that every branch is equally many stages from the pin and no segment exceeds 70 um. The whole ``clk_core`` tree is SLVT, with cells that arrive early swapped to LVT. On the placement estimate at SS this gives 307.8 ps of insertion and 50.1 ps of skew (r07). The macro pin loads and the SRAM timing come from the typical-only view, so these figures are estimates.
 
 Verification
 ------------

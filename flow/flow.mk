@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_THREADS := 8
 PLATFORM_BUILD := build/platform/asap7_7m
 SLICE_BUILD := build/sf_slice

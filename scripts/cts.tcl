@@ -240,10 +240,11 @@ puts "cts: [llength $middles] middle drivers, [llength $repeaters] repeaters and
 set roots [list $root]
 
 # The trunk nets alone are clock nets for the router, so that its clock layer range puts them on M6 and M7.
-# The local trees stay signal nets and route among the data on M2 to M7. The double width and spacing apply
-# on M6 and M7 only: on the lower layers of the via stacks at the buffer pins they broke the router's rect
-# only rule on M2, M4 and M5.
-create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2} -spacing {M1:M5 *1 M6:M7 *2}
+# The local trees stay signal nets and route among the data on M2 to M7. The double spacing applies on M6
+# and M7 only: on the lower layers of the via stacks at the buffer pins it broke the router's rect only rule
+# on M2, M4 and M5. The width stays the minimum, because the DRC deck forbids even multiples of it (M6.W.3,
+# M7.W.3, 23 markers on the trunk in r06) and the width table allows nothing between 0.032 and 0.16 um.
+create_ndr -name clock_trunk -width {M1:M7 *1} -spacing {M1:M5 *1 M6:M7 *2}
 set trunk_index 0
 foreach buffer [concat $roots $repeaters $middles] {
     set trunk_net [sta::sta_to_db_net [output_net $buffer]]
@@ -287,8 +288,7 @@ insert_buffer -net $scan_enable -load_pins [input_pins $scan_middles] -buffer_ce
 # Drivers are sized from the root down at the slow corner, to 35 ps at the loads of the branches and locals
 # and 40 ps below them on the placement estimate. Routed, the local nets of r06 read up to 19 ps more than
 # their estimate, which this leaves within the 60 ps limit. The second pass sees the final loads. The trunk
-# wires are estimated on M4 and M5 here, which overstates their slews, since the router puts them on M6 and
-# M7 at double width.
+# wires are estimated on M4 and M5 here.
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layers {M4 M5}
 estimate_parasitics -placement
@@ -418,6 +418,14 @@ file mkdir $report_dir
 report_clock_latency -clocks clk_core > $report_dir/cts_latency_before_repair.rpt
 report_worst_slack -max
 report_worst_slack -min
+
+# port buffers and ties
+# Every switching port gets a buffer of its own at the pin (sign-off's electrical check found 59 ports on
+# logic in r06). buffer_ports leaves the clocks and scan_en, which have their trees. Synthesis leaves one tie
+# cell for every constant pin, whose net spanned the die with a 2.8 ns slew in r06, so each tie cell is split.
+buffer_ports -inputs -outputs
+repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
 
 # repair at both corners
 # Hold is repaired to 10 ps over the limit, because routing and the extracted wires move it by a few.

@@ -26,6 +26,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after synthesis and stitched by location after placement"
 
+# unused port bits
+[[allow]]
+what = "constant_output"
+names = ["prb_tx_data[33]", "prb_tx_data[34]", "prb_tx_data[35]", "prb_tx_data[36]", "prb_tx_data[37]", "prb_tx_data[38]", "prb_tx_data[39]", "prb_tx_data[40]", "prb_tx_data[41]", "prb_tx_data[42]", "prb_tx_data[43]", "prb_tx_data[44]", "prb_tx_data[45]", "prb_tx_data[46]", "prb_tx_data[47]", "prb_tx_data[48]"]
+reason = "the probe flit's reserved field, bits 48 to 33, is driven zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register is wider than 17 bits, so bits 31 to 17 of a write are dropped"
+
 # port budgets in shift
 # The functional ports keep their budgets against the 10 ns shift clock, so that no port is unconstrained there.
 [[timing.port]]

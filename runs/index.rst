@@ -77,12 +77,12 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - r02
      - r02 and the tree's buffers
    * - `r07 <r07_repeated_trunk.rst>`_
-     - 68c51fe
+     - 68c51fe, 3b088c4
      - clock tree; routing started
      - +10.9 (tree stage)
      - 0
      - -1.2 (tree stage)
      - not reached
      - not reached
-     - 18,651 (placed, with the tree)
-     - 51,017
+     - 18,668 (placed, with the tree)
+     - 51,267

@@ -1,7 +1,7 @@
 r07: repeated trunk and the clock report at the tree stage
 ==========================================================
 
-The placement of r04 (its RTL, scripts and constraints are unchanged up to placement at this commit) was taken through the tree stage of commit 68c51fe on 4 threads, and then into routing.
+The placement of r04 (its RTL, scripts and constraints are unchanged up to placement at this commit) was taken through the tree stage of commit 68c51fe on 4 threads, and again through that of 3b088c4, which adds port buffers, split tie cells and the trunk rule at minimum width, and then into routing.
 
 Reading of r05 and r06 corrected
 --------------------------------
@@ -34,9 +34,11 @@ Figures
 
    tree stage (cts.log)          9 middle drivers, 18 repeaters and the hub, 1 on each branch wire
                                  WNS +10.9 ps, hold -1.2 ps (TNS -1.6 ps) after repair and legalization
-                                 51,017 instances, 18,651 um2
+                                 51,017 instances, 18,651 um2 (68c51fe)
+                                 3b088c4: 179 input and 141 output port buffers, 64 tie cells,
+                                 5,289 hold buffers, 51,267 instances, 18,668 um2, same slacks
                                  scan_en tree 329 buffers, worst slew 209.8 ps at SS
-   clock report, func,           SS  skew 50.1 ps, insertion 307.8 ps, clock slew 45.1 ps   pass
+   clock report, func and shift  SS  skew 50.1 ps, insertion 307.8 ps, clock slew 45.1 ps   pass
    placement estimate            TT  skew 47.7 ps, insertion 246.7 ps, clock slew 43.0 ps   pass
                                  FF  skew 47.4 ps, insertion 214.7 ps, clock slew 43.4 ps   pass
 

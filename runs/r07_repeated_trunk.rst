@@ -43,3 +43,19 @@ Figures
                                  FF  skew 47.4 ps, insertion 214.7 ps, clock slew 43.4 ps   pass
 
 The tree meets all three clock limits on the placement estimate. The routed figures are open: r06 added 41 ps of insertion from the estimate to the routing stage's extraction, most of it on the unrepeated trunk.
+
+Global route (3b088c4)
+----------------------
+
+.. code-block:: text
+
+   global route       no overflow after five rounds of 50 extra iterations; each round ended with
+                      GRT-0273 "Disabled NDR (to reduce congestion)" on clk_core_trunk_1, _0, _8, _11 and _21
+                      (the root's and the root repeater's nets, two branch repeaters' and a middle driver's)
+     before repair    WNS -240.4 ps, TNS -9,371 ps, hold -13.3 ps
+     repair_design    148 slew and 1 capacitance faults, 312 buffers
+     repair_timing    51 setup endpoints, 527 hold buffers
+     after repair     WNS +6.3 ps, TNS 0, hold +10.0 ps, TNS 0
+
+A separate global route of the same tree database with ``-congestion_iterations 10`` took 36 seconds and ended with no overflow once the same nets had lost their rule, so the 27 minutes of the run went to rounds of iterations that could not clear an overflow local to those nets. The root's trunk runs 2 um below the macro row, and the nine middle drivers, the hub and the branch repeaters' first wires all start at one point at the middle of the die; their doubled spacing on M6 and M7 does not fit there. The next tree spreads the middle drivers and keeps the root's trunk off the macros' edge, or routes with fewer congestion iterations.
+

@@ -78,11 +78,11 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - r02 and the tree's buffers
    * - `r07 <r07_repeated_trunk.rst>`_
      - 68c51fe, 3b088c4
-     - global route; detailed route started
+     - detailed route; ECO started
      - +6.3 (global route)
      - 0
      - +10.0 (global route)
      - none
-     - not reached
+     - 0
      - 18,668 (placed, with the tree)
      - 51,267

@@ -59,3 +59,18 @@ Global route (3b088c4)
 
 A separate global route of the same tree database with ``-congestion_iterations 10`` took 36 seconds and ended with no overflow once the same nets had lost their rule, so the 27 minutes of the run went to rounds of iterations that could not clear an overflow local to those nets. The root's trunk runs 2 um below the macro row, and the nine middle drivers, the hub and the branch repeaters' first wires all start at one point at the middle of the die; their doubled spacing on M6 and M7 does not fit there. The next tree spreads the middle drivers and keeps the root's trunk off the macros' edge, or routes with fewer congestion iterations.
 
+Detailed route (3b088c4)
+------------------------
+
+.. code-block:: text
+
+   detailed route on 4 threads     violations after iterations 0 to 7: 21,888, 4,653, 4,054, 210, 12, 2, 2, 0
+                                   route stage 83 minutes in all, global route's iterations included
+   clock report, func, routing stage's SPEF (routed.spef), before the ECO
+     SS   insertion 248.8 to 317.1 ps, skew 68.4 ps, macro pins 260.5 to 268.6 ps
+          clock slew 87.7 ps at u_biq.g_entry[13].stored_line[11]/CLK, 66 pins over 60 ps     FAIL
+     TT   insertion 194.4 to 253.1 ps, skew 58.7 ps, clock slew 85.7 ps, 50 pins over           FAIL
+     FF   insertion 164.8 to 219.6 ps, skew 54.8 ps, clock slew 86.4 ps, 51 pins over           FAIL
+
+Routed, the tree meets the insertion and skew limits at all three corners, with 33 ps and 12 ps to spare at SS. The trunk's slews are gone. The clock slew limit is missed at 66 flip-flop clock pins at SS, all on a few leaf nets (entries 13 and 21 of the back-invalidation queue, ``priority_mask``, bank 1's ``e5_tag_entry``), where the routed leaf wires read up to 48 ps over their 40 ps estimate. The leaves are signal nets that route among the data on M2 to M7; their sizing on the estimate does not bound their routed slew. Next: smaller or tighter leaf groups at the tree stage, and a leaf resize by slew in the ECO stage.
+

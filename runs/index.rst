@@ -78,10 +78,10 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - r02 and the tree's buffers
    * - `r07 <r07_repeated_trunk.rst>`_
      - 68c51fe, 3b088c4
-     - detailed route; ECO started
-     - +6.3 (global route)
-     - 0
-     - +10.0 (global route)
+     - GDS and views after the ECO
+     - -19.0 routed, 0.0 after ECO (before rerouting)
+     - 0 after ECO
+     - -4.9 routed, 0.0 after ECO (before rerouting)
      - none
      - 0
      - 18,668 (placed, with the tree)

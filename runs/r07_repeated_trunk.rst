@@ -74,3 +74,23 @@ Detailed route (3b088c4)
 
 Routed, the tree meets the insertion and skew limits at all three corners, with 33 ps and 12 ps to spare at SS. The trunk's slews are gone. The clock slew limit is missed at 66 flip-flop clock pins at SS, all on a few leaf nets (entries 13 and 21 of the back-invalidation queue, ``priority_mask``, bank 1's ``e5_tag_entry``), where the routed leaf wires read up to 48 ps over their 40 ps estimate. The leaves are signal nets that route among the data on M2 to M7; their sizing on the estimate does not bound their routed slew. Next: smaller or tighter leaf groups at the tree stage, and a leaf resize by slew in the ECO stage.
 
+ECO, finishing and views (3b088c4)
+----------------------------------
+
+.. code-block:: text
+
+   ECO (scripts/eco.tcl), routing stage's SPEF
+     routed     worst setup -19.0 ps, worst hold -4.9 ps, 177 slew violations
+     repaired   worst setup 0.0 ps, worst hold 0.0 ps, 7 slew violations; 107 nets routed again
+     ECO detailed route 0 violations
+   finish       checks, DEF, extraction (final.spef), GDS through KLayout        pass
+   views        LEF abstract, netlist, SDC, Liberty SS, TT and FF one session each
+   check_upper_metal.py   no shape on M8, M9, V7, V8 in the GDS, no such layer in the LEF   pass
+   check_slvt.tcl         10,047 of 48,139 cells SLVT (20.9%), limit 32%                    pass
+   clock report, func, final.spef
+     SS   insertion 248.8 to 317.4 ps, skew 68.6 ps, clock slew 87.7 ps at 66 pins over 60   FAIL (slew)
+     TT   insertion 194.4 to 253.3 ps, skew 58.9 ps, clock slew 85.6 ps at 50 pins           FAIL (slew)
+     FF   insertion 164.8 to 219.7 ps, skew 54.9 ps, clock slew 86.4 ps at 51 pins           FAIL (slew)
+
+The ECO's timing after its own rerouting was not re-extracted in the stage; sign-off's own extraction gives the final slacks.
+

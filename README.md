@@ -12,12 +12,12 @@ Routed database of run r07 (commit 3b088c4, `make picture-routed`), drawn as the
 |---|---|---|---|
 | setup at SS 0.63 V 100 C with OCV, `func` | WNS >= 0 | +20.7 ps at placement, ideal clocks; +10.9 ps after the clock tree (placement estimate); not signed off | r04, 6d14057; r07, 68c51fe |
 | hold at SS and FF | >= 0 | -1.2 ps after the clock tree (placement estimate); 0 after the ECO on r02's database (r06); not signed off | r07, 68c51fe; r06 |
-| `clk_core` insertion delay | <= 350 ps | 317.1 ps at SS routed, before the ECO (`scripts/clock_report.tcl`, routing stage's SPEF) | r07, 3b088c4 |
-| `clk_core` skew, macro clock pins included | <= 80 ps | 68.4 ps at SS, 58.7 at TT, 54.8 at FF routed, before the ECO | r07, 3b088c4 |
-| clock slew on every tree pin | <= 60 ps at SS | 87.7 ps routed at 66 flip-flop clock pins on a few leaf nets: missed (45.1 ps on the placement estimate) | r07, 3b088c4 |
-| SLVT share of cells | <= 32% | 23.1% at placement | r04, 6d14057 |
+| `clk_core` insertion delay | <= 350 ps | 317.4 ps at SS on the final database (`scripts/clock_report.tcl`, final.spef) | r07, 3b088c4 |
+| `clk_core` skew, macro clock pins included | <= 80 ps | 68.6 ps at SS, 58.9 at TT, 54.9 at FF on the final database | r07, 3b088c4 |
+| clock slew on every tree pin | <= 60 ps at SS | 87.7 ps on the final database at 66 flip-flop clock pins on a few leaf nets: missed (45.1 ps on the placement estimate) | r07, 3b088c4 |
+| SLVT share of cells | <= 32% | 20.9% of the final database's cells (`scripts/check_slvt.tcl`) | r07, 3b088c4 |
 | static IR drop, VDD and VSS | <= 3% | open: grid built, not analysed | |
-| shapes on M8, M9, V7, V8 | none | platform without them; GDS and abstract not built yet | |
+| shapes on M8, M9, V7, V8 | none | none in the GDS or the LEF abstract (`scripts/check_upper_metal.py`) | r07, 3b088c4 |
 | utilization at the floorplan | 52% | 52% (core 223.40 x 148.80 um, die 227.72 x 153.12 um) | r04, 6d14057 |
 | placed instances | about 50,000 | 44,557 at `BIQ_DEPTH` 28, the largest accepted depth | r04, 6d14057 |
 | `lookups_per_cycle` | >= 0.99 | 1.0 in both slot phases | bench, 5a95a01 |
@@ -30,7 +30,7 @@ Routed database of run r07 (commit 3b088c4, `make picture-routed`), drawn as the
 
 Closed: the specification and its review table (R1 to R28), the two Murphi models (eleven cases, `make model`), the RTL at full size, the testbench with its twelve runs, coverage and mutants (all pass in `signoff run --only lock,design,bench,coverage,mutants`), the seven-layer platform, the constraints for `func` and `shift`, synthesis, floorplan, power grid, scan swap and stitching of eight chains, and placement, which meets 1.0 ns at SS with ideal clocks. Gate-level simulation of the synthesized netlist of commit 5e79ab9 passed all twelve runs of the bench as it then stood (before the cases of 59a34fb and 5a95a01), from three random starts and from all ones (`signoff run --only gatesim`; the final netlist did not exist yet, so that item failed).
 
-Open: routing, ECO, GDS and the hand-off views of the current netlist (run r07 of 3b088c4 routed with 0 markers, and its ECO was running when this README was written); the whole sign-off run (`make signoff`), the IR analysis, and the clock report on a routed database. On the older database of r02, detailed routing and the ECO reached 0 markers, and a partial sign-off run (layout, decks, timing, logic) passed equivalence, power, IR (VDD 2.00%, VSS 1.94%), LVS and routing but failed DRC on the trunk's double width, hold, clock pin slew, electrical (the unbuffered `scan_en`, a tie net, ports without buffers) and structure (unlisted reserved port bits); the fixes are in 68c51fe and 3b088c4 and are not yet proven on a routed database (r06). The skew figures of r05 and r06 mixed the fast and slow corners; r07 gives them one corner a session. The design is not signed off, and the RTL is not frozen. `runs/signoff.csv`, which the sign-off command's record check reads, has not been written, since no whole run has reached a routed database.
+Open: sign-off of the current netlist (run r07 of 3b088c4 is routed with 0 markers, ECO'd, streamed to GDS and has its views; a partial sign-off run of it was running when this README was written); the whole sign-off run (`make signoff`), the IR analysis, and the clock report on a routed database. On the older database of r02, detailed routing and the ECO reached 0 markers, and a partial sign-off run (layout, decks, timing, logic) passed equivalence, power, IR (VDD 2.00%, VSS 1.94%), LVS and routing but failed DRC on the trunk's double width, hold, clock pin slew, electrical (the unbuffered `scan_en`, a tie net, ports without buffers) and structure (unlisted reserved port bits); the fixes are in 68c51fe and 3b088c4 and are not yet proven on a routed database (r06). The skew figures of r05 and r06 mixed the fast and slow corners; r07 gives them one corner a session. The design is not signed off, and the RTL is not frozen. `runs/signoff.csv`, which the sign-off command's record check reads, has not been written, since no whole run has reached a routed database.
 
 ## Use
 

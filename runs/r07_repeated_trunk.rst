@@ -94,3 +94,22 @@ ECO, finishing and views (3b088c4)
 
 The ECO's timing after its own rerouting was not re-extracted in the stage; sign-off's own extraction gives the final slacks.
 
+Sign-off, partial (3b088c4)
+---------------------------
+
+``signoff run signoff/sf_slice.toml --only timing,layout,logic --out build/signoff-r07 -j 8`` on the final database, 7.5 minutes. Function, decks (DRC, LVS) and project checks were not run.
+
+.. code-block:: text
+
+   SIGNOFF FAIL: 17 passed; failed: clocks, electrical; not applicable: frozen, antenna
+   slack        36 of 36 items   setup +27.2 ps, hold +3.5 ps, every mode and corner
+   equiv, rtl, structure, crossings, size, placement, grid, macros, routing, parasitics,
+   corners, sdc, constrained, exceptions                                   pass
+   power        58.7 mW          ir   1.51% (10.5 mV), limit 3%          pass
+   clocks       14 of 16 items   clock pin slew 80.8 ps at TT at u_biq.g_entry[13].stored_line[11]/CLK,
+                                 41 of 8,662 pins over 60 ps, in func and in shift          fail
+   electrical   7 of 13 items    slew 0.593 ns at SS at scan_en_middle1254/A, 3 pins over 0.32 ns,
+                                 every mode and corner                                       fail
+
+Both misses are on nets that the tree stage builds and that no later stage repairs: a few register leaves of the clock tree, whose routed wires exceed their estimate, and the net from the ``scan_en`` root to its middle buffers, which ``repair_design`` left with three slow pins. Setup, hold, IR drop and the logic checks pass on the current netlist.
+

@@ -10,13 +10,13 @@ Routed database of run r07 (commit 3b088c4, `make picture-routed`), drawn as the
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C with OCV, `func` | WNS >= 0 | +20.7 ps at placement, ideal clocks; +10.9 ps after the clock tree (placement estimate); not signed off | r04, 6d14057; r07, 68c51fe |
-| hold at SS and FF | >= 0 | -1.2 ps after the clock tree (placement estimate); 0 after the ECO on r02's database (r06); not signed off | r07, 68c51fe; r06 |
+| setup at SS 0.63 V 100 C with OCV, `func` | WNS >= 0 | +27.2 ps, worst over every mode and corner (`signoff run --only timing,layout,logic`) | r07, 3b088c4 |
+| hold at SS and FF | >= 0 | +3.5 ps, worst over every mode and corner (same run) | r07, 3b088c4 |
 | `clk_core` insertion delay | <= 350 ps | 317.4 ps at SS on the final database (`scripts/clock_report.tcl`, final.spef) | r07, 3b088c4 |
 | `clk_core` skew, macro clock pins included | <= 80 ps | 68.6 ps at SS, 58.9 at TT, 54.9 at FF on the final database | r07, 3b088c4 |
 | clock slew on every tree pin | <= 60 ps at SS | 87.7 ps on the final database at 66 flip-flop clock pins on a few leaf nets: missed (45.1 ps on the placement estimate) | r07, 3b088c4 |
 | SLVT share of cells | <= 32% | 20.9% of the final database's cells (`scripts/check_slvt.tcl`) | r07, 3b088c4 |
-| static IR drop, VDD and VSS | <= 3% | open: grid built, not analysed | |
+| static IR drop, VDD and VSS | <= 3% | 1.51% (10.5 mV) at the 72 bump-site points of each net (same run) | r07, 3b088c4 |
 | shapes on M8, M9, V7, V8 | none | none in the GDS or the LEF abstract (`scripts/check_upper_metal.py`) | r07, 3b088c4 |
 | utilization at the floorplan | 52% | 52% (core 223.40 x 148.80 um, die 227.72 x 153.12 um) | r04, 6d14057 |
 | placed instances | about 50,000 | 44,557 at `BIQ_DEPTH` 28, the largest accepted depth | r04, 6d14057 |
@@ -30,7 +30,7 @@ Routed database of run r07 (commit 3b088c4, `make picture-routed`), drawn as the
 
 Closed: the specification and its review table (R1 to R28), the two Murphi models (eleven cases, `make model`), the RTL at full size, the testbench with its twelve runs, coverage and mutants (all pass in `signoff run --only lock,design,bench,coverage,mutants`), the seven-layer platform, the constraints for `func` and `shift`, synthesis, floorplan, power grid, scan swap and stitching of eight chains, and placement, which meets 1.0 ns at SS with ideal clocks. Gate-level simulation of the synthesized netlist of commit 5e79ab9 passed all twelve runs of the bench as it then stood (before the cases of 59a34fb and 5a95a01), from three random starts and from all ones (`signoff run --only gatesim`; the final netlist did not exist yet, so that item failed).
 
-Open: sign-off of the current netlist (run r07 of 3b088c4 is routed with 0 markers, ECO'd, streamed to GDS and has its views; a partial sign-off run of it was running when this README was written; its clock tree misses the 60 ps clock slew at 66 leaf pins, and the scan shift of `scripts/scan_shift.py` passes all eight chains of its final database); the whole sign-off run (`make signoff`) and the IR analysis of the current netlist. On the older database of r02, detailed routing and the ECO reached 0 markers, and a partial sign-off run (layout, decks, timing, logic) passed equivalence, power, IR (VDD 2.00%, VSS 1.94%), LVS and routing but failed DRC on the trunk's double width, hold, clock pin slew, electrical (the unbuffered `scan_en`, a tie net, ports without buffers) and structure (unlisted reserved port bits); the fixes are in 68c51fe and 3b088c4 and are not yet proven on a routed database (r06). The skew figures of r05 and r06 mixed the fast and slow corners; r07 gives them one corner a session. The design is not signed off, and the RTL is not frozen. `runs/signoff.csv`, which the sign-off command's record check reads, has not been written, since no whole run has reached a routed database.
+Open: sign-off of the current netlist (run r07 of 3b088c4 is routed with 0 markers, ECO'd, streamed to GDS and has its views; a partial sign-off run (timing, layout, logic) passes 17 checks and fails clocks (clock pin slew 80.8 ps at TT at 41 pins) and electrical (three pins of the `scan_en` tree at 0.593 ns against 0.32 ns); its clock tree misses the 60 ps clock slew at 66 leaf pins, and the scan shift of `scripts/scan_shift.py` passes all eight chains of its final database); the whole sign-off run (`make signoff`, with function, DRC, LVS and the project checks) of the current netlist. On the older database of r02, detailed routing and the ECO reached 0 markers, and a partial sign-off run (layout, decks, timing, logic) passed equivalence, power, IR (VDD 2.00%, VSS 1.94%), LVS and routing but failed DRC on the trunk's double width, hold, clock pin slew, electrical (the unbuffered `scan_en`, a tie net, ports without buffers) and structure (unlisted reserved port bits); the fixes are in 68c51fe and 3b088c4 and are not yet proven on a routed database (r06). The skew figures of r05 and r06 mixed the fast and slow corners; r07 gives them one corner a session. The design is not signed off, and the RTL is not frozen. `runs/signoff.csv`, which the sign-off command's record check reads, has not been written, since no whole run has reached a routed database.
 
 ## Use
 

@@ -86,7 +86,7 @@ The plan was reviewed against the requirements before design work started. The r
      - minor
      - An ``ICGx1`` reaches the 60 ps clock slew limit at about ten flip-flops, far below a 124-bit stage.
      - Gates are sized up or followed by a buffer level inside the insertion budget.
-     - ``scripts/clock_report.tcl`` at every clock-tree pin and ``signoff`` clocks on r07's final database (3b088c4): no gate output over the limit; 41 to 66 register clock pins on a few leaf nets over it (80.8 ps at TT, 87.7 ps at SS), listed in ``signoff/pending``
+     - ``scripts/clock_report.tcl`` at every clock-tree pin and ``signoff`` clocks on r07's final database (3b088c4): 41 to 66 pins over the limit, the first twenty listed all register clock pins on a few leaf nets (80.8 ps at TT, 87.7 ps at SS), listed in ``signoff/pending``
    * - R16
      - serious
      - Agent 0 holds sector 0 of line L and reads sector 1. Before that read issues, a miss in the same set evicts L and probes agent 0. The slice holds the read until the entry retires, agent 0 waits for the fill before it acknowledges, and the fill needs the held lookup's response. The system deadlocks.

@@ -30,7 +30,9 @@ Routed database of run r07 (commit 3b088c4, `make picture-routed`), drawn as the
 
 Closed: the specification and its review table (R1 to R28), the two Murphi models (eleven cases, `make model`), the RTL at full size, the testbench with its twelve runs, coverage and mutants (all pass in `signoff run --only lock,design,bench,coverage,mutants`), the seven-layer platform, the constraints for `func` and `shift`, synthesis, floorplan, power grid, scan swap and stitching of eight chains, and placement, which meets 1.0 ns at SS with ideal clocks. Gate-level simulation of the synthesized netlist of commit 5e79ab9 passed all twelve runs of the bench as it then stood (before the cases of 59a34fb and 5a95a01), from three random starts and from all ones (`signoff run --only gatesim`; the final netlist did not exist yet, so that item failed).
 
-Open: sign-off of the current netlist (run r07 of 3b088c4 is routed with 0 markers, ECO'd, streamed to GDS and has its views; a partial sign-off run (timing, layout, logic) passes 17 checks and fails clocks (clock pin slew 80.8 ps at TT at 41 pins) and electrical (three pins of the `scan_en` tree at 0.593 ns against 0.32 ns); its clock tree misses the 60 ps clock slew at 66 leaf pins, and the scan shift of `scripts/scan_shift.py` passes all eight chains of its final database); the whole sign-off run (`make signoff`, with function, DRC, LVS and the project checks) of the current netlist. On the older database of r02, detailed routing and the ECO reached 0 markers, and a partial sign-off run (layout, decks, timing, logic) passed equivalence, power, IR (VDD 2.00%, VSS 1.94%), LVS and routing but failed DRC on the trunk's double width, hold, clock pin slew, electrical (the unbuffered `scan_en`, a tie net, ports without buffers) and structure (unlisted reserved port bits); the fixes are in 68c51fe and 3b088c4 and are not yet proven on a routed database (r06). The skew figures of r05 and r06 mixed the fast and slow corners; r07 gives them one corner a session. The design is not signed off, and the RTL is not frozen. `runs/signoff.csv`, which the sign-off command's record check reads, has not been written, since no whole run has reached a routed database.
+Open: sign-off of the current netlist (run r07 of 3b088c4 is routed with 0 markers, ECO'd, streamed to GDS and has its views; a partial sign-off run (timing, layout, logic) passes 17 checks and fails clocks (clock pin slew 80.8 ps at TT at 41 pins) and electrical (three pins of the `scan_en` tree at 0.593 ns against 0.32 ns); its clock tree misses the 60 ps clock slew at 66 leaf pins, and the scan shift of `scripts/scan_shift.py` passes all eight chains of its final database); the whole sign-off run (`make signoff`, with function, DRC, LVS and the project checks) of the current netlist. On the older database of r02, detailed routing and the ECO reached 0 markers, and a partial sign-off run (layout, decks, timing, logic) passed equivalence, power, IR (VDD 2.00%, VSS 1.94%), LVS and routing but failed DRC on the trunk's double width, hold, clock pin slew, electrical (the unbuffered `scan_en`, a tie net, ports without buffers) and structure (unlisted reserved port bits); the fixes are in 68c51fe and 3b088c4 and are not yet proven on a routed database (r06). The skew figures of r05 and r06 mixed the fast and slow corners; r07 gives them one corner a session. The design is not signed off.
+
+RTL freeze: the RTL of commit 6d14057, unchanged since, is frozen. No run of r06 or r07 asked for an RTL change: every miss is in the clock tree, the scan enable tree or the routing. Outline figures: synthesized cell area 5,764 um2 (17,000 um2 with the macros, r04), 44,557 placed instances before the clock tree (r04) and 48,139 standard cells besides 3,944 taps and the 8 SRAMs in r07's final database, `BIQ_DEPTH` 28, die 227.72 x 153.12 um and core 223.40 x 148.80 um (about 3:2) at 52% utilization at the floorplan. A later RTL change needs a reason from a report, a review or a failing test. `runs/signoff.csv`, which the sign-off command's record check reads, has not been written, since no whole run has reached a routed database.
 
 ## Use
 

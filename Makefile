@@ -59,7 +59,9 @@ picture-%:
 # sign-off
 # Builds every stage from the committed files, then runs the project's own checks on the final database and
 # the whole sign-off command in a folder of its own. Every part runs, and the target fails if any of them does.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/sf_slice
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := clock-report scan-shift reset-xcheck slvt check-floorplan upper-metal
 
 slvt: build/sf_slice/final.odb
@@ -71,5 +73,5 @@ signoff: views
 	    echo "signoff: $$check"; \
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "signoff: $$check FAILED"; }; \
 	done; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 6 || failed=1; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j 6 $(SIGNOFF_FLAGS) || failed=1; \
 	exit $$failed

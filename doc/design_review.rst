@@ -66,7 +66,7 @@ The plan was reviewed against the requirements before design work started. The r
      - serious
      - A synchronous reset cannot reach a register group whose clock gate is closed. From a random power-up state, queue entries stay valid and hold lines, and phantom acknowledgments over-return credits.
      - Every clock gate's enable includes the synchronized reset.
-     - ``scripts/reset_xcheck.py`` on the RTL and the placed netlist. ``signoff`` gatesim from random and all-ones starts (not yet run).
+     - ``scripts/reset_xcheck.py`` on the RTL and the final netlist, and ``signoff`` gatesim from random and all-ones starts (24 of 24 items) in the whole sign-off run r08 (23db8c0), pass
    * - R12
      - serious
      - A register access deferred by the core's initialization is performed while ``rst_cfg_n`` changes its fields, so an arbitrary register gets arbitrary data.
@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before design work started. The r
      - serious
      - Bump columns given wholly to one net leave VSS with two columns. A mesh model gives 25.8 mV on VSS against the 21 mV limit.
      - Checkerboard sites, with VDD and VSS M7 straps through every site column (six of each in ``scripts/power_grid.tcl``).
-     - ``signoff`` ir on both nets, with the sites as feed points: 1.51% (10.5 mV) on r07's final database (3b088c4), pass
+     - ``signoff`` ir on both nets, with the sites as feed points: VDD 1.42% (9.95 mV), VSS 1.51% (10.5 mV) on r08's final database in the whole sign-off run (23db8c0), pass
    * - R15
      - minor
      - An ``ICGx1`` reaches the 60 ps clock slew limit at about ten flip-flops, far below a 124-bit stage.

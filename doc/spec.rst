@@ -346,6 +346,8 @@ wire, 5% late derate and margin                                                 
 
 All leaves are at the same depth, which keeps the skew well inside 80 ps. The budget above assumed that the trunk wire on double-width M6 and M7 adds only a few picoseconds per 100 um. Extracted in run r06, a 110 um trunk wire read 3.3 kOhm and 25 fF, and the far end's slew was 198 ps. The tree as built (``scripts/cts.tcl``, run r07) therefore repeats the trunk: the root at the west pin, one ``BUFx16f`` repeater, and a hub at the middle of the die that drives the middle drivers on a short wire; each wire from a middle driver to a branch buffer has one repeater at its midpoint, so that every branch is equally many stages from the pin and no segment exceeds 70 um. The whole ``clk_core`` tree is SLVT, with cells that arrive early swapped to LVT. On the placement estimate at SS this gives 307.8 ps of insertion and 50.1 ps of skew (r07). The macro pin loads and the SRAM timing come from the typical-only view, so these figures are estimates.
 
+The tree stage sizes the leaves on the placement estimate, and routed among the data on M2 to M6 a few leaves of 27 to 35 registers read up to 87.7 ps at SS (r07). The ECO stage (``scripts/eco.tcl``) therefore reads the routed parasitics at SS and cuts the registers of each leaf over 50 ps into groups of at most 10 within 30 um of half-perimeter; the leaf keeps the nearest group, and each other group gets a twin of the leaf at the same depth, fed from the leaf's input net and placed at the group's centroid. Other tree buffers over 50 ps are upsized. The ``scan_en`` tree gets the same treatment at 250 ps, with the twins beside their buffer. A second round repeats the measurement on the ECO's own extraction of the rerouted database and repairs what it finds.
+
 Verification
 ------------
 

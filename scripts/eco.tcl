@@ -43,10 +43,21 @@ proc report_violations {label} {
 # clock tree nets over the slew target
 # The tree stage sizes its drivers on the placement estimate, and r07's routed leaves of 27 to 35 registers
 # read up to 87.7 ps at SS against the 60 ps limit. A net over the target of 50 ps gets a larger driver, or,
-# on a leaf buffer, a twin of the leaf at the same depth, fed from the leaf's own input net, which takes the
-# half of the registers that lies away from the leaf. Both are judged on the routed parasitics at SS.
+# on a leaf buffer, twins of the leaf at the same depth, fed from the leaf's own input net, which take groups
+# of its registers. Both are judged on the routed parasitics at SS. In r08 one twin a leaf, taking the far
+# half, left a leaf of 15 registers at 73.7 ps, so the registers are now cut into groups of at most 10
+# within 30 um of half-perimeter.
 set clock_slew_target 50.0
 set tree_buffer_sizes {BUFx12f BUFx16f BUFx24}
+set leaf_group {10 30.0}
+
+# scan_en buffers over the slew target
+# repair_design judges nets on its own estimate, and in r08 it left a net of the scan_en tree that reads
+# 0.593 ns routed. A buffer of that tree whose routed load slew exceeds 250 ps (the limit is 320) gets twins
+# for groups of at most 8 loads within 60 um. Placed at their groups in r09, the twins stretched the input
+# net of wire1647 to 0.342 ns, so they now stand beside the buffer.
+set scan_slew_target 250.0
+set scan_group {8 60.0}
 
 proc tree_drivers {} {
     set cells [get_cells -quiet {clock_* macro_* clk_core_* clk_cfg_*}]
@@ -70,8 +81,8 @@ proc worst_load_slew {net} {
     return $worst
 }
 
-proc slow_tree_drivers {target} {
-    return [lmap cell [tree_drivers] {
+proc slow_drivers {cells target} {
+    return [lmap cell $cells {
         if {[worst_load_slew [output_net $cell]] <= $target} {
             continue
         }
@@ -79,54 +90,116 @@ proc slow_tree_drivers {target} {
     }]
 }
 
+# scan_en is held at 0 in func, and a constant net has no transition, so its tree is read with the case
+# analysis lifted.
+proc slow_scan_buffers {target} {
+    unset_case_analysis [get_ports scan_en]
+    sta::find_delays
+    set buffers {}
+    set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers [get_cells [$inst getName]]
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    set slow [slow_drivers $buffers $target]
+    set slews [lmap cell $slow { worst_load_slew [output_net $cell] }]
+    set count [sta::max_slew_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
+    return [list $slow $slews $count]
+}
+
 proc iterm_location {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Cuts a leaf's loads across the longer side of their bounding box at the median. The leaf keeps the half
-# nearer to it, and the twin, placed at the centroid of the other half, drives that half.
-proc split_leaf {cell} {
+proc extent {loads index} {
+    set values [lmap load $loads { lindex $load $index }]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# Cuts loads {iterm x y} at the median of the longer side of their bounding box until each group has at most
+# max_count loads and a half-perimeter of at most max_hpwl um.
+proc partition {loads max_count max_hpwl} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [extent $loads 1]
+    set height [extent $loads 2]
+    if {[llength $loads] < 2 || ([llength $loads] <= $max_count && $width + $height <= $max_hpwl * $dbu)} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [partition [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_hpwl] \
+        [partition [lrange $sorted $half end] $max_count $max_hpwl]]
+}
+
+proc centroid {loads} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+# Partitions a buffer's loads. The buffer keeps the group whose centroid lies nearest to it; each other group
+# gets a twin of the same master, fed from the buffer's input net and placed at the group's centroid or, so
+# that the input net keeps its extent, beside the buffer.
+proc split_driver {cell max_count max_hpwl placement} {
     global block rewired_nets
     set inst [$block findInst [get_full_name $cell]]
-    set leaf_net [[$inst findITerm Y] getNet]
+    set out_net [[$inst findITerm Y] getNet]
     set loads {}
-    foreach iterm [$leaf_net getITerms] {
+    foreach iterm [$out_net getITerms] {
         if {[$iterm isInputSignal]} {
             lappend loads [list $iterm {*}[iterm_location $iterm]]
         }
     }
-    set xs [lmap load $loads { lindex $load 1 }]
-    set ys [lmap load $loads { lindex $load 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $loads]
-    set half [expr {[llength $sorted] / 2}]
-    set first [lrange $sorted 0 [expr {$half - 1}]]
-    set second [lrange $sorted $half end]
-    lassign [$inst getLocation] leaf_x leaf_y
-    set leaf_coordinate [expr {$axis == 1 ? $leaf_x : $leaf_y}]
-    set cut [lindex $second 0 $axis]
-    set moved [expr {$leaf_coordinate < $cut ? $second : $first}]
-    set name [get_full_name $cell]_twin
-    set twin [odb::dbInst_create $block [$inst getMaster] $name]
-    set twin_net [odb::dbNet_create $block ${name}_net]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    [$twin findITerm Y] connect $twin_net
-    set sum_x 0
-    set sum_y 0
-    foreach load $moved {
-        lassign $load iterm x y
-        $iterm disconnect
-        $iterm connect $twin_net
-        incr sum_x $x
-        incr sum_y $y
+    set groups [partition $loads $max_count $max_hpwl]
+    lassign [$inst getLocation] driver_x driver_y
+    set kept 0
+    set nearest {}
+    foreach group $groups {
+        lassign [centroid $group] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set kept $group
+        }
     }
-    $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-    $twin setPlacementStatus PLACED
-    lappend rewired_nets [$leaf_net getName]
-    return [llength $moved]
+    set twins 0
+    foreach group $groups {
+        if {$group eq $kept} {
+            continue
+        }
+        incr twins
+        set name [get_full_name $cell]_twin$twins
+        set twin [odb::dbInst_create $block [$inst getMaster] $name]
+        set twin_net [odb::dbNet_create $block ${name}_net]
+        $twin_net setSigType [$out_net getSigType]
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        [$twin findITerm Y] connect $twin_net
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        if {$placement eq "centroid"} {
+            $twin setLocation {*}[centroid $group]
+        } else {
+            $twin setLocation $driver_x $driver_y
+        }
+        $twin setPlacementStatus PLACED
+    }
+    lappend rewired_nets [$out_net getName]
+    return [format "%d loads in %d groups, %d kept" [llength $loads] [llength $groups] [llength $kept]]
 }
 
 proc upsize_driver {cell} {
@@ -143,118 +216,143 @@ proc upsize_driver {cell} {
     return 1
 }
 
-# scan_en is held at 0 in func, and a constant net has no transition, so its tree's slews are read with the
-# case analysis lifted.
-proc scan_enable_slews {} {
-    unset_case_analysis [get_ports scan_en]
-    sta::find_delays
-    set count [sta::max_slew_violation_count]
-    set_case_analysis 0 [get_ports scan_en]
-    return $count
-}
-
-set rewired_nets {}
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
-report_violations routed
-set slow_drivers [slow_tree_drivers $clock_slew_target]
-set scan_slews [scan_enable_slews]
-puts [format "routed: %d clock tree nets over %.0f ps at SS, %d slew violations with scan_en free" \
-    [llength $slow_drivers] $clock_slew_target $scan_slews]
-foreach cell $slow_drivers {
-    puts [format "routed: %s (%s) %.1f ps" [get_full_name $cell] [get_property $cell ref_name] \
-        [worst_load_slew [output_net $cell]]]
-}
-lassign [violations] setup hold slews caps
-if {$setup == 0.0 && $hold == 0.0 && $slews == 0 && $caps == 0 && ![llength $slow_drivers] && !$scan_slews} {
-    puts "eco: nothing to fix, final.odb is a copy of routed.odb"
-    file copy -force build/sf_slice/routed.odb build/sf_slice/final.odb
-    exit
-}
 
-# placement before the edits
+# rounds
+# Each round reads the parasitics of the routing it starts from: the routing stage's SPEF first, then the
+# ECO's own extraction of its rerouted database. A round edits and repairs on those, legalizes, and routes
+# the touched nets again. In r09 a single round left one hold miss of 1 ps at FF, where twins had loaded a
+# capture clock's net that the round judged on its estimate, so a second round repairs on the extraction.
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# repairs
-# The routing layers are set as for the routing stage, since the incremental global route starts afresh.
+set max_rounds 2
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-remove_fillers
-global_route -start_incremental
-foreach cell $slow_drivers {
-    if {[string match clock_leaf* [get_full_name $cell]]} {
-        puts "eco: [get_full_name $cell] split, [split_leaf $cell] registers on its twin"
-    } elseif {[upsize_driver $cell]} {
-        puts "eco: [get_full_name $cell] resized to [get_property $cell ref_name]"
-    } else {
-        puts "eco: [get_full_name $cell] ([get_property $cell ref_name]) left as it is"
+define_process_corner -ext_model_index 0 X
+for {set round 1} {1} {incr round} {
+    set label [expr {$round == 1 ? "routed" : "eco: extracted after round [expr {$round - 1}]"}]
+    report_violations $label
+    set slow_drivers [slow_drivers [tree_drivers] $clock_slew_target]
+    lassign [slow_scan_buffers $scan_slew_target] slow_scan scan_worst scan_slews
+    puts [format "%s: %d clock tree nets over %.0f ps at SS, %d slew violations with scan_en free" \
+        $label [llength $slow_drivers] $clock_slew_target $scan_slews]
+    foreach cell $slow_drivers {
+        puts [format "%s: %s (%s) %.1f ps" $label [get_full_name $cell] [get_property $cell ref_name] \
+            [worst_load_slew [output_net $cell]]]
     }
-}
-if {$slews || $caps || $scan_slews} {
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    set_case_analysis 0 [get_ports scan_en]
-}
-if {$setup < 0.0} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100
-}
-if {$hold < 0.0} {
-    repair_timing -hold -hold_margin 5
-}
-global_connect
-report_violations repaired
+    foreach cell $slow_scan slew $scan_worst {
+        puts [format "%s: scan_en tree %s (%s) %.1f ps" $label [get_full_name $cell] [get_property $cell ref_name] \
+            $slew]
+    }
+    lassign [violations] setup hold slews caps
+    if {$setup == 0.0 && $hold == 0.0 && $slews == 0 && $caps == 0 && ![llength $slow_drivers] && !$scan_slews
+        && ![llength $slow_scan]} {
+        if {$round == 1} {
+            puts "eco: nothing to fix, final.odb is a copy of routed.odb"
+            file copy -force build/sf_slice/routed.odb build/sf_slice/final.odb
+            exit
+        }
+        break
+    }
+    if {$round > $max_rounds} {
+        puts "eco: $max_rounds rounds done, the figures above stand"
+        break
+    }
 
-# legal placement
-# Cells that the repair left alone are locked, so that only new and resized cells move.
-set unchanged {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend unchanged $inst
+    # placement before the edits
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-}
-detailed_placement
-foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-}
 
-# rewiring
-# Every net on a new, resized or moved cell loses its wires and is routed again.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
+    # repairs
+    # The routing layers are set as for the routing stage, since the incremental global route starts afresh.
+    set rewired_nets {}
+    if {$round == 1} {
+        remove_fillers
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    global_route -start_incremental
+    foreach cell $slow_drivers {
+        if {[string match clock_leaf* [get_full_name $cell]]} {
+            puts "eco: [get_full_name $cell] split, [split_driver $cell {*}$leaf_group centroid]"
+        } elseif {[upsize_driver $cell]} {
+            puts "eco: [get_full_name $cell] resized to [get_property $cell ref_name]"
+        } else {
+            puts "eco: [get_full_name $cell] ([get_property $cell ref_name]) left as it is"
         }
     }
-}
-foreach name $rewired_nets {
-    dict set touched $name [$block findNet $name]
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach cell $slow_scan {
+        puts "eco: [get_full_name $cell] split, [split_driver $cell {*}$scan_group driver]"
     }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-puts "eco detailed route: [detailed_route_num_drvs] violations"
-if {![design_is_routed]} {
-    utl::error FLW 50 "the design has unrouted nets after the ECO"
+    if {$slews || $caps || $scan_slews} {
+        unset_case_analysis [get_ports scan_en]
+        repair_design
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    if {$setup < 0.0} {
+        repair_timing -setup -setup_margin 5 -repair_tns 100
+    }
+    if {$hold < 0.0} {
+        repair_timing -hold -hold_margin 5
+    }
+    global_connect
+    report_violations "eco: repaired in round $round"
+
+    # legal placement
+    # Cells that the repair left alone are locked, so that only new and resized cells move.
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend unchanged $inst
+        }
+    }
+    detailed_placement
+    foreach inst $unchanged {
+        $inst setPlacementStatus PLACED
+    }
+
+    # rewiring
+    # Every net on a new, resized or moved cell loses its wires and is routed again.
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach name $rewired_nets {
+        dict set touched $name [$block findNet $name]
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: round $round, [dict size $touched] nets routed again"
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco$round.rpt
+    detailed_route -output_drc $report_dir/eco_drc$round.rpt -verbose 1
+    puts "eco detailed route: round $round, [detailed_route_num_drvs] violations"
+    if {![design_is_routed]} {
+        utl::error FLW 50 "the design has unrouted nets after round $round of the ECO"
+    }
+
+    # extraction for the next round
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef build/sf_slice/eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner build/sf_slice/eco.spef
+    }
 }
 
 # fill

@@ -34,7 +34,7 @@ $(SLICE_BUILD)/routed.odb: $(STAMPS)/route
 eco: $(SLICE_BUILD)/final.odb
 
 $(STAMPS)/eco: $(SLICE_BUILD)/routed.odb stage-inputs
-	$(call refresh_stamp,$< $(SLICE_BUILD)/routed.spef scripts/eco.tcl $(BACKEND_SETTINGS),$(ECO_SPEF))
+	$(call refresh_stamp,$< $(SLICE_BUILD)/routed.spef scripts/eco.tcl scripts/eco_extract.tcl $(BACKEND_SETTINGS),$(ECO_SPEF))
 
 $(SLICE_BUILD)/final.odb: $(STAMPS)/eco
 	$(call run_logged,eco,$(BACKEND_RUN) scripts/eco.tcl)

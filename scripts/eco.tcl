@@ -230,7 +230,6 @@ set block [ord::get_db_block]
 set max_rounds 2
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-define_process_corner -ext_model_index 0 X
 for {set round 1} {1} {incr round} {
     set label [expr {$round == 1 ? "routed" : "eco: extracted after round [expr {$round - 1}]"}]
     report_violations $label
@@ -348,8 +347,11 @@ for {set round 1} {1} {incr round} {
     }
 
     # extraction for the next round
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef build/sf_slice/eco.spef
+    # Extraction orders the wires of the database that it reads and drops the router's patches (in r10 the
+    # final GDS lost them, and six shapes went missing), so the rerouted database is extracted in a session
+    # of its own.
+    write_db build/sf_slice/eco_round.odb
+    exec openroad -no_init -exit scripts/eco_extract.tcl >@ stdout 2>@ stderr
     foreach corner {slow fast} {
         read_spef -corner $corner build/sf_slice/eco.spef
     }

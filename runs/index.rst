@@ -86,3 +86,33 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - 0
      - 18,668 (placed, with the tree)
      - 51,267
+   * - `r08 <r08_clean_signoff.rst>`_
+     - 23db8c0, clean checkout
+     - whole sign-off run (``make signoff``)
+     - -19.0 routed, +26.3 at sign-off
+     - 0 at sign-off
+     - -4.9 routed, +2.8 at sign-off
+     - none
+     - 0 (route and ECO)
+     - 7,444.9 (sign-off, standard cells)
+     - 48,175 standard cells, 3,944 taps, 8 SRAMs
+   * - `r09 <r09_leaf_groups.rst>`_
+     - r08's routed database; its ECO script was not committed (5741769 less the second round, scan twins at their groups)
+     - partial sign-off (timing, layout, logic)
+     - routed as r08, setup passes at sign-off
+     - 0
+     - -0.95 at sign-off (FF)
+     - none
+     - 0
+     - r08 and 37 twins, 89 repair buffers
+     - r08 and the ECO's cells
+   * - `r10 <r10_second_round.rst>`_
+     - 5741769 (r08's routed database)
+     - whole sign-off run in the build folder (``make signoff``)
+     - +24.9 at sign-off
+     - 0
+     - +4.3 at sign-off
+     - none
+     - 0 at the ECO; sign-off: patches lost, Min_Area and V1.M2.EN.2 markers
+     - 7,455.3 (sign-off, standard cells)
+     - 48,221 standard cells, 3,944 taps, 8 SRAMs

@@ -1,7 +1,7 @@
 r09: leaf groups and scan_en twins in the ECO
 =============================================
 
-r08's routed database (identical to r07's) taken through a changed ECO stage, on 4 threads in the main build folder. The sources up to routing are those of 23db8c0.
+r08's routed database (identical to r07's) taken through a changed ECO stage, on 4 threads in the main build folder. The sources up to routing are those of 23db8c0. The ECO script of this run was not committed: 5741769 holds it with two further changes (the ``scan_en`` twins beside their buffer, and the second round).
 
 Changes
 -------

@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work started. The r
      - serious
      - The eight macro clock pins (25 fF each) hung on the trunk load it with about 255 fF. The macros arrive at 150 to 240 ps and the registers near 360 ps at SS, a skew of about 210 ps and an insertion delay of 360 ps.
      - Each macro clock pin has a leaf buffer at the register leaves' depth, and the trunk is driven from the middle of the core.
-     - ``scripts/clock_report.tcl`` over every sink, macro pins included, one corner a session: run on the tree stage of r07 (macro pins 8 of 8 on the tree, skew 50.1 ps at SS, placement estimate); on r07's final database 68.6 ps at SS, 58.9 at TT, 54.9 at FF, insertion 317.4 ps at SS, pass
+     - ``scripts/clock_report.tcl`` over every sink, macro pins included, one corner a session: run on the tree stage of r07 (macro pins 8 of 8 on the tree, skew 50.1 ps at SS, placement estimate); on r11's final database (bd29459) skew 60.4 ps at SS, 48.5 at TT, 43.0 at FF, insertion 309.0 ps at SS, pass
    * - R14
      - serious
      - Bump columns given wholly to one net leave VSS with two columns. A mesh model gives 25.8 mV on VSS against the 21 mV limit.
@@ -86,7 +86,7 @@ The plan was reviewed against the requirements before design work started. The r
      - minor
      - An ``ICGx1`` reaches the 60 ps clock slew limit at about ten flip-flops, far below a 124-bit stage.
      - Gates are sized up or followed by a buffer level inside the insertion budget.
-     - ``scripts/clock_report.tcl`` at every clock-tree pin and ``signoff`` clocks on r07's final database (3b088c4): 41 to 66 pins over the limit, the first twenty listed all register clock pins on a few leaf nets (80.8 ps at TT, 87.7 ps at SS), listed in ``signoff/pending``
+     - ``scripts/clock_report.tcl`` at every clock-tree pin and ``signoff`` clocks: r07 (3b088c4) missed at 41 to 66 register clock pins on a few leaf nets (87.7 ps at SS); with the ECO's leaf groups, r11 (bd29459) reads 50.0 ps at SS and clocks passes 16 of 16, pass
    * - R16
      - serious
      - Agent 0 holds sector 0 of line L and reads sector 1. Before that read issues, a miss in the same set evicts L and probes agent 0. The slice holds the read until the entry retires, agent 0 waits for the fill before it acknowledges, and the fill needs the held lookup's response. The system deadlocks.
@@ -111,7 +111,7 @@ The plan was reviewed against the requirements before design work started. The r
      - minor
      - The clock slew limit was set at registers at the typical corner. The tree must meet it at the slow corner and at every clock-tree pin, buffers and clock gates included, so a tree built to the plan fails at sign-off.
      - 60 ps at SS on every clock-tree pin. The clock gate fanout and the insertion budget are derived from SS figures.
-     - ``scripts/clock_report.tcl`` at every clock-tree pin: run on the tree stage of r07 (45.1 ps at SS, placement estimate) and on r06's routed database (198 ps on the unrepeated trunk, missed); on r07's final database 87.7 ps at 66 leaf pins at SS, missed and listed in ``signoff/pending``
+     - ``scripts/clock_report.tcl`` at every clock-tree pin: run on the tree stage of r07 (45.1 ps at SS, placement estimate) and on r06's routed database (198 ps on the unrepeated trunk, missed); on r07's final database 87.7 ps at 66 leaf pins at SS, missed; on r11's final database (bd29459) 50.0 ps at SS over 10,318 ``clk_core`` tree pins, pass
    * - R21
      - serious
      - A register write performed just before ``rst_core_n`` and then cleared by it still raised ``cfg_ack``. This broke the earlier promise of the Order table that such an access is performed after initialization. Found by the ``resets`` run.

@@ -547,23 +547,23 @@ The platform set-up script (``scripts/setup_platform.tcl``) builds the seven-lay
 Figures
 -------
 
-Figures marked open are not measured yet. The core outline becomes final at RTL freeze.
+The core outline is final since RTL freeze (6d14057).
 
 ================================  ============================  ==================  ==============================================
 figure                            target                        measured            source
 ================================  ============================  ==================  ==============================================
 ``BIQ_DEPTH``                     16 to 28                      28                  syntheses of r01 and r02
-placed instances                  about 50,000                  45,153              placement, r03
-cell area                                                       5,838 um2           synthesis, r03
-core outline                      about 3:2 at 52%              224.05 x 149.34 um  floorplan, r02
+placed instances                  about 50,000                  44,557              placement, r04
+cell area                                                       5,764 um2           synthesis, r04
+core outline                      about 3:2 at 52%              223.40 x 148.80 um  floorplan, r04
 ``lookups_per_cycle``             at least 0.99                 1.0                 bench run ``workload``, commit 28ce40b
 ``random_lookups_per_cycle``      reported                      0.9443              bench run ``random_addr``, commit 28ce40b
 ``idle_latency_cycles``           at most 8                     7                   bench run ``idle_latency``, commit 28ce40b
-worst setup and hold slack        not negative                  open                ``signoff`` slack
-insertion delay at SS             at most 350 ps                open                ``scripts/clock_report.tcl``
-skew                              at most 80 ps                 open                ``scripts/clock_report.tcl``
-clock slew at SS                  at most 60 ps                 open                ``scripts/clock_report.tcl``
-SLVT share                        at most 32%                   22.2%               placement, r03
-static IR drop, VDD and VSS       at most 21 mV                 open                ``signoff`` ir
-power at the workload's activity                                open                ``signoff`` power
+worst setup and hold slack        not negative                  +24.9 and +4.3 ps   ``signoff`` slack, r11
+insertion delay at SS             at most 350 ps                309.0 ps            ``scripts/clock_report.tcl``, r11
+skew                              at most 80 ps                 60.4 ps             ``scripts/clock_report.tcl``, r11
+clock slew at SS                  at most 60 ps                 50.0 ps             ``scripts/clock_report.tcl``, r11
+SLVT share                        at most 32%                   20.9%               final database, r11
+static IR drop, VDD and VSS       at most 21 mV                 9.95 mV on VDD      ``signoff`` ir, r11
+power at the workload's activity                                58.8 mW             ``signoff`` power, r11
 ================================  ============================  ==================  ==============================================

@@ -116,3 +116,13 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - 0 at the ECO; sign-off: patches lost, Min_Area and V1.M2.EN.2 markers
      - 7,455.3 (sign-off, standard cells)
      - 48,221 standard cells, 3,944 taps, 8 SRAMs
+   * - `r11 <r11_patches_kept.rst>`_
+     - bd29459 (ECO of a8acf1c on r08's routed database)
+     - whole sign-off run, SIGNOFF PASS
+     - +24.9 at sign-off
+     - 0
+     - +4.3 at sign-off
+     - none
+     - 0 (ECO rounds and sign-off)
+     - 7,455.3 (sign-off, standard cells)
+     - 48,221 standard cells, 3,944 taps, 8 SRAMs

@@ -34,7 +34,7 @@ Closed: `make signoff` ends in SIGNOFF PASS on run r11 (27 checks pass; lock, fr
 
 Where each figure comes from: r11 is the ECO of commit a8acf1c run in a clone of bd29459 whose build folder began as a copy of the stages up to routing; the last run of `make signoff` from a clean checkout is r08 (commit 23db8c0, SIGNOFF FAIL on the clock slew of one leaf and the `scan_en` tree, both fixed since). A clean-checkout run of the current commit has not been made.
 
-Open: the global route's congestion rounds at the trunk's hub (27 minutes of the route stage, `runs/r07_repeated_trunk.rst`) are not removed; the drc check judges the 74 windows that the command samples, not the whole die; `runs/signoff.csv` is the record of r11. The DRC sample and the typical-only SRAM views are the command's own limits and are noted in its report.
+Open: a run of `make signoff` from a clean checkout of the current commit; the global route's congestion rounds at the trunk's hub (27 minutes of the route stage, `runs/r07_repeated_trunk.rst`), which are not removed; the library and filler code that the clock tree, routing, ECO and finishing scripts repeat, not yet factored out. The drc check judges the 74 windows of the die that the command samples, and paths through the SRAMs rest on their typical-only views, as the command's report notes. `runs/signoff.csv` is the record of r11.
 
 RTL freeze: the RTL of commit 6d14057, unchanged since, is frozen. No run from r06 to r11 asked for an RTL change: every miss was in the clock tree, the scan enable tree, the routing or the ECO. Outline figures: synthesized cell area 5,764 um2 (17,000 um2 with the macros, r04), 44,557 placed instances before the clock tree (r04), `BIQ_DEPTH` 28, die 227.72 x 153.12 um and core 223.40 x 148.80 um (about 3:2) at 52% utilization at the floorplan. A later RTL change needs a reason from a report, a review or a failing test.
 

@@ -76,3 +76,13 @@ figure = "bench_random_lookups_per_cycle"
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 8
+
+# outline fixed at RTL freeze: die 227.72 x 153.12 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 34770
+max = 34970
+
+# SRAM power for IR analysis
+[power]
+macro_mw.fakeram_256x128 = 2.5

@@ -244,6 +244,109 @@ The tightest inside path is the response of bank 1. Its register sits under the 
 
 The paths between ``clk_core`` and ``clk_cfg`` are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with ``set_false_path -hold``. The bound keeps each field ahead of its level. A level is first captured at some edge of the receiving clock, passes the second synchronizer stage at the next one, and is used no earlier than the edge after that, so a field that settles within one ``clk_core`` period (1.0 ns) of its level is stable when it is read. The asynchronous reset pins and the static ``slice_id`` are bounded in the same way.
 
+Constraints
+-----------
+
+Both modes are constrained by ``constraints/sf_slice.sdc``, which takes the mode from ``SIGNOFF_MODE`` (``func`` when it is unset) and is arranged by clock and interface. The clocks, uncertainty, derates and port budgets are those of `Timing`_. Every input is driven by ``BUFx4_ASAP7_75t_L``, and every port is loaded with 5 fF.
+
+The file holds the following exceptions. The endpoints are those of the final database of run r11, and they are the same in both modes wherever an exception applies to both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - endpoints
+     - covered endpoints
+     - reason
+   * - ``set_case_analysis`` on ``scan_en``
+     - ``func`` (0) and ``shift`` (1)
+     - none
+     -
+     - ``scan_en`` is a static test pin that selects the mode.
+   * - ``set_false_path -setup`` from ``scan_in*``
+     - ``func``
+     - 8
+     - scan input (``SI``) of the first flip-flop of each chain, seven on ``clk_core`` and one on ``clk_cfg``
+     - With ``scan_en`` at 0 the flip-flops load ``D``, so the scan ports carry no data and their shift budget does not apply to the functional cycle. Hold is still checked, because the scan inputs of the flip-flops are timed in every mode.
+   * - ``set_false_path -setup`` to ``scan_out*``
+     - ``func``
+     - 8
+     - ``scan_out[7:0]``
+     - As for ``scan_in*``.
+   * - ``set_max_delay -ignore_clock_latency`` from ``rst_core_n`` and ``rst_cfg_n``
+     - both
+     - 2
+     - ``D`` of ``u_reset_sync.stage[0]`` (``clk_core``) and of ``u_cfg_port.u_reset_sync.stage[0]`` (``clk_cfg``)
+     - The resets are asynchronous at the pins and enter through the two-flop ``sf_sync`` of their own domain. The bound replaces the clock's requirement up to the first stage.
+   * - ``set_false_path -hold`` from ``rst_core_n`` and ``rst_cfg_n``
+     - both
+     - 2
+     - as above
+     - A reset edge that the first stage captures late is resolved by the second stage.
+   * - ``set_max_delay -ignore_clock_latency`` from ``slice_id*``
+     - both
+     - 215
+     - registers of the acknowledgment check, the probe flit and ``SLICE_INFO`` (table below)
+     - ``slice_id`` is a strap tied at the slice's place in the SoC and does not change while a clock runs, so its delay is only bounded.
+   * - ``set_false_path -hold`` from ``slice_id*``
+     - both
+     - 215
+     - as above
+     - As for the bound.
+   * - ``set_max_delay -ignore_clock_latency`` from ``clk_core`` to ``clk_cfg``
+     - both
+     - 33
+     - ``u_cfg_port.cfg_rdata[31:0]`` and ``u_cfg_port.u_ack_sync.stage[0]``
+     - The clocks are asynchronous. The acknowledgment level is synchronized, and the read data is held stable behind it. The bound keeps the data ahead of its level (`Timing`_).
+   * - ``set_max_delay -ignore_clock_latency`` from ``clk_cfg`` to ``clk_core``
+     - both
+     - 35
+     - ``u_regs.access_address[15:0]``, ``u_regs.access_wdata[16:0]``, ``u_regs.access_write`` and ``u_regs.u_request_sync.stage[0]``
+     - The request level is synchronized, and the access fields are held stable behind it. The bound keeps the fields ahead of their level.
+   * - ``set_false_path -hold`` from ``clk_core`` to ``clk_cfg``
+     - both
+     - 33
+     - as for the bound
+     - An asynchronous launch has no hold relation to the receiving clock. The synchronizer or the held data takes its place.
+   * - ``set_false_path -hold`` from ``clk_cfg`` to ``clk_core``
+     - both
+     - 35
+     - as for the bound
+     - As in the other direction.
+
+``slice_id`` reaches the following endpoints. Most of them lie behind the slice number compare of the acknowledgment check in ``sf_egress``.
+
+==================================================  =====  ==========================================================
+endpoints                                           count  path from ``slice_id``
+==================================================  =====  ==========================================================
+``u_biq.g_entry[0..27].stored_pending[5:0]``        168    acknowledgment check into the pending bit of each agent
+enable of ``u_biq.g_entry[0..27].u_state_gate``     28     acknowledgment check into the clock gate of each entry
+``u_biq.used[4:0]`` and ``u_biq.count[4:0]``        10     acknowledgment check through the retirement of an entry
+``u_biq.reserve_ok`` and ``u_biq.retire_valid``     2      acknowledgment check
+``u_egress.ack_dropped``                            1      acknowledgment check (``ACK_DROPPED``)
+``u_egress.flit_slice[2:0]``                        3      slice field of the probe flit
+``u_regs.core_rdata[2:0]``                          3      read of ``SLICE_INFO``
+==================================================  =====  ==========================================================
+
+In run r11 the sign-off command counts 11 exceptions, which cover 1,156 of its 37,288 timed endpoints. The figure counts an endpoint once for each exception and mode that covers it. The case analysis covers no endpoint.
+
+===========================  ========  =========
+exceptions                   ``func``  ``shift``
+===========================  ========  =========
+scan ports                   16        0
+resets                       4         4
+``slice_id``                 430       430
+``clk_core`` to ``clk_cfg``  66        66
+``clk_cfg`` to ``clk_core``  70        70
+sum                          586       570
+distinct endpoints           301       285
+===========================  ========  =========
+
+The two sums give the 1,156. A bound and the hold false path on the same objects cover the same endpoints, and no endpoint is covered by two groups, which gives the distinct counts. The endpoint lists were drawn with OpenSTA from the final database of r11 at the SS corner and agree with the command's counts in both modes.
+
+The resets and the register port are the crossings of `Clocks and resets`_. The sign-off crossings check finds their synchronizers and the held fields behind them, and it checks their structure only. The scan and ``slice_id`` exceptions rest on the rules for ``scan_en`` and ``slice_id`` in Integration of sf_slice (sections Scan and Slice number). The testbench asserts both at every ``clk_core`` edge of every run: ``slice_id`` must keep the value set at the start (check ``static_slice_id``), and ``scan_en`` and ``scan_in`` must be 0 (check ``static_scan``). A copy of the bench that changes ``slice_id`` after 2,000 cycles fails every run on ``static_slice_id``.
+
 Floorplan
 ---------
 
@@ -475,7 +578,7 @@ The reference model (``tb/sf_ref_model.sv``) predicts the responses, probes and 
    * - ``idle_latency``
      - prints ``FIGURE idle_latency_cycles``, the largest latency from acceptance to response without contention
    * - ``same_set``
-     - same-set conflicts and repeated misses to one full set, with victims moving across ways
+     - same-set conflicts and repeated misses to one full set, with victims moving across ways, and a rejected request two to six edges behind a lookup of its line, which must be answered in 6 or 7 cycles because it reads no set
    * - ``biq_full``
      - a full back-invalidation queue with the network out of credits, and eviction notices behind lookups
    * - ``ecc``
@@ -500,6 +603,20 @@ figure                          value   run
 ``random_lookups_per_cycle``    0.9443  ``random_addr``
 ``idle_latency_cycles``         7       ``idle_latency``, 6 or 7 by bank and slot parity
 ==============================  ======  ====================================
+
+Three mutants of the mutation check change no output, and no test can catch them. Two hold a clock gate open in cycles where the register's new value is never read, which costs only power. The third changes a register row that is masked for as long as it matters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no output changes
+   * - ``prb_rx_valid`` stuck at 1 in the enable of ``u_rx_gate`` (``sf_egress``)
+     - ``rx_data`` then also loads in cycles without an acknowledgment. Every reader of ``rx_data`` is qualified by ``rx_valid``, which is high only after an edge at which ``prb_rx_valid`` was high, and at that edge both versions load the same flit. ``retire_index`` in ``sf_biq`` copies ``ack_index`` in every cycle, but it is read only under ``retire_valid``, which has the same qualifier.
+   * - the enable of a capture gate (``u_tag_lo_capture_gate`` and its three neighbours in ``sf_bank``) stuck at 1
+     - The raw row at E3 then also loads in cycles without a lookup. It is read only through the correction into the E4 registers, whose gates open under ``e3_lookup``, and ``e3_lookup`` is high only after an edge at which ``e2_lookup`` was high. At that edge both versions capture the same read.
+   * - ``arrival_reject`` stuck at 0 in ``~arrival_reject`` (``arrival_ordered`` in ``sf_ingress``)
+     - Yosys folds the double inversion in ``arrival_eligible``, so the mutated inverter drives only the ``older_same_set`` row that ``sf_conflict`` loads for the arrival's own queue slot. A rejected arrival then records the same-set entries ahead of it. That row is read only by the eligibility of its slot, which ignores it while the slot holds a rejected request, and the slot's next arrival overwrites it. The stronger mutant that makes every arrival ordered also holds a rejected request behind a busy set, and ``same_set`` catches it.
 
 Sign-off checks and scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

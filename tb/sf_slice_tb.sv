@@ -242,7 +242,19 @@ module sf_slice_tb;
     end
   endfunction
 
+  // The SDC's false paths from slice_id and into the scan ports hold only while the strap is constant and the
+  // scan pins rest in functional operation, so every edge checks both.
+  function automatic void static_pins();
+    if (slice_id != 3'(scoreboard.slice_id)) begin
+      fail("static_slice_id", $sformatf("slice_id changed to %0d from %0d", slice_id, scoreboard.slice_id));
+    end
+    if (scan_en !== 1'b0 || scan_in !== '0) begin
+      fail("static_scan", $sformatf("scan_en %b scan_in %b in functional operation", scan_en, scan_in));
+    end
+  endfunction
+
   function automatic void core_edge();
+    static_pins();
     if (!rst_core_n) begin
       reset_edges++;
       if (reset_edges >= RESET_ACTED_EDGES) begin
@@ -1093,6 +1105,14 @@ module sf_slice_tb;
     end
 
     for (int bank = 0; bank < 2; bank++) begin
+      for (int gap = 2; gap <= 6; gap++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          reject_behind_lookup(bank, 160 + 2 * gap + parity, gap, parity);
+        end
+      end
+    end
+
+    for (int bank = 0; bank < 2; bank++) begin
       second_read_during_probe(bank, 140 + 2 * bank, 0);
       second_read_during_probe(bank, 141 + 2 * bank, 1);
     end
@@ -1145,6 +1165,49 @@ module sf_slice_tb;
         fail("pair_spacing_other_line", $sformatf("bank %0d set %0d gap %0d: two misses allocated ways %p", bank, set,
                                                   gap, scoreboard.allocated_way));
       end
+    end
+  endtask
+
+  // a rejected request reads and writes no set, so a lookup of its line that is still between read and write-back
+  // must not hold it; with the lookup gone from the bank queue it meets no contention and takes 6 or 7 cycles
+  task automatic reject_behind_lookup(int bank, int set, int gap, int parity);
+    logic [32:0] line = make_line(24'h37_0000 + 24'(gap), set, bank);
+    request_t reject = make_request(3'(random.below(3)), random.below(AGENTS), random.sectors(), line);
+    longint unsigned target = scoreboard.accepted + 1;
+    longint unsigned first_cycle;
+    case (random.below(4))
+      0: reject.opcode = 3'(random.range(3, 7));
+      1: reject.agent = 3'(random.range(6, 7));
+      2: reject.sectors = 4'b0;
+      default: reject.reserved = 9'(random.range(1, 511));
+    endcase
+    drain("reject spacing");
+    while (int'(cycle % 2) == parity) begin
+      @(core_edge_done);
+    end
+    void'(send_read(random.below(AGENTS), line, random.sectors(), random.chance(50)));
+    while (scoreboard.accepted < target) begin
+      @(core_edge_done);
+    end
+    first_cycle = cycle;
+    cycles(gap - 1);
+    offer(reject, 0);
+    while (scoreboard.accepted < target + 1) begin
+      @(core_edge_done);
+    end
+    if (int'(first_cycle % 2) != parity || cycle != first_cycle + longint'(gap)) begin
+      fail("reject_spacing_edges", $sformatf("bank %0d set %0d: lookup and reject accepted at cycles %0d and %0d, meant %0d apart from an edge of parity %0d",
+                                             bank, set, first_cycle, cycle, gap, parity));
+    end
+
+    drain("reject spacing");
+    if (scoreboard.last_request.tid != reject.tid || scoreboard.last_response.status != STATUS_REJECTED) begin
+      fail("reject_behind_lookup", $sformatf("bank %0d set %0d gap %0d: last response %s for %s, expected the reject",
+                                             bank, set, gap, describe_response(scoreboard.last_response),
+                                             describe(scoreboard.last_request)));
+    end else if (scoreboard.last_latency > 7) begin
+      fail("reject_behind_lookup", $sformatf("bank %0d set %0d gap %0d parity %0d: reject answered after %0d cycles, expected 6 or 7",
+                                             bank, set, gap, parity, scoreboard.last_latency));
     end
   endtask
 

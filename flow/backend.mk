@@ -7,7 +7,7 @@ VIEW_CORNERS := SS TT FF
 CLOCK_MODES := func shift
 CLOCK_CORNERS := SS TT FF
 CLOCK_DATABASE ?= $(SLICE_BUILD)/final.odb
-BACKEND_SETTINGS := $(STAGE_SETTINGS) constraints/sf_slice.sdc $(PLATFORM_BUILD)/config.mk
+BACKEND_SETTINGS := $(STAGE_SETTINGS) scripts/libraries.tcl constraints/sf_slice.sdc $(PLATFORM_BUILD)/config.mk
 
 .PHONY: cts route eco finish views clock-report test-clock-report
 
@@ -15,7 +15,7 @@ BACKEND_SETTINGS := $(STAGE_SETTINGS) constraints/sf_slice.sdc $(PLATFORM_BUILD)
 cts: $(SLICE_BUILD)/cts.odb
 
 $(STAMPS)/cts: $(SLICE_BUILD)/placed.odb stage-inputs
-	$(call refresh_stamp,$< scripts/cts.tcl $(BACKEND_SETTINGS),)
+	$(call refresh_stamp,$< scripts/cts.tcl scripts/scan_restitch.tcl $(BACKEND_SETTINGS),)
 
 $(SLICE_BUILD)/cts.odb: $(STAMPS)/cts
 	$(call run_logged,cts,$(BACKEND_RUN) scripts/cts.tcl)

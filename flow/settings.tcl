@@ -54,3 +54,7 @@ set place_density 0.62
 # routing layers
 set min_routing_layer M2
 set max_routing_layer M7
+# The trunk's horizontal runs take M6 and its vertical ones M5 or M7. With M6 and M7 alone, the global router
+# read the rule's double spacing on M7 as up to 200 tracks of demand in gcells beside the strap columns and
+# dropped the rule from trunk nets (GRT-0273).
+set clock_routing_layers M5-M7

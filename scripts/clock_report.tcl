@@ -34,11 +34,8 @@ if {![file exists $database]} {
 }
 
 # one corner a session
-source $platform_dir/liberty_suppressions.tcl
-foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${kit_corner}_nldm_2{11120,20122,20123}.lib*]] {
-    read_liberty $lib
-}
-read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
+source scripts/libraries.tcl
+read_kit_corner $kit_corner
 read_db $database
 set block [ord::get_db_block]
 

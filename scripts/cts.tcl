@@ -1,15 +1,8 @@
 source flow/settings.tcl
 source scripts/flow_checks.tcl
+source scripts/libraries.tcl
 
-# libraries by corner
-source $platform_dir/liberty_suppressions.tcl
-define_corners slow fast
-foreach corner {slow fast} kit_corner {SS FF} {
-    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${kit_corner}_nldm_2{11120,20122,20123}.lib*]] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
-}
+read_stage_corners
 
 read_db build/sf_slice/placed.odb
 read_checked_sdc $constraints
@@ -117,19 +110,96 @@ proc register_clock_pins {net} {
 # buffers, each driver taking up to two branches of one side.
 set macros [get_cells -filter "ref_name == fakeram_256x128"]
 set macro_row_bottom [tcl::mathfunc::min {*}[lmap macro $macros { [[sta::sta_to_db_inst $macro] getBBox] yMin }]]
-set trunk_y [expr {double($macro_row_bottom) / $dbu - 2.0}]
+
+# power strap gaps
+# The M6 straps run in VDD and VSS pairs every 5.376 um, and the M7 straps in columns of six pairs every 40 um.
+# A trunk pin under an M6 pair or inside an M7 column leaves the global router no track for the trunk's rule
+# there. In r11 five trunk nets lost the rule (GRT-0273) after rounds of extra iterations, with gcells 185
+# over capacity under the pairs at their pins. Trunk cells therefore stand in the middle of a gap between M6
+# pairs and clear of the M7 columns, and the trunk row lies in the first gap at least 4 um below the macro
+# row, away from the crowding at its edge.
+proc strap_spans {layer_name} {
+    set spans {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getName] ne $layer_name} {
+                    continue
+                }
+                if {[$layer getDirection] eq "HORIZONTAL"} {
+                    lappend spans [list [$box yMin] [$box yMax]]
+                } else {
+                    lappend spans [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {[llength $merged] && $low <= [lindex $merged end 1] + 200} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+        } else {
+            lappend merged $span
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [lmap span $merged { lmap edge $span { expr {double($edge) / $dbu} } }]
+}
+
+proc gap_centers {spans} {
+    set centers {}
+    foreach below [lrange $spans 0 end-1] above [lrange $spans 1 end] {
+        lappend centers [expr {([lindex $below 1] + [lindex $above 0]) / 2.0}]
+    }
+    return $centers
+}
+
+proc nearest {values target} {
+    set best [lindex $values 0]
+    foreach value $values {
+        if {abs($value - $target) < abs($best - $target)} {
+            set best $value
+        }
+    }
+    return $best
+}
+
+# Moves a cell of the given width whose left edge is at value out of every span, with margin on each side.
+proc clear_of {spans value width margin} {
+    foreach span $spans {
+        lassign $span low high
+        if {$value + $width > $low - $margin && $value < $high + $margin} {
+            set left [expr {$low - $margin - $width}]
+            set right [expr {$high + $margin}]
+            return [expr {$value - $left < $right - $value ? $left : $right}]
+        }
+    }
+    return $value
+}
+
+set m6_gaps [gap_centers [strap_spans M6]]
+set m7_columns [strap_spans M7]
+set trunk_y [tcl::mathfunc::max {*}[lmap center $m6_gaps {
+    expr {$center <= double($macro_row_bottom) / $dbu - 4.0 ? $center : -1e9}
+}]]
 set clock_pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set root [insert_buffer -net clk_core -buffer_cell BUFx16f_ASAP7_75t_SL \
     -location [list [expr {double([$clock_pin_box xMax]) / $dbu + 1.0}] $trunk_y] -buffer_name clk_core_root]
 set trunk [output_net $root]
 
 # register leaves
-# Registers hang on leaf buffers of at most 36 flip-flops within 30 um, and up to four leaves within 40 um
-# share a split buffer. A clock gate drives split buffers only, which keeps its net short however far its
-# registers are spread. Ungated registers get a buffer at the gates' level, so that every clk_core sink is
-# seven stages from the pin.
+# Registers hang on leaf buffers of at most 24 flip-flops within 30 um, and up to four leaves within 40 um
+# share a split buffer. Routed in r08, leaves of 25 to 35 flip-flops read up to 88 ps at SS, and every leaf of
+# fewer than 25 read 40 ps or less. A clock gate drives split buffers only, which keeps its net short however
+# far its registers are spread. Ungated registers get a buffer at the gates' level, so that every clk_core
+# sink is seven stages from the pin.
 proc leaf_tree {net registers} {
-    set leaves [buffer_loads $net [location_groups $registers 36 30] BUFx16f_ASAP7_75t_L clock_leaf]
+    set leaves [buffer_loads $net [location_groups $registers 24 30] BUFx16f_ASAP7_75t_L clock_leaf]
     return [buffer_loads $net [location_groups [input_pins $leaves] 4 40] BUFx24_ASAP7_75t_L clock_split]
 }
 
@@ -139,11 +209,38 @@ foreach gate $clock_gates {
     leaf_tree $gated_net [register_clock_pins $gated_net]
 }
 
+# clock gate clones
+# A gate whose split buffers spread wider than 50 um gets clones on the same clock, enable and test enable,
+# each taking a group of at most three splits within 50 um. With leaves of 24 flip-flops, the widest gates
+# drove five splits over 86 um and read 54 ps at SS on the estimate at their largest size.
+set clone_count 0
+foreach gate $clock_gates {
+    set groups [location_groups [get_pins -of_objects [output_net $gate] -filter "direction == input"] 3 50]
+    set original [sta::sta_to_db_inst $gate]
+    foreach group [lrange $groups 1 end] {
+        set name clock_gate_clone[incr clone_count]
+        set clone [odb::dbInst_create $block [$original getMaster] $name]
+        foreach terminal {CLK ENA SE} {
+            [$clone findITerm $terminal] connect [[$original findITerm $terminal] getNet]
+        }
+        set clone_net [odb::dbNet_create $block ${name}_net]
+        [$clone findITerm GCLK] connect $clone_net
+        foreach pin $group {
+            set load [sta::sta_to_db_pin $pin]
+            $load disconnect
+            $load connect $clone_net
+        }
+        lappend clock_gates [get_cells $name]
+    }
+}
+puts "cts: [expr {$clone_count}] clock gate clones"
+
 # clock gate places
 # Each gate moves to the middle of the split buffers that it drives, since the placer put it by its enable.
 foreach gate $clock_gates {
     lassign [centroid [get_pins -of_objects [output_net $gate] -filter "direction == input"]] x y
     [sta::sta_to_db_inst $gate] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    [sta::sta_to_db_inst $gate] setPlacementStatus PLACED
 }
 
 set splits [leaf_tree $trunk [register_clock_pins $trunk]]
@@ -203,19 +300,22 @@ proc manhattan {from to} {
 
 # Puts count repeaters between the point from and the loads, the one nearest the loads first. Returns them
 # in order from the driver.
-proc repeat_wire {net loads from count} {
+proc repeat_wire {net loads from count {name clk_core_repeater} {cell ""}} {
     global repeater_cell
+    if {$cell eq ""} {
+        set cell $repeater_cell
+    }
     set to [centroid $loads]
     set repeaters {}
     for {set i $count} {$i >= 1} {incr i -1} {
         set location [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $i / ($count + 1.0)}] \
             [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $i / ($count + 1.0)}]]
         if {[llength $loads] == 1} {
-            set repeater [insert_buffer -load_pins $loads -buffer_cell $repeater_cell -location $location \
-                -buffer_name clk_core_repeater -net_name clk_core_repeater_net]
+            set repeater [insert_buffer -load_pins $loads -buffer_cell $cell -location $location \
+                -buffer_name $name -net_name ${name}_net]
         } else {
-            set repeater [insert_buffer -net $net -load_pins $loads -buffer_cell $repeater_cell \
-                -location $location -buffer_name clk_core_repeater -net_name clk_core_repeater_net]
+            set repeater [insert_buffer -net $net -load_pins $loads -buffer_cell $cell \
+                -location $location -buffer_name $name -net_name ${name}_net]
         }
         set repeaters [linsert $repeaters 0 $repeater]
         set loads [input_pins $repeater]
@@ -237,9 +337,29 @@ foreach pin $branch_pins {
     lappend repeaters {*}[repeat_wire {} [list $pin] $middle_location $branch_count]
 }
 puts "cts: [llength $middles] middle drivers, [llength $repeaters] repeaters and hub, $branch_count on each branch wire"
+
+# trunk cell places
+# The middle drivers move apart along the trunk row, each side's 4 um apart from the hub outwards, so that
+# their output pins do not share the hub's gcells. Every trunk cell then takes the nearest M6 gap and leaves
+# the M7 columns.
+foreach side {west east} sign {-1 1} {
+    set step 0
+    foreach middle [expr {[dict exists $side_middles $side] ? [dict get $side_middles $side] : {}}] {
+        incr step
+        [sta::sta_to_db_inst $middle] setLocation [expr {round(($middle_x + $sign * 4.0 * $step) * $dbu)}] \
+            [expr {round($trunk_y * $dbu)}]
+    }
+}
+foreach cell [concat $root $repeaters $middles $branches] {
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    set x [clear_of $m7_columns [expr {double($x) / $dbu}] [expr {double([[$inst getMaster] getWidth]) / $dbu}] 1.0]
+    set y [nearest $m6_gaps [expr {double($y) / $dbu}]]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
 set roots [list $root]
 
-# The trunk nets alone are clock nets for the router, so that its clock layer range puts them on M6 and M7.
+# The trunk nets alone are clock nets for the router, so that its clock layer range puts them on M5 to M7.
 # The local trees stay signal nets and route among the data on M2 to M7. The double spacing applies on M6
 # and M7 only: on the lower layers of the via stacks at the buffer pins it broke the router's rect only rule
 # on M2, M4 and M5. The width stays the minimum, because the DRC deck forbids even multiples of it (M6.W.3,
@@ -264,8 +384,11 @@ buffer_loads $cfg_net [location_groups [register_clock_pins $cfg_net] 36 30] BUF
 
 # scan enable tree
 # scan_en is held by case analysis in func, so timing repair leaves its net alone, and one port would drive
-# the SE pins of 8,800 flip-flops. Leaves of at most 32 SE pins within 30 um, up to 12 leaves within 80 um on
-# a middle buffer, and a root beside the port.
+# the SE pins of 8,800 flip-flops. Leaves take at most 32 SE pins within 30 um and middles up to six leaves
+# within 50 um. Above them, branch buffers take groups of three of the nearest level's inputs until one is
+# left, and the port drives that one through repeaters at most 60 um apart. In r08 a root that drove 25
+# middles across the die read 0.593 ns routed, after repair_design had added wire buffers that its estimate
+# judged enough.
 set scan_enable [get_nets [[[$block findBTerm scan_en] getNet] getName]]
 # the port comes back among the net's pins
 set enable_pins [lmap pin [get_pins -of_objects $scan_enable -filter "direction == input"] {
@@ -274,21 +397,33 @@ set enable_pins [lmap pin [get_pins -of_objects $scan_enable -filter "direction 
     }
     set pin
 }]
-set scan_leaves [buffer_loads $scan_enable [location_groups $enable_pins 32 30] BUFx6f_ASAP7_75t_L scan_en_leaf]
-set scan_middles [buffer_loads $scan_enable [location_groups [input_pins $scan_leaves] 12 80] BUFx12f_ASAP7_75t_L \
+set scan_level [buffer_loads $scan_enable [location_groups $enable_pins 32 30] BUFx6f_ASAP7_75t_L scan_en_leaf]
+set scan_level [buffer_loads $scan_enable [location_groups [input_pins $scan_level] 6 50] BUFx12f_ASAP7_75t_L \
     scan_en_middle]
+while {[llength $scan_level] > 1} {
+    set groups [split_groups [input_pins $scan_level] [expr {int(ceil([llength $scan_level] / 3.0))}]]
+    set scan_level [buffer_loads $scan_enable $groups BUFx16f_ASAP7_75t_L scan_en_branch]
+}
 set scan_pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 set core_box [$block getCoreArea]
-set scan_root_x [expr {min(max([$scan_pin_box xMin], [$core_box xMin]), [$core_box xMax] - 2 * $dbu) / double($dbu)}]
-set scan_root_y [expr {min(max([$scan_pin_box yMin], [$core_box yMin]), [$core_box yMax] - $dbu) / double($dbu)}]
-insert_buffer -net $scan_enable -load_pins [input_pins $scan_middles] -buffer_cell BUFx16f_ASAP7_75t_L \
-    -location [list $scan_root_x $scan_root_y] -buffer_name scan_en_root -net_name scan_en_root_net
+set scan_root_location [list \
+    [expr {min(max([$scan_pin_box xMin], [$core_box xMin]), [$core_box xMax] - 2 * $dbu) / double($dbu)}] \
+    [expr {min(max([$scan_pin_box yMin], [$core_box yMin]), [$core_box yMax] - $dbu) / double($dbu)}]]
+set scan_top [input_pins $scan_level]
+insert_buffer -net $scan_enable -load_pins $scan_top -buffer_cell BUFx16f_ASAP7_75t_L \
+    -location $scan_root_location -buffer_name scan_en_root -net_name scan_en_root_net
+repeat_wire {} $scan_top $scan_root_location \
+    [expr {max(0, int(ceil([manhattan $scan_root_location [pin_location $scan_top]] / 60.0)) - 1)}] scan_en_repeater \
+    BUFx16f_ASAP7_75t_L
 
 # sizes for the slew limit
-# Drivers are sized from the root down at the slow corner, to 35 ps at the loads of the branches and locals
-# and 40 ps below them on the placement estimate. Routed, the local nets of r06 read up to 19 ps more than
-# their estimate, which this leaves within the 60 ps limit. The second pass sees the final loads. The trunk
-# wires are estimated on M4 and M5 here.
+# Drivers are sized from the root down at the slow corner on the placement estimate. The targets leave room
+# for what routing adds to each level, read from r08's routed leaves against their estimates at SS: up to
+# 1.1 times at the branches, locals and macro leaves, 1.54 times at the clock gates, 1.64 times at register
+# leaves estimated under 28 ps, and up to 2.8 times at split buffers, whose nets cross the data and were the
+# most detoured. The targets are 35 ps at the branches and locals, 30 ps at the gates, 28 ps at the leaves
+# and 20 ps at the splits, which keeps each within 50 ps routed, under the 60 ps limit. The second pass
+# sees the final loads. The trunk wires are estimated on M4 and M5 here.
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layers {M4 M5}
 estimate_parasitics -placement
@@ -323,11 +458,20 @@ proc size_for_slew {cells candidates limit} {
 set strong_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
     ICGx8DC_ASAP7_75t_L}
+# The scan_en tree is sized to 150 ps with its case analysis lifted, against the 320 ps limit. Its routed
+# nets read up to 25 ps over their estimate in r08.
+unset_case_analysis [get_ports scan_en]
+foreach prefix {scan_en_root scan_en_repeater scan_en_branch scan_en_middle scan_en_leaf} {
+    size_for_slew [get_cells $prefix*] {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} 150
+}
+set_case_analysis 0 [get_ports scan_en]
+
 foreach pass {1 2} {
     size_for_slew [concat $branches $cfg_root [get_cells clock_local*]] $strong_buffers 35
-    size_for_slew $clock_gates $gate_sizes 40
-    size_for_slew [get_cells {clock_ungated* macro_channel* clock_split* macro_split*}] $strong_buffers 40
-    size_for_slew [get_cells {clock_leaf* macro_leaf*}] $strong_buffers 40
+    size_for_slew $clock_gates $gate_sizes 30
+    size_for_slew [get_cells {clock_ungated* macro_channel*}] $strong_buffers 30
+    size_for_slew [get_cells {clock_split* macro_split*}] $strong_buffers 20
+    size_for_slew [get_cells {clock_leaf* macro_leaf*}] $strong_buffers 28
 }
 
 # balance
@@ -418,6 +562,9 @@ file mkdir $report_dir
 report_clock_latency -clocks clk_core > $report_dir/cts_latency_before_repair.rpt
 report_worst_slack -max
 report_worst_slack -min
+
+# scan order by clock leaf
+source scripts/scan_restitch.tcl
 
 # port buffers and ties
 # Every switching port gets a buffer of its own at the pin (sign-off's electrical check found 59 ports on

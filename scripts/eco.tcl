@@ -1,15 +1,8 @@
 source flow/settings.tcl
 source scripts/flow_checks.tcl
+source scripts/libraries.tcl
 
-# libraries by corner
-source $platform_dir/liberty_suppressions.tcl
-define_corners slow fast
-foreach corner {slow fast} kit_corner {SS FF} {
-    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${kit_corner}_nldm_2{11120,20122,20123}.lib*]] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
-}
+read_stage_corners
 
 read_db build/sf_slice/routed.odb
 set ::clock_tree_built 1
@@ -34,10 +27,11 @@ proc violations {} {
     return [list $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# The report gives the signed worst slacks. The decision to stop reads violations, which clips them at zero.
 proc report_violations {label} {
     lassign [violations] setup hold slews caps
-    puts [format "%s: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
-        $label $setup $hold $slews $caps]
+    puts [format "%s: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and %d capacitance violations" \
+        $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $slews $caps]
 }
 
 # clock tree nets over the slew target
@@ -228,7 +222,7 @@ report_tns -min
 # capture clock's net that the round judged on its estimate, so a second round repairs on the extraction.
 set block [ord::get_db_block]
 set max_rounds 2
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 for {set round 1} {1} {incr round} {
     set label [expr {$round == 1 ? "routed" : "eco: extracted after round [expr {$round - 1}]"}]
@@ -358,15 +352,7 @@ for {set round 1} {1} {incr round} {
 }
 
 # fill
-set fillers {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[string match FILLER* [$master getName]]} {
-            lappend fillers [$master getName]
-        }
-    }
-}
-filler_placement $fillers
+filler_placement [filler_masters]
 global_connect
 check_legal_placement
 check_supplies

@@ -1,15 +1,8 @@
 source flow/settings.tcl
 source scripts/flow_checks.tcl
+source scripts/libraries.tcl
 
-# libraries by corner
-source $platform_dir/liberty_suppressions.tcl
-define_corners slow fast
-foreach corner {slow fast} kit_corner {SS FF} {
-    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${kit_corner}_nldm_2{11120,20122,20123}.lib*]] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x128.lib
-}
+read_stage_corners
 
 read_db build/sf_slice/cts.odb
 set ::clock_tree_built 1
@@ -28,9 +21,9 @@ proc report_timing_summary {label} {
 
 # routing layers
 # Only the trunk nets are clock nets for the router (the clock tree stage marks them), so the clock range
-# keeps the trunk on M6 and M7. The congestion map after the tree shows no hot spot, so the platform's
-# 0.25 reduction stays on every layer.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
+# keeps the trunk on M5 to M7. The congestion map after the tree shows no hot spot, so the platform's 0.25
+# reduction stays on every layer.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # global route
@@ -45,8 +38,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
+# Extracted, the long nets behind weak drivers read 14 to 33% more capacitance than their global-route
+# estimate, and r08's routed worst paths lost 6.5 to 36 ps each between the two (16.5 ps on average, WNS
+# -19.0 ps from +6.3 ps). Setup is therefore repaired here to 20 ps over the limit.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
@@ -64,17 +60,6 @@ write_guides build/sf_slice/route.guide
 write_db build/sf_slice/route_global.odb
 
 # antennas
-# The kit's technology LEF has no antenna rules, and its libraries have no diode. check_antennas then finds
-# nothing, but spends hours on the 8,800 pins of scan_en, so it runs only where a layer has a rule.
-proc antenna_rules {} {
-    foreach layer [[ord::get_db_tech] getLayers] {
-        if {[$layer hasDefaultAntennaRule]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 if {[antenna_rules]} {
     check_antennas -report_file $report_dir/grt_antennas.rpt
 } else {
@@ -96,15 +81,7 @@ write_db build/sf_slice/route_detailed.odb
 # fill
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires. Each threshold
 # flavor has its own, because a row's implant follows its cells.
-set fillers {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[string match FILLER* [$master getName]]} {
-            lappend fillers [$master getName]
-        }
-    }
-}
-filler_placement $fillers
+filler_placement [filler_masters]
 global_connect
 check_legal_placement
 check_supplies
@@ -113,7 +90,4 @@ report_design_area
 write_db build/sf_slice/routed.odb
 
 # parasitics for the ECO
-# Extraction drops the router's patches, so it runs after the database is written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/sf_slice/routed.spef
+extract_to build/sf_slice/routed.spef

@@ -2,13 +2,14 @@ SHELL := /bin/bash
 CONFIG := signoff/sf_slice.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all bench model ci signoff slvt
+.PHONY: all bench model ci signoff slvt hold-classes
 
 all: bench
 
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench -j 6
@@ -66,6 +67,11 @@ OWN_CHECKS := clock-report scan-shift reset-xcheck slvt check-floorplan upper-me
 
 slvt: build/sf_slice/final.odb
 	DB=build/sf_slice/final.odb openroad -no_init -exit scripts/check_slvt.tcl
+
+# hold buffers by path class
+HOLD_DATABASE ?= build/sf_slice/final.odb
+hold-classes: $(HOLD_DATABASE)
+	DB=$(HOLD_DATABASE) openroad -no_init -exit scripts/hold_classes.tcl
 
 signoff: views
 	@failed=0; \

@@ -15,7 +15,7 @@ BACKEND_SETTINGS := $(STAGE_SETTINGS) scripts/libraries.tcl constraints/sf_slice
 cts: $(SLICE_BUILD)/cts.odb
 
 $(STAMPS)/cts: $(SLICE_BUILD)/placed.odb stage-inputs
-	$(call refresh_stamp,$< scripts/cts.tcl scripts/scan_restitch.tcl $(BACKEND_SETTINGS),)
+	$(call refresh_stamp,$< scripts/cts.tcl scripts/scan_restitch.tcl scripts/scan_units.tcl $(BACKEND_SETTINGS),)
 
 $(SLICE_BUILD)/cts.odb: $(STAMPS)/cts
 	$(call run_logged,cts,$(BACKEND_RUN) scripts/cts.tcl)

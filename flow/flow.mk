@@ -109,7 +109,7 @@ $(SLICE_BUILD)/scan_swap.odb: $(STAMPS)/scan_swap
 	$(call run_logged,scan_swap,$(OPENROAD_RUN) scripts/scan_swap.tcl)
 
 $(STAMPS)/global_place: $(SLICE_BUILD)/scan_swap.odb stage-inputs
-	$(call refresh_stamp,$< constraints/sf_slice.sdc scripts/global_place.tcl scripts/pin_sides.tcl scripts/scan_stitch.tcl $(STAGE_SETTINGS),)
+	$(call refresh_stamp,$< constraints/sf_slice.sdc scripts/global_place.tcl scripts/pin_sides.tcl scripts/scan_stitch.tcl scripts/scan_units.tcl $(STAGE_SETTINGS),)
 
 $(SLICE_BUILD)/global_place.odb: $(STAMPS)/global_place
 	$(call run_logged,global_place,$(OPENROAD_RUN) scripts/global_place.tcl)

@@ -162,25 +162,7 @@ proc through_buffers {net} {
     return $loads
 }
 
-proc clock_port {net} {
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set next NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                foreach input [[$iterm getInst] getITerms] {
-                    if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
-                        set next [$input getNet]
-                    }
-                }
-            }
-        }
-        set net $next
-    }
-    return ""
-}
+source scripts/scan_units.tcl
 
 set faults {}
 set scan_flops [lsearch -all -inline -not [lmap inst [$block getInsts] {

@@ -193,13 +193,14 @@ set root [insert_buffer -net clk_core -buffer_cell BUFx16f_ASAP7_75t_SL \
 set trunk [output_net $root]
 
 # register leaves
-# Registers hang on leaf buffers of at most 24 flip-flops within 30 um, and up to four leaves within 40 um
+# Registers hang on leaf buffers of at most 24 flip-flops within 25 um, and up to four leaves within 40 um
 # share a split buffer. Routed in r08, leaves of 25 to 35 flip-flops read up to 88 ps at SS, and every leaf of
-# fewer than 25 read 40 ps or less. A clock gate drives split buffers only, which keeps its net short however
-# far its registers are spread. Ungated registers get a buffer at the gates' level, so that every clk_core
-# sink is seven stages from the pin.
+# fewer than 25 read 40 ps or less. With a span of 30 um, three leaves of 19 flip-flops over 27 um read 52 to
+# 64 ps routed in r13. A clock gate drives split buffers only, which keeps its net short however far its
+# registers are spread. Ungated registers get a buffer at the gates' level, so that every clk_core sink is
+# seven stages from the pin.
 proc leaf_tree {net registers} {
-    set leaves [buffer_loads $net [location_groups $registers 24 30] BUFx16f_ASAP7_75t_L clock_leaf]
+    set leaves [buffer_loads $net [location_groups $registers 24 25] BUFx16f_ASAP7_75t_L clock_leaf]
     return [buffer_loads $net [location_groups [input_pins $leaves] 4 40] BUFx24_ASAP7_75t_L clock_split]
 }
 

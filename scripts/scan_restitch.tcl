@@ -142,59 +142,12 @@ proc chain_hold_need {} {
 set need_before [chain_hold_need]
 
 # scan units
-# A synchronizer's stages stay together in stage order, as scan_stitch.tcl keeps them, so that no chain ends
-# on a first stage.
-set units {}
-set synchronizers {}
-set synchronizer_clock {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set clock [lindex $leaf_path([dict get $leaf_of $inst]) end]
-    set name [$inst getName]
-    if {[regexp {^(.*sync[^.]*)\.stage\\?\[(\d+)\\?\]} $name -> synchronizer stage]} {
-        dict set synchronizers $synchronizer $stage $inst
-        dict set synchronizer_clock $synchronizer $clock
-        continue
-    }
-    lassign [$inst getLocation] x y
-    dict lappend units $clock [list $x $y $inst]
-}
-foreach synchronizer [dict keys $synchronizers] {
-    set stages [dict get $synchronizers $synchronizer]
-    set members [lmap stage [lsort -integer [dict keys $stages]] { dict get $stages $stage }]
-    lassign [[lindex $members 0] getLocation] x y
-    dict lappend units [dict get $synchronizer_clock $synchronizer] [list $x $y {*}$members]
-}
-foreach clock [dict keys $units] {
-    if {$clock ni {clk_core clk_cfg}} {
-        utl::error FLW 71 "flip-flops clocked from '$clock' belong to no chain"
-    }
-}
+source scripts/scan_units.tcl
+set units [scan_units]
 
 # chain members
-# Seven clk_core stripes of equal count from west to east, as at global placement, and clk_cfg on its own.
-set core_units [lsort -integer -index 0 [dict get $units clk_core]]
-set core_chains 7
-set flop_total 0
-foreach unit $core_units {
-    incr flop_total [expr {[llength $unit] - 2}]
-}
-set per_chain [expr {double($flop_total) / $core_chains}]
-set chains {}
-set stripe {}
-set filled 0
-foreach unit $core_units {
-    lappend stripe $unit
-    incr filled [expr {[llength $unit] - 2}]
-    if {$filled >= $per_chain * ([llength $chains] + 1) && [llength $chains] < $core_chains - 1} {
-        lappend chains $stripe
-        set stripe {}
-    }
-}
-lappend chains $stripe
-lappend chains [dict get $units clk_cfg]
+# The stripes of global placement, and clk_cfg on its own.
+set chains [chain_members $units]
 
 # chain order
 # The flip-flops of one leaf follow each other, so that their hops share the whole clock path. The leaves
@@ -316,7 +269,7 @@ foreach chain_units $chains {
     [$port_buffer findITerm A] connect $previous
 
     # chain list
-    set clock [expr {$chain < $core_chains ? "clk_core" : "clk_cfg"}]
+    set clock [expr {$chain < [llength $chains] - 1 ? "clk_core" : "clk_cfg"}]
     set inverted [expr {[llength $flops] % 2}]
     puts $chain_file "chain $chain clock $clock length [llength $flops] inverted $inverted scan_in scan_in\[$chain\] scan_out scan_out\[$chain\]"
     foreach flop $flops {

@@ -1,71 +1,12 @@
 set block [ord::get_db_block]
 
-# Walks back from a clock pin through clock gates and buffers to the clock port.
-proc clock_port {net} {
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set next NULL
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                continue
-            }
-            foreach input [[$iterm getInst] getITerms] {
-                if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
-                    set next [$input getNet]
-                }
-            }
-        }
-        set net $next
-    }
-    return ""
-}
+source scripts/scan_units.tcl
 
-# scan units
-# A synchronizer's stages stay together in stage order, so that no stage but the last feeds anything but the next
-# stage and no chain ends on a first stage.
-set units {}
-set synchronizers {}
-set synchronizer_clock {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set clock [clock_port [[$inst findITerm CLK] getNet]]
-    set name [$inst getName]
-    if {[regexp {^(.*sync[^.]*)\.stage\\?\[(\d+)\\?\]} $name -> synchronizer stage]} {
-        dict set synchronizers $synchronizer $stage $inst
-        dict set synchronizer_clock $synchronizer $clock
-        continue
-    }
-    lassign [$inst getLocation] x y
-    dict lappend units $clock [list $x $y $inst]
-}
-foreach synchronizer [dict keys $synchronizers] {
-    set stages [dict get $synchronizers $synchronizer]
-    set members [lmap stage [lsort -integer [dict keys $stages]] { dict get $stages $stage }]
-    lassign [[lindex $members 0] getLocation] x y
-    dict lappend units [dict get $synchronizer_clock $synchronizer] [list $x $y {*}$members]
-}
-foreach clock [dict keys $units] {
-    if {$clock ni {clk_core clk_cfg}} {
-        utl::error FLW 30 "flip-flops clocked from '$clock' belong to no chain"
-    }
-}
+set units [scan_units]
 
 # chain order
-# clk_core flip-flops are cut into seven stripes of equal count from west to east, and clk_cfg flip-flops form
-# the eighth chain. Each chain climbs the west half of its stripe and returns down the east half, so both its ends
-# lie near the scan pins on the south edge.
-proc flop_count {units} {
-    set count 0
-    foreach unit $units {
-        incr count [expr {[llength $unit] - 2}]
-    }
-    return $count
-}
-
+# Each chain climbs the west half of its stripe and returns down the east half, so both its ends lie near the
+# scan pins on the south edge.
 proc u_shaped {units} {
     set by_x [lsort -integer -index 0 $units]
     set half [expr {[llength $by_x] / 2}]
@@ -74,22 +15,7 @@ proc u_shaped {units} {
     return [concat $west $east]
 }
 
-set core_units [lsort -integer -index 0 [dict get $units clk_core]]
-set core_chains 7
-set per_chain [expr {double([flop_count $core_units]) / $core_chains}]
-set chains {}
-set stripe {}
-set filled 0
-foreach unit $core_units {
-    lappend stripe $unit
-    incr filled [expr {[llength $unit] - 2}]
-    if {$filled >= $per_chain * ([llength $chains] + 1) && [llength $chains] < $core_chains - 1} {
-        lappend chains [u_shaped $stripe]
-        set stripe {}
-    }
-}
-lappend chains [u_shaped $stripe]
-lappend chains [u_shaped [dict get $units clk_cfg]]
+set chains [lmap members [chain_members $units] { u_shaped $members }]
 
 # stitching
 # The scan flip-flops have only QN, so every stage inverts the shifted data, and a chain of odd length delivers it
@@ -127,7 +53,7 @@ foreach units_in_chain $chains {
         odb::dbNet_destroy $tie_input
     }
 
-    set clock [expr {$chain < $core_chains ? "clk_core" : "clk_cfg"}]
+    set clock [expr {$chain < [llength $chains] - 1 ? "clk_core" : "clk_cfg"}]
     set inverted [expr {[llength $flops] % 2}]
     puts $chain_file "chain $chain clock $clock length [llength $flops] inverted $inverted scan_in scan_in\[$chain\] scan_out scan_out\[$chain\]"
     foreach flop $flops {

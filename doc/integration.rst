@@ -22,7 +22,7 @@ All views are built from a clean checkout by the Makefile, and all are on the re
    * - netlist
      - the final Verilog netlist, scan inserted
    * - SPEF
-     - parasitics of the final layout at the slow and fast RC corners
+     - parasitics of the final layout, from the platform's extraction rules, which hold one RC corner
    * - SDC
      - constraints of the modes ``func`` and ``shift``
    * - set-up script

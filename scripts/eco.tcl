@@ -11,6 +11,44 @@ source $rc_settings
 set_dont_use $dont_use_cells
 file mkdir $report_dir
 
+# ECO detailed route
+# The router can stop with DRT-1231, a pin without an access point, on a net that the round did not touch
+# (r13: the SE pin of a flip-flop beside new cells). The nets of such pins lose their wires too, and the
+# route runs again, at most three times.
+proc eco_detailed_route {round} {
+    global report_dir
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report_dir/eco_drc$round.rpt -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {![llength $pins]} {
+            error $message
+        }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst_name [string range $pin 0 [expr {$slash - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                utl::error FLW 51 "DRT-1231 names $pin, which is not in the database"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: round $round, attempt $attempt, no access point on $pin, [$net getName] routed again"
+        }
+    }
+    utl::error FLW 52 "detailed route of round $round stopped on pins without access points three times"
+}
+
 # extracted parasitics
 # A SPEF from sign-off's last run replaces the routing stage's own extraction when ECO_SPEF names it.
 set spef build/sf_slice/routed.spef
@@ -334,7 +372,7 @@ for {set round 1} {1} {incr round} {
     }
     puts "eco: round $round, [dict size $touched] nets routed again"
     global_route -end_incremental -congestion_report_file $report_dir/congestion_eco$round.rpt
-    detailed_route -output_drc $report_dir/eco_drc$round.rpt -verbose 1
+    eco_detailed_route $round
     puts "eco detailed route: round $round, [detailed_route_num_drvs] violations"
     if {![design_is_routed]} {
         utl::error FLW 50 "the design has unrouted nets after round $round of the ECO"

@@ -13,40 +13,55 @@ file mkdir $report_dir
 
 # ECO detailed route
 # The router can stop with DRT-1231, a pin without an access point, on a net that the round did not touch
-# (r13: the SE pin of a flip-flop beside new cells). The nets of such pins lose their wires too, and the
-# route runs again, at most three times.
-proc eco_detailed_route {round} {
-    global report_dir
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report_dir/eco_drc$round.rpt -verbose 1} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {![llength $pins]} {
-            error $message
-        }
-        foreach {line pin} $pins {
-            set slash [string last / $pin]
-            set inst_name [string range $pin 0 [expr {$slash - 1}]]
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} $inst_name]]
-            }
-            if {$inst eq "NULL"} {
-                utl::error FLW 51 "DRT-1231 names $pin, which is not in the database"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            puts "eco: round $round, attempt $attempt, no access point on $pin, [$net getName] routed again"
-        }
+# (r13: the SE pin of a flip-flop on an untouched scan_en leaf). Routing again in the same session left 541
+# violations that no iteration removed, so the ECO starts again in a new session, in which the nets of such
+# pins lose their wires with the round's own. It starts again at most twice.
+set access_file build/sf_slice/eco_access_nets.txt
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+if {$attempt == 1} {
+    file delete $access_file
+}
+set access_nets {}
+if {[file exists $access_file]} {
+    set channel [open $access_file]
+    foreach line [split [string trim [read $channel]] \n] {
+        dict lappend access_nets [lindex $line 0] [lindex $line 1]
     }
-    utl::error FLW 52 "detailed route of round $round stopped on pins without access points three times"
+    close $channel
+}
+
+proc eco_detailed_route {round} {
+    global report_dir access_file attempt
+    set block [ord::get_db_block]
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/eco_drc$round.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins] || $attempt >= 3} {
+        error $message
+    }
+    set channel [open $access_file a]
+    foreach {line pin} $pins {
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 51 "DRT-1231 names $pin, which is not in the database"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        puts $channel [list $round [$net getName]]
+        puts "eco: round $round, no access point on $pin, [$net getName] rerouted in attempt [expr {$attempt + 1}]"
+    }
+    close $channel
+    set ::env(ECO_ATTEMPT) [expr {$attempt + 1}]
+    exec openroad -no_init -exit -threads [ord::thread_count] scripts/eco.tcl >@ stdout 2>@ stderr
+    exit 0
 }
 
 # extracted parasitics
@@ -362,7 +377,7 @@ for {set round 1} {1} {incr round} {
             }
         }
     }
-    foreach name $rewired_nets {
+    foreach name [concat $rewired_nets [expr {[dict exists $access_nets $round] ? [dict get $access_nets $round] : {}}]] {
         dict set touched $name [$block findNet $name]
     }
     dict for {name net} $touched {

@@ -154,3 +154,49 @@ The plan was reviewed against the requirements before design work started. The r
      - ``resets``, ``reset_cfg_xfer``
 
 The plan carried the fixes of R1 to R15 when the design started. R16 to R20 were found in a later reading of the plan, and their fixes are in the interface specification (R16 to R19) and in the clock tree plan of the specification (R20). R21 was found by the testbench and R22 by the message model, and their fixes are in the interface specification. R23 to R28 come from a review of the implementation's changes to the plan, made on the documents alone; R28 held. The last column names testbench runs as ``design.json`` lists them, the models with the switch that turns a rule off, and the project's scripts. Checks marked planned, being written or not yet run have not been run on this design.
+
+Closure review
+--------------
+
+A review of runs r07 to r11 found eight weaknesses in the closure of the block. Each is fixed at the stage that causes it, or listed with its reason. The run that shows each fix is named, with its record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 40 25
+
+   * - id
+     - finding
+     - cause and fix
+     - run
+   * - C1
+     - The clock slew limit was met only by the ECO, which cut 11 leaves into 34 twins and upsized two split buffers (r08, 13 tree nets over the ECO's 50 ps target, up to 87.7 ps).
+     - Routed leaves of 25 to 35 flip-flops read up to 2.3 times their estimate, and every leaf of fewer than 25 read 40 ps or less. Leaves now take at most 24 flip-flops within 25 um, each level is sized to a target that leaves room for what routing added to it in r08, and clock gates whose splits spread wider than 50 um are cloned. In r14 every tree pin of the routed database meets 60 ps at SS before the ECO (worst 52.5 ps), and the ECO splits the two leaves over its own 50 ps target. Both are leaves of 19 flip-flops that BUFx24 could not bring under the 28 ps leaf target on the estimate.
+     - r13, r14
+   * - C2
+     - A net of the ``scan_en`` tree read 0.593 ns routed after ``repair_design`` had added wire buffers to a root that drove 25 middle buffers across the die (r08).
+     - The tree stage builds branch levels in threes above the middles and repeaters from the port, and sizes the tree to 150 ps with its case analysis lifted. The tree reads 111 ps at the tree stage, and no ``scan_en`` net is over the limit when routed.
+     - r13, r14
+   * - C3
+     - Global route dropped the trunk's rule from five nets (GRT-0273) after 250 extra iterations, which took about 27 minutes of the route stage.
+     - The trunk's pins stood under M6 strap pairs and in M7 strap columns, where the router read the rule's double spacing on M7 as about 200 tracks of demand. Trunk cells now stand in the gaps between the pairs and clear of the columns, the middle drivers 4 um apart, the trunk row at least 4 um below the macro row, and M5 is open to the trunk's vertical runs. Global route keeps the rule on every trunk net with no overflow after one extra iteration, and the route stage takes 3,000 s against 5,021 s in r08. The trunk's tracks are not reserved ahead of signal routing, because global route kept the rule without it.
+     - r13, r14
+   * - C4
+     - The tree stage of r07 added 5,289 hold buffers, about 11% of the standard cells.
+     - Counted by path class in r11's final database (``scripts/hold_classes.tcl``): 2,778 on scan inputs between leaves, 2,507 functional, 603 at ports and none on scan inputs within a leaf, 5,888 in all and 429.2 um2. The chains are restitched after the tree (``scripts/scan_restitch.tcl``) so that the flip-flops of a leaf follow each other and the hops between leaves need the least hold delay, with the stripes, lengths, ``clk_cfg`` chain and synchronizer order kept. In r14 the final database holds 2,996 hold buffers (112 on scan inputs between leaves), 218.4 um2, and equivalence, the scan shift and gate-level simulation pass.
+     - r14
+   * - C5
+     - The routed database of r08 read -19.0 ps of setup at SS, which the ECO repaired. The ECO's log gave 0.0 ps where sign-off gave +24.9 ps.
+     - Seven of r08's ten worst routed paths start at ``u_bank1.victim_valid``, an SDFHx1 on a 77 um net, and the worst runs over long nets behind x2 drivers. Each lost 6.5 to 36 ps between the global-route estimate and extraction, because the extracted capacitance of such nets is 14 to 33% above the estimate. Global route now repairs setup to 20 ps over the limit. The routed database of r14 reads -13.3 ps at the ECO's extraction, so the class is reduced and not removed, and the ECO still repairs it. The ECO's 0.0 ps was a figure clipped at zero: its timer read +14.7 ps on r11 against sign-off's +24.9 ps, with the same derates and corners, because the flow's extraction gives 5.7% more capacitance than sign-off's. The flow repairs on its own, more pessimistic figure, and sign-off's figure is the one of record. The ECO's log now gives signed slacks.
+     - r08, r11, r13, r14
+   * - C6
+     - Sign-off counts 11 exceptions over 1,156 of 37,288 timed endpoints, which the documents did not account for.
+     - The constraints section of the specification gives each exception with the endpoints that it covers (586 in ``func`` and 570 in ``shift``). The false paths from ``slice_id`` and on the scan ports rest on testbench assertions at every edge.
+     - r11
+   * - C7
+     - Two of the 20 control-logic mutants survive, and one of the 30 of the whole design.
+     - All three change no output, as the bench's notes show. The stronger form of the third (every rejected arrival held behind a busy set) is caught by a new part of ``same_set``.
+     - bench
+   * - C8
+     - The tree, routing, ECO and finishing scripts repeated their library, corner, filler, antenna and extraction code.
+     - ``scripts/libraries.tcl`` holds it, and ``scripts/scan_units.tcl`` the scan units and stripes that the stitch, the restitch and the floorplan check share. ``duplicates`` lists no pair among the stage scripts. The one pair that it still lists is the command-line boilerplate of two check scripts (``reset_xcheck.py`` and ``scan_shift.py``).
+     - r14

@@ -126,3 +126,33 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - 0 (ECO rounds and sign-off)
      - 7,455.3 (sign-off, standard cells)
      - 48,221 standard cells, 3,944 taps, 8 SRAMs
+   * - `r12 <r12_locked_outline.rst>`_
+     - 531cce2, clean checkout
+     - whole sign-off run (``make signoff``), SIGNOFF PASS
+     - -19.2 routed, +24.8 at sign-off
+     - 0 at sign-off
+     - -4.9 routed, +4.4 at sign-off
+     - none
+     - 0 (route and ECO)
+     - 7,455.4 (sign-off, standard cells)
+     - 48,285 standard cells placed
+   * - `r13 <r13_tree_at_its_stage.rst>`_
+     - 5bbc7c8 from r11's placed database, ECO of b9989ae
+     - tree to sign-off in a scratch folder
+     - -21.8 routed, +22.6 at sign-off
+     - 0 at sign-off
+     - -5.7 routed, +4.5 at sign-off
+     - none (1 to 3 extra iterations, rule kept)
+     - 541 after the ECO
+     - 7,262.6 (sign-off, standard cells)
+     - 45,623 standard cells
+   * - `r14 <r14_closure_clean.rst>`_
+     - 721bc72, clean checkout
+     - whole sign-off run (``make signoff``), SIGNOFF PASS
+     - -13.3 routed, +14.3 at sign-off
+     - 0 at sign-off
+     - -12.7 routed, +6.3 at sign-off
+     - none (1 extra iteration, rule kept)
+     - 0 (route and ECO)
+     - 7,228.9 (sign-off, standard cells)
+     - 45,288 standard cells placed

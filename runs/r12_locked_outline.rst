@@ -9,7 +9,7 @@ Stages
 .. code-block:: text
 
    synth 139 s, floorplan 12 s, power_grid 54 s, global_place 103 s, place 101 s, cts 518 s,
-   route about 60 min to the end of its session, eco about 40 min, finish 89 s, views 38 s
+   route about 84 min to the end of its session, eco about 42 min, finish 89 s, views 38 s
 
 The routed database reads within a fraction of a picosecond of r08's (worst setup -19.2 ps against -19.0 at the ECO's extraction, 13 clock tree nets over 50 ps), and the ECO took the same decisions as in r11: eleven leaves cut into 34 twins, two split buffers upsized, ``wire1647`` of the ``scan_en`` tree cut in four, and ``u_bank1.u_e3_gate.u_icg`` left at 50.0 ps.
 

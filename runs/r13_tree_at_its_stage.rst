@@ -68,3 +68,5 @@ The database with the 541 violations was checked all the same, for the figures t
    check_slvt.tcl    10,319 of 45,623 cells SLVT (22.6%)                        pass
    hold_classes.tcl  3,390 hold buffers: 127 scan between leaves, 2,673 functional, 590 ports
    signoff run       electrical, slack, clocks, equiv, crossings, lvs, ir and power pass
+
+The whole ``signoff run`` ended in SIGNOFF FAIL on ``record`` alone, whose figures were compared with r11's ``runs/signoff.csv``. Its ``drc`` passed although the router's 541 violations stood. That check judges the command's sample of the die's windows, and whether the markers lay outside the sample was not examined. ``routing`` passed as well. The router's own count is therefore read in every run's record.

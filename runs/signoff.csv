@@ -2,16 +2,16 @@ name,figure,value
 sf_slice,bench_idle_latency_cycles,7
 sf_slice,bench_lookups_per_cycle,1
 sf_slice,bench_random_lookups_per_cycle,0.9443
-sf_slice,cell_area_um2,7455.34
+sf_slice,cell_area_um2,7228.94
 sf_slice,core_area_um2,33241.6
 sf_slice,die_area_um2,34868.2
 sf_slice,excepted_endpoints,1156
 sf_slice,exceptions,11
-sf_slice,hold_slack_ns,0.004308
+sf_slice,hold_slack_ns,0.00634
 sf_slice,max_delays_ns,1
 sf_slice,period_ns,1
-sf_slice,power_mw,58.752
-sf_slice,setup_slack_ns,0.024904
+sf_slice,power_mw,59.2534
+sf_slice,setup_slack_ns,0.014261
 sf_slice,synth_cells,40371
-sf_slice,timed_endpoints,37288
-sf_slice,wire_length_um,453308
+sf_slice,timed_endpoints,37302
+sf_slice,wire_length_um,425924

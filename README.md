@@ -40,7 +40,7 @@ Open:
 - The ECO's detailed route stops with DRT-1231 on SE pins of `u_biq` flip-flops on untouched `scan_en` leaf nets. The ECO starts again in a new session with those nets rerouted, and r14 needed two such restarts; a third would end the ECO. The cause in the router was not found (`runs/r13_tree_at_its_stage.rst`, `runs/r14_closure_clean.rst`).
 - The routed database still reads -13.3 ps of setup at the ECO's extraction, which the ECO repairs (C5). Two leaves read 50.0 and 52.5 ps routed and are split by the ECO against its own 50 ps target.
 - The trunk's tracks are not reserved ahead of signal routing; global route keeps the rule without it.
-- Hand-off: `make handoff` builds the set and its abstract check passes on r11's views, but its timing-model check fails in all ten port-group figures, because `write_timing_model` leaves out the 5% derates and keeps only the long clock-to-output arc. The platform's extraction rules hold one RC corner, so one SPEF is delivered. Neither has been run on r14's database. Release 1.0 has not been made.
+- Hand-off: `make handoff` on r14's database builds the set and its abstract check passes, but its timing-model check fails in all ten port-group figures (7.3 to 24.6 ps apart in setup, 8.7 to 181.5 ps in hold, the model optimistic), because `write_timing_model` leaves out the 5% derates and keeps only the long clock-to-output arc, so `make handoff` fails. The platform's extraction rules hold one RC corner, so one SPEF is delivered. The integration notes are not yet brought to r14, and release 1.0 has not been made.
 - The drc check judges the command's sample of windows (in r13 it passed a database with 541 router violations), and paths through the SRAMs rest on their typical-only views, as the command's report notes.
 
 `runs/signoff.csv` is the record of r14.

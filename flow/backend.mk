@@ -55,16 +55,23 @@ $(SLICE_BUILD)/final.gds: $(STAMPS)/finish
 views: $(VIEWS)/sf_slice.lef
 
 $(STAMPS)/views: $(SLICE_BUILD)/final.gds stage-inputs
-	$(call refresh_stamp,$< $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.spef scripts/views.tcl $(BACKEND_SETTINGS),)
+	$(call refresh_stamp,$< $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.spef scripts/views.tcl \
+	    scripts/timing_model.tcl $(BACKEND_SETTINGS),)
 
+# The timing model of each corner is characterized in a session of its own, the three side by side.
 $(VIEWS)/sf_slice.lef: $(STAMPS)/views
 	@mkdir -p $(VIEWS)
 	$(call run_logged,views,$(BACKEND_RUN) scripts/views.tcl)
 	@for corner in $(VIEW_CORNERS); do \
-	    echo "views: timing model $$corner"; \
-	    VIEW_CORNER=$$corner $(BACKEND_RUN) scripts/views.tcl > $(FLOW_LOGS)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(FLOW_LOGS)/views_$$corner.log; exit 1; }; \
-	done
+	    echo "views: timing model $$corner, log in $(FLOW_LOGS)/timing_model_$$corner.log"; \
+	    VIEW_CORNER=$$corner $(BACKEND_RUN) scripts/timing_model.tcl > $(FLOW_LOGS)/timing_model_$$corner.log 2>&1 & \
+	done; \
+	failed=0; \
+	for corner in $(VIEW_CORNERS); do wait -n || failed=1; done; \
+	for corner in $(VIEW_CORNERS); do \
+	    grep "^timing_model:" $(FLOW_LOGS)/timing_model_$$corner.log || tail -20 $(FLOW_LOGS)/timing_model_$$corner.log; \
+	done; \
+	if [ $$failed -ne 0 ]; then rm -f $@; exit 1; fi
 	$(PYTHON_EXE) scripts/check_upper_metal.py --gds $(VIEWS)/sf_slice.gds --lef $(VIEWS)/sf_slice.lef
 
 # clock tree figures

@@ -3,6 +3,7 @@ HANDOFF_OPENROAD := openroad -no_init -exit -threads 2
 HANDOFF_RUN := $(FLOW_ENV) $(HANDOFF_OPENROAD)
 HANDOFF_CHECKS := check-abstract check-model
 MODEL_LIB ?= $(HANDOFF)/sf_slice_SS.lib
+MODEL_EARLY_LIB ?= $(HANDOFF)/sf_slice_SS_early.lib
 MODEL_LOG ?= $(BACKEND_REPORTS)/check_model.log
 
 .PHONY: handoff check-abstract test-check-abstract check-model test-check-model
@@ -12,7 +13,8 @@ MODEL_LOG ?= $(BACKEND_REPORTS)/check_model.log
 handoff: views
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF) $(BACKEND_REPORTS) $(FLOW_LOGS)
-	cp $(VIEWS)/sf_slice.gds $(VIEWS)/sf_slice.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sf_slice_$(corner).lib) $(HANDOFF)/
+	cp $(VIEWS)/sf_slice.gds $(VIEWS)/sf_slice.v $(HANDOFF)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sf_slice_$(corner).lib $(VIEWS)/sf_slice_$(corner)_early.lib) $(HANDOFF)/
 	cp $(SLICE_BUILD)/final.spef $(HANDOFF)/sf_slice.spef
 	cp scripts/setup_platform.tcl $(HANDOFF)/
 	tclsh scripts/handoff_abstract.tcl $(VIEWS)/sf_slice.lef $(PLATFORM_BUILD)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/sf_slice.lef
@@ -63,7 +65,7 @@ test-check-abstract: $(HANDOFF)/sf_slice.lef
 check-model:
 	@mkdir -p $(BACKEND_REPORTS) $(dir $(MODEL_LOG))
 	@{ MODEL_CHECK_ROLE=flat $(HANDOFF_RUN) scripts/check_model.tcl \
-	    && MODEL_CHECK_ROLE=model MODEL_CHECK_LIB=$(MODEL_LIB) sta -no_init -exit -threads 2 scripts/check_model.tcl; \
+	    && MODEL_CHECK_ROLE=model MODEL_CHECK_LIB=$(MODEL_LIB) MODEL_CHECK_EARLY_LIB=$(MODEL_EARLY_LIB) sta -no_init -exit -threads 2 scripts/check_model.tcl; \
 	} > $(MODEL_LOG) 2>&1; status=$$?; \
 	grep "^check_model:" $(MODEL_LOG) || tail -20 $(MODEL_LOG); \
 	exit $$status

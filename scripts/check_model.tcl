@@ -99,7 +99,8 @@ close $channel
 foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib* $platform_dir/lib/NLDM/fakeram_256x128.lib] {
     read_liberty $lib
 }
-read_liberty $::env(MODEL_CHECK_LIB)
+read_liberty -max $::env(MODEL_CHECK_LIB)
+read_liberty -min $::env(MODEL_CHECK_EARLY_LIB)
 read_verilog $wrapper
 link_design sf_slice_wrapper
 

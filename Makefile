@@ -56,6 +56,7 @@ ci:
 picture-%:
 	DB=build/sf_slice/$*.odb DUMP=build/sf_slice/$*.dump openroad -no_init -exit scripts/layout_dump.tcl > build/sf_slice/logs/picture_$*.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py --dump build/sf_slice/$*.dump --png runs/$*.png
+	$(PYTHON_EXE) scripts/layout_picture.py --dump build/sf_slice/$*.dump --png runs/$*_small.png --width 600
 
 # sign-off
 # Builds every stage from the committed files, then runs the project's own checks on the final database and

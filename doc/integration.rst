@@ -1,34 +1,47 @@
 Integration of sf_slice
 =======================
 
-``sf_slice`` is one snoop filter slice of the coherent fabric. Eight instances are placed, one beside each home node, and each one serves the lines that the address interleave gives its home node. The block is hardened flat on ASAP7 with the reduced seven-layer stack (M1 to M7) and contains eight ``fakeram_256x128`` macros. Its ports, formats, registers and the rules for its environment are given in the interface specification, and its implementation in the specification of sf_slice.
+``sf_slice`` is one snoop filter slice of the coherent fabric. Eight instances are placed, one beside each home node, and each one serves the lines that the address interleave gives its home node. The block is hardened flat on ASAP7 with the reduced seven-layer stack (M1 to M7) and contains eight ``fakeram_256x128`` macros. Its ports, formats, registers and the rules for its environment are given in Interface of sf_slice, and its implementation in Specification of sf_slice.
+
+The delivered database is that of run r14, which ended in SIGNOFF PASS from a clean checkout of commit 721bc72. Its worst setup slack is +14.3 ps (``func``, SS) and its worst hold slack +6.3 ps (FF), over both modes and all three corners. The hand-off set was built from that database by ``make handoff`` at commit cb645d7, which adds the timing models. Every figure in these notes is of r14 unless another run is named.
 
 Delivered views
 ---------------
 
-All views are built from a clean checkout by the Makefile, and all are on the reduced stack. None has a shape on M8, M9, V7 or V8.
+``make handoff`` builds the set in ``build/handoff``. It first builds the views of the final database (GDS, abstract and the timing models of the three corners), copies them with the netlist, the SPEF and the set-up script, and writes the SDC of each mode. It then checks the abstract and the timing model against the database, writes the manifest, and fails when either check fails. All views are on the reduced stack, and in r14 ``scripts/check_upper_metal.py`` found no shape on M8, M9, V7 or V8 in the GDS or the abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
    * - GDS
-     - the final layout, macros included
+     - ``sf_slice.gds``
+     - the final layout. The kit has no layout of ``fakeram_256x128``, so its eight instances are empty black-box cells.
    * - LEF abstract
-     - outline, signal and supply pins, and obstructions, all on M1 to M7
+     - ``sf_slice.lef``
+     - outline of 227.718 x 153.12 um, the 354 signal pins as placed, VDD and VSS on 36 M7 straps each, and obstructions on M1 to M7 from the south edge up to 152.19 um
    * - Liberty
-     - a timing model for each corner (SS 0.63 V 100 C, FF, TT), with ``clk_core`` insertion delay included
+     - ``sf_slice_SS.lib``, ``sf_slice_SS_early.lib`` and the same pair for TT and FF
+     - timing models of ``func`` mode, late and early, described in `Timing models`_
    * - netlist
+     - ``sf_slice.v``
      - the final Verilog netlist, scan inserted
    * - SPEF
-     - parasitics of the final layout, from the platform's extraction rules, which hold one RC corner
+     - ``sf_slice.spef``
+     - parasitics of the final layout. The platform's extraction rules hold one RC corner, so one SPEF serves all three corners.
    * - SDC
-     - constraints of the modes ``func`` and ``shift``
+     - ``sf_slice_func.sdc``, ``sf_slice_shift.sdc``
+     - the constraints of each mode as OpenSTA writes them after reading ``constraints/sf_slice.sdc`` at SS. Each port budget is tied to the clock pin of its reference register (``u_bank0.e6_pres_hi[100]$_SDFF_PN0_`` for ``clk_core``, ``u_cfg_port.cfg_rdata[0]$_SDFF_PN0_`` for ``clk_cfg``).
    * - set-up script
-     - ``scripts/setup_platform.tcl``, which builds the seven-layer platform
+     - ``setup_platform.tcl``
+     - the repository's ``scripts/setup_platform.tcl``, which builds the seven-layer platform
+   * - manifest
+     - ``MANIFEST``
+     - the commit, whether the tree was clean, the results of the two checks, and the SHA-256 of every other file
 
-The SRAM macro has a typical-only Liberty view, so the timing of macro paths in the delivered Liberty models is an estimate at the SS and FF corners.
+The r14 manifest records commit cb645d7 with a clean tree. The abstract check (``scripts/check_abstract.tcl``) passed with the outline, the 354 signal pins (105 on the south edge on M5, 117 on the west edge on M4, 132 on the east edge on M4), both supplies on their 36 M7 straps and the obstructions on M1 to M7 as in the database. The model check passed as given in `Timing models`_.
 
 Platform set-up
 ---------------
@@ -39,111 +52,494 @@ The set-up script builds the seven-layer platform from the installed kit. It cop
 
 Both options have these values by default. The script prints the routing layers of the result and the layers that it deleted. The chip's own floorplan and extraction should use a platform built by the same script, so that the abstract, the parasitics and the layer map agree. The kit's DRC and LVS decks apply unchanged.
 
+Ports
+-----
+
+The die is 227.718 x 153.12 um (34,868 um2) and the core 223.40 x 148.80 um. The SRAMs stand along the north edge, which has no pin. Signal pins are on M4 on the west and east edges and on M5 on the south edge. Positions are pin centres in um from the lower-left corner of the die, y on the west and east edges and x on the south edge, and the abstract holds the exact shapes.
+
+Budgets are the SDC's maximum input and output delays, counted from the mean arrival of the port's clock at the slice's registers, and every minimum delay is 0. The block's SDC drives every input with ``BUFx4_ASAP7_75t_L`` and loads every port with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - edge and layer
+     - position (um)
+     - clock
+     - budget
+   * - ``clk_core``
+     - in
+     - west, M4
+     - 66.06
+     - 1.0 GHz
+     -
+   * - ``rst_core_n``
+     - in
+     - west, M4
+     - 40.14
+     - asynchronous
+     - 1 ns from the pin, no hold check
+   * - ``hn_req_valid``, ``hn_req_data[63:0]``
+     - in
+     - west, M4
+     - 24.01 to 52.24
+     - ``clk_core``
+     - 400 ps
+   * - ``hn_req_ready``
+     - out
+     - west, M4
+     - 42.73
+     - ``clk_core``
+     - 400 ps
+   * - ``hn_rsp_valid``, ``hn_rsp_data[47:0]``
+     - out
+     - west, M4
+     - 52.62 to 57.71
+     - ``clk_core``
+     - 400 ps
+   * - ``prb_tx_valid``, ``prb_tx_data[63:0]``
+     - out
+     - east, M4
+     - 16.33 to 64.52
+     - ``clk_core``
+     - 550 ps
+   * - ``prb_tx_credit``
+     - in
+     - east, M4
+     - 35.24
+     - ``clk_core``
+     - 550 ps
+   * - ``prb_rx_valid``, ``prb_rx_data[63:0]``
+     - in
+     - east, M4
+     - 29.96 to 42.35
+     - ``clk_core``
+     - 550 ps
+   * - ``prb_rx_credit``
+     - out
+     - east, M4
+     - 51.28
+     - ``clk_core``
+     - 550 ps
+   * - ``clk_cfg``
+     - in
+     - south, M5
+     - 149.00
+     - 100 MHz
+     -
+   * - ``rst_cfg_n``
+     - in
+     - south, M5
+     - 153.23
+     - asynchronous
+     - 1 ns from the pin, no hold check
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr[15:0]``, ``cfg_wdata[31:0]``
+     - in
+     - south, M5
+     - 68.36 to 151.50
+     - ``clk_cfg``
+     - 4 ns
+   * - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - out
+     - south, M5
+     - 149.39 to 159.37
+     - ``clk_cfg``
+     - 4 ns
+   * - ``slice_id[2:0]``
+     - in
+     - south, M5
+     - 143.63 to 147.56
+     - static
+     - 1 ns from the pin, no hold check
+   * - ``scan_en``
+     - in
+     - south, M5
+     - 19.98
+     - static
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in[7:0]``
+     - in
+     - south, M5
+     - 0.78 to 1.45
+     - ``clk_core``, bit 7 on ``clk_cfg``
+     - 4 ns in ``shift``, hold only in ``func``
+   * - ``scan_out[7:0]``
+     - out
+     - south, M5
+     - 17.48 to 18.54
+     - ``clk_core``, bit 7 on ``clk_cfg``
+     - 4 ns in ``shift``, hold only in ``func``
+
+``prb_tx_data[48:33]`` are tied low, and no register reads ``cfg_wdata[31:17]``. In ``shift`` the home-node and probe ports keep their budgets against the 10 ns clock.
+
+Timing models
+-------------
+
+``scripts/timing_model.tcl`` characterizes the routed database with its SPEF at each corner, in one OpenROAD session a corner, into two Liberty libraries of ``func`` mode. ``sf_slice_<corner>.lib`` holds the late clock-to-output delays and ``sf_slice_<corner>_early.lib`` the early ones, and both hold the same setup, hold and insertion arcs. The arcs are these:
+
+- setup and hold arcs on each input whose paths end at a register, from the slack at the input with a zero budget against its clock's ideal edge, with the block's derates in and no clock uncertainty. The tables are indexed by the input's transition (5, 10, 20, 40, 80 and 160 ps) and the clock pin's transition (10, 20 and 40 ps).
+- clock-to-output arcs on each output, from the latest arrival in the late library and the earliest in the early one, without derates. The tables, with the output transition, are indexed by the clock pin's transition (10, 20 and 40 ps) and the output load (1, 2.5, 5, 10, 20 and 40 fF).
+- ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core`` and ``clk_cfg``, the earliest and latest arrival at the registers' clock pins without derates, indexed by the clock pin's transition.
+
+Checks are not derated at the chip level, so the setup and hold arcs carry the block's derates (5% early and late, 10% on the SRAM's cell delays). Delays are derated at the chip level, so the clock-to-output and insertion arcs leave the block's derates out and take the chip's own OCV. The SDC's driving cell is left out of the models, and each input's capacitance is that of its own net and pins (at SS 0.68 to 2.23 fF on the data inputs that are read, 2.82 fF on ``clk_core`` and 2.50 fF on ``clk_cfg``). The clock transition is characterized from 10 to 40 ps, and a clock outside that range is timed by extrapolation.
+
+OpenSTA keeps only one of two like arcs between the same pins, so the late library must be read for max and the early one for min::
+
+   read_liberty -max sf_slice_SS.lib
+   read_liberty -min sf_slice_SS_early.lib
+
+In a session with several corners each pair is read as ``read_liberty -corner X -max`` and ``read_liberty -corner X -min``.
+
+The following ports have no arcs:
+
+- ``rst_core_n``, ``rst_cfg_n`` and ``slice_id[2:0]``, whose paths ``constraints/sf_slice.sdc`` bounds with ``set_max_delay`` of 1 ns from the pin and no hold check
+- ``scan_en``, which is held at 0 in ``func``
+- ``cfg_wdata[31:17]``, which no register reads
+- ``prb_tx_data[48:33]``, which are tied low
+
+``scan_in[7:0]`` has hold arcs only, because setup from it is not checked in ``func``. For the same reason the clock-to-output arcs of ``scan_out[7:0]`` serve hold only. The models hold no ``shift`` timing, which at the chip level needs the netlist, the SPEF and ``sf_slice_shift.sdc``.
+
+The table below gives the models' figures for each port group, read at a 20 ps input transition, a 20 ps clock transition and a 5 fF load. These are the third point of the first index and the second point of the second index in the constraint tables, and the second point of the first index and the third point of the second index in the delay tables. Each figure is the worst of rise and fall and of the group's pins. Setup and hold are the largest requirement of the group's inputs, relative to the rising edge at the model's clock pin. A negative setup requirement means that data may arrive after that edge, because the slice's registers are clocked one insertion delay later. The clock-to-output figures are the latest delay of the late library and the earliest of the early one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``hn_req_valid``, ``hn_req_data``
+     - setup
+     - -29.8
+     - -45.5
+     - -55.9
+   * -
+     - hold
+     - 174.1
+     - 141.1
+     - 128.0
+   * - ``hn_req_ready``
+     - clock to output, latest
+     - 488.5
+     - 364.9
+     - 296.5
+   * -
+     - clock to output, earliest
+     - 461.6
+     - 347.9
+     - 283.0
+   * - ``hn_rsp_valid``, ``hn_rsp_data``
+     - clock to output, latest
+     - 626.9
+     - 459.1
+     - 365.2
+   * -
+     - clock to output, earliest
+     - 367.7
+     - 277.4
+     - 226.7
+   * - ``prb_tx_credit``
+     - setup
+     - -76.1
+     - -73.8
+     - -73.8
+   * -
+     - hold
+     - 155.5
+     - 128.4
+     - 119.4
+   * - ``prb_tx_valid``, ``prb_tx_data``
+     - clock to output, latest
+     - 421.7
+     - 308.1
+     - 245.4
+   * -
+     - clock to output, earliest
+     - 320.3
+     - 245.2
+     - 203.4
+   * - ``prb_rx_valid``, ``prb_rx_data``
+     - setup
+     - 81.0
+     - 41.5
+     - 14.0
+   * -
+     - hold
+     - 146.5
+     - 124.9
+     - 119.3
+   * - ``prb_rx_credit``
+     - clock to output, latest
+     - 438.7
+     - 319.8
+     - 252.5
+   * -
+     - clock to output, earliest
+     - 418.4
+     - 308.3
+     - 244.2
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - setup
+     - 109.0
+     - 72.4
+     - 55.1
+   * -
+     - hold
+     - 25.9
+     - 23.7
+     - 24.6
+   * - ``cfg_ack``, ``cfg_rdata``
+     - clock to output, latest
+     - 232.7
+     - 163.3
+     - 124.4
+   * -
+     - clock to output, earliest
+     - 172.6
+     - 123.0
+     - 93.6
+   * - ``scan_in``
+     - hold
+     - 194.1
+     - 150.5
+     - 131.0
+   * - ``scan_out``
+     - clock to output, latest
+     - 536.1
+     - 394.3
+     - 314.6
+   * -
+     - clock to output, earliest (``scan_out[7]``, ``clk_cfg``)
+     - 257.4
+     - 186.6
+     - 145.6
+
+``make handoff`` checks the SS models with ``scripts/check_model.tcl``. One session times the flat final database with its SPEF and the block's SDC at SS in ``func`` and records the worst setup and hold slack of each port group. A second session times a wrapper around one instance of the models with the same SDC. Each port delay is moved there by the difference between the budget's reference register in the flat timing and the model's clock pin, so that the registers outside the wrapper are clocked as in the flat timing. The check passes when every group is within 2 ps of the flat figure. In r14 the largest difference is 1.13 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - setup, flat (ps)
+     - setup, model (ps)
+     - hold, flat (ps)
+     - hold, model (ps)
+   * - ``hn_req_``
+     - 306.73
+     - 306.70
+     - 37.48
+     - 37.83
+   * - ``hn_rsp_``
+     - 161.40
+     - 161.37
+     - 127.85
+     - 128.98
+   * - ``prb_tx_``
+     - 226.87
+     - 226.84
+     - 57.26
+     - 57.60
+   * - ``prb_rx_``
+     - 75.47
+     - 76.53
+     - 65.34
+     - 65.66
+   * - ``cfg_``
+     - 5755.98
+     - 5756.97
+     - 49.26
+     - 49.64
+
+The TT and FF models are built in the same way but are not compared with the flat timing.
+
 Clocks
 ------
 
-``clk_core`` (1.0 GHz) is the fabric clock. The home node and the probe network launch from the same fabric spine as the slice, and the port budgets (400 ps on ``hn_*``, 550 ps on ``prb_*``) count from the mean clock arrival at the slice's registers. The spine must therefore deliver the clocks of the home node's and the network's port registers balanced to the slice's insertion delay.
+``clk_core`` (1.0 GHz) is the fabric clock, and its pin is on the west edge on M4 at y = 66.06 um. The home node and the probe network launch from the same fabric spine as the slice, and the port budgets (400 ps on ``hn_*``, 550 ps on ``prb_*``) count from the mean clock arrival at the slice's registers. The spine must therefore clock the port registers of the home node and the network at the time of the slice's clock pin plus that mean arrival (250.0 ps at SS). A port register of the slice that is clocked earlier or later than the mean spends the difference from its budget, and the slice's own timing already covers it.
 
-.. list-table::
+.. list-table:: ``clk_core`` in r14
+   :header-rows: 1
+
+   * - figure (ps)
+     - limit
+     - SS
+     - TT
+     - FF
+   * - insertion delay, earliest to latest sink
+     - at most 350
+     - 247.0 to 313.7
+     - 191.6 to 248.8
+     - 160.2 to 215.9
+   * - insertion delay at the macro clock pins
+     -
+     - 258.1 to 267.5
+     - 201.1 to 209.5
+     - 168.3 to 179.1
+   * - skew, macro clock pins included
+     - at most 80
+     - 66.7
+     - 57.2
+     - 55.7
+   * - worst clock slew over the tree pins of both clocks
+     - at most 60
+     - 46.8
+     - 43.8
+     - 43.6
+   * - mean arrival at the registers
+     -
+     - 250.0
+     - 195.7
+     - 167.0
+   * - largest distance of a port register from the mean
+     - at most 50
+     - 17.1
+     - 14.2
+     - 14.5
+   * - model, ``min_clock_tree_path`` to ``max_clock_tree_path`` at a 20 ps clock transition
+     -
+     - 211.2 to 284.5
+     - 165.5 to 228.3
+     - 140.5 to 200.0
+
+The insertion, skew and slew rows are from ``scripts/clock_report.tcl`` on the final database and SPEF, and both modes give the same figures. Each sink's latency there is its late rising arrival with the block's 5% derate and the SDC's driving cell in, over 8,598 sinks (8,590 flip-flops and the 8 macro clock pins). The mean arrival and the port registers' distance from it are from the clocks check of the sign-off command in ``func``. That mean is taken over the registers without the macros, each at the midpoint of its early and late arrival with derates and the driving cell in. The model row is the rising-edge value of the models' insertion arcs, without derates or driver, which is the figure that the chip's tools read.
+
+``clk_cfg`` (100 MHz) is asynchronous to ``clk_core`` and has no latency requirement beyond its 4 ns port budget. Its pin is on the south edge on M5 at x = 149.00 um, and it clocks 72 flip-flops.
+
+.. list-table:: ``clk_cfg`` in r14
+   :header-rows: 1
+
+   * - figure (ps)
+     - limit
+     - SS
+     - TT
+     - FF
+   * - model, ``min_clock_tree_path`` to ``max_clock_tree_path`` at a 20 ps clock transition
+     -
+     - 40.6 to 89.4
+     - 31.6 to 67.3
+     - 26.0 to 54.5
+   * - spread of the two arcs
+     -
+     - 48.8
+     - 35.7
+     - 28.6
+   * - mean arrival at the registers
+     -
+     - 94.5
+     - 69.1
+     - 54.6
+   * - largest distance of a port register from the mean
+     - at most 500
+     - 39.2
+     - 28.8
+     - 23.0
+
+The clock report measures the slew of the 92 ``clk_cfg`` tree pins but not the insertion or skew of ``clk_cfg``. The spread of the two model arcs, from the earliest early arrival to the latest late one, is an upper bound on its skew without derates.
+
+Both clocks must run whenever their reset is asserted, because the resets are applied synchronously.
+
+Power
+-----
+
+Power enters at bump sites on the package's 40 um grid, at (20 + 40i, 20 + 40j) um from the lower-left corner of the die, VDD where i + j is even and VSS where it is odd. The die holds six site columns and four site rows, 24 sites with 12 for each net. Each site column carries six VDD straps on M7 to the west of the sites' x position and six VSS straps to the east, 0.544 um wide at a pitch of 0.768 um and running from y = 3.23 to 152.05 um. These are the abstract's supply pins, 36 on each net. A site feeds each of the six straps of its net at the site's height, and each of these is a feed point of the IR analysis, 72 on each net (the ``[power]`` table of ``signoff/sf_slice.toml``). The package's bump map must place the same net on each site.
+
+The IR analysis of the sign-off command is static, at TT and 0.70 V, with the power of the workload below and ideal supplies at the feed points. The drop is therefore measured from the feed points down, and any drop in the bumps, the package and the chip's grid above them adds to it. The chip's limit of 3% (21 mV) on each net is divided between the levels as follows.
+
+.. list-table:: Static IR drop and power in r14
    :header-rows: 1
 
    * - figure
      - limit
      - measured
-   * - ``clk_core`` insertion delay, mean at the registers, SS
-     - at most 350 ps
-     - open
-   * - ``clk_core`` insertion delay, mean at the registers, FF
-     - at most 350 ps
-     - open
-   * - ``clk_core`` skew, macro clock pins included
-     - at most 80 ps
-     - open
+   * - static IR drop, VDD
+     - 21 mV
+     - 11.4 mV (1.62%), at (183.60, 133.11) um, 54% of the limit
+   * - static IR drop, VSS
+     - 21 mV
+     - 9.7 mV (1.39%), at (94.26, 95.58) um, 46% of the limit
+   * - left for the levels above the feed points
+     -
+     - 9.6 mV on VDD, 11.3 mV on VSS
+   * - power at the workload, TT
+     -
+     - 59.3 mW
+   * - of which the eight SRAMs
+     -
+     - 42.8 mW
+   * - of which the standard cells
+     -
+     - 16.4 mW, 4.7 mW of it in the clock network
 
-``clk_cfg`` (100 MHz) is asynchronous to ``clk_core`` and has no latency requirement beyond its 4 ns port budget. Both clocks must run whenever their reset is asserted, because the resets are applied synchronously.
+The power is that of the sign-off command's power check at TT in ``func``, from the activity of the testbench's sustained workload (test ``workload``, seed 3) with ``clk_core`` at 1 ns and every one of the 164,139 pins annotated. The activity comes from a run without cell delays, so glitch power is left out. The SRAMs' 42.8 mW are the 22.8 mW of their Liberty view and the 2.5 mW for each macro (20 mW for the eight) that Specification of sf_slice, section Power grid, takes for IR analysis.
 
 Reset sequencing
 ----------------
 
-``rst_core_n`` belongs to the coherent fabric. It must be asserted together with the resets of the home node, the probe network and every agent's coherent cache, and held for at least 8 ``clk_core`` cycles. After it is released, the slice initializes its arrays and raises ``hn_req_ready`` 256 to 270 cycles later. It then pulses ``prb_rx_credit`` eight times, and the network may return probe credits only after the first of these pulses.
+Both resets are asynchronous at the pins, synchronized in their own domain and applied synchronously. They may be asserted in any order and at any time.
 
-``rst_cfg_n`` clears only the register port side and must be held for at least 4 ``clk_cfg`` cycles. The two resets may be asserted in any order and at any time. A register access made during a core reset is performed after initialization. One in flight when the core reset starts may instead have been performed just before it, and a write is then cleared by the reset, so a write racing a core reset must be repeated. The read data survives a core reset, so a read cut short by the reset returns the value read.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - alone, it
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - clears the pipelines, the bank queues, the back-invalidation queue, the credits and the registers, and then writes invalid entries into the arrays in 256 cycles
+   * - ``rst_cfg_n``
+     - 4 ``clk_cfg`` cycles
+     - clears only the register port side of the handshake and holds ``cfg_ack`` low. The registers, which live in the ``clk_core`` domain, keep their values.
+
+``rst_core_n`` belongs to the coherent fabric. It must be asserted together with the resets of the home node, the probe network and every agent's coherent cache. ``hn_req_ready`` is low from the first ``clk_core`` edge at which the synchronized reset is seen until initialization ends, 256 to 270 cycles after ``rst_core_n`` rises, and a request offered in the first cycle after that is accepted. The slice then pulses ``prb_rx_credit`` eight times, and the network may return probe credits only after the first of these pulses.
+
+A register access made during a core reset is performed after initialization. One in flight when the core reset starts may instead have been performed just before it, and a write is then cleared by the reset, so a write racing a core reset must be repeated. The read data survives a core reset, so a read cut short by the reset returns the value read. During ``rst_cfg_n`` a write in flight may or may not take effect, and the next access starts only after the core side has lowered its acknowledgment.
 
 Rules for the environment
 -------------------------
 
-The home node, the agents and the probe network must follow the rules in the sections Rules for the home node, the agents and the network, Full rate on the link and Order of the interface specification. Without them the slice can lose track of a sector, deadlock on a back-invalidation or hand out stale data. One lookup per cycle is sustained only when the probe round trip and the acknowledgment credit loop meet the full-rate condition given there. With ``BIQ_DEPTH`` at 28, the probe round trip may be at most 20 cycles and the credit loop at most 8 cycles, of which the slice takes one.
+The home node, the agents and the probe network must follow the rules in the sections Rules for the home node, the agents and the network, Full rate on the link and Order of Interface of sf_slice. Without them the slice can lose track of a sector, deadlock on a back-invalidation or hand out stale data. One lookup per cycle is sustained only when the probe round trip and the acknowledgment credit loop meet the full-rate condition given there. With ``BIQ_DEPTH`` at 28, the probe round trip may be at most 20 cycles and the credit loop at most 8 cycles, of which the slice takes one.
 
 Slice number
 ------------
 
-``slice_id[2:0]`` is a static strap. It must be tied to the slice's number in the address interleave, distinct for each of the eight instances, and must not change while ``rst_core_n`` is released. Probes carry it, and acknowledgments carrying another number are dropped and counted.
+``slice_id[2:0]`` is a static strap. It must be tied to the slice's number in the address interleave, distinct for each of the eight instances, and must never change while either clock runs, because its paths are only bounded to 1 ns from the pin and have no hold check. Probes carry it, and acknowledgments carrying another number are dropped and counted.
 
 Scan
 ----
 
-The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, built from ``SDFHx1`` flip-flops whose output inverts. A chain with an odd number of flip-flops therefore returns its input inverted. Shift runs at 100 MHz on both clocks, with ``scan_en`` high. ``scan_en`` must be held low in functional mode. During shift the SRAM enables are held low and the arrays are not written. Functional operation after scan starts with a core reset, which clears the shifted state and initializes the arrays again.
+The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which hold every one of its 8,662 flip-flops. They are ``SDFHx1`` and ``SDFHx2`` scan flip-flops, whose output inverts, so a chain with an odd number of flip-flops returns its input inverted. Shift runs at 100 MHz on both clocks, with ``scan_en`` high, and the scan ports' budgets are 4 ns in and out. In r14 the worst setup slack at a scan output in ``shift`` is 5.67 ns at SS. ``scan_en`` must be held low in functional mode. During shift the SRAM enables are held low and the arrays are not written. Functional operation after scan starts with a core reset, which clears the shifted state and initializes the arrays again.
 
-.. list-table::
+.. list-table:: Scan chains of r14
    :header-rows: 1
 
    * - chain
      - clock
      - length
-   * - 0 to 6
+     - output
+   * - 0
      - ``clk_core``
-     - 1,227 or 1,228 flip-flops each
+     - 1,228 flip-flops
+     - as shifted in
+   * - 1 to 6
+     - ``clk_core``
+     - 1,227 flip-flops each
+     - inverted
    * - 7
      - ``clk_cfg``
      - 72 flip-flops
+     - as shifted in
 
-The lengths are those of the placed netlist of run r02, where ``scripts/scan_shift.py`` shifted a pattern through every chain. They change with the netlist, and the final netlist sets them.
+The lengths are those that ``scripts/scan_shift.py`` found in the final netlist of r14 during ``make signoff``, where it shifted a pattern through every chain. They change with the netlist, and the delivered netlist sets them.
 
-Power
------
+Estimates
+---------
 
-Power enters at bump sites on the package's 40 um grid, at (20 + 40i, 20 + 40j) um from the lower-left corner of the die, VDD where i + j is even and VSS where it is odd. Each site feeds the six M7 straps of its net beside it, and each of those straps is a feed point of the IR analysis at the site's height (the ``[power]`` table of ``signoff/sf_slice.toml``). The package's bump map must place the same net on each site. The static IR drop of the slice, at most 21 mV (3% of 0.70 V) on each net, is measured from these feed points down, so any drop in the bumps and the package above them is outside it.
+The following figures are not fully measured:
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - limit
-     - measured
-   * - die size
-     - about 3:2 at 52% utilization
-     - 228.37 x 153.12 um die, 224.05 x 149.34 um core (r02), final at RTL freeze
-   * - bump sites per net
-     -
-     - 12 of 24
-   * - feed points per net
-     -
-     - 72, six per site
-   * - static IR drop, VDD
-     - at most 21 mV
-     - open
-   * - static IR drop, VSS
-     - at most 21 mV
-     - open
-   * - power at the workload's activity, TT
-     -
-     - open
-
-Open items
-----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - state
-   * - outline and pin positions
-     - measured at r02, fixed at RTL freeze
-   * - insertion delay, skew and clock slew
-     - open
-   * - scan chain lengths
-     - measured at r02, set by the final netlist
-   * - IR drop and power
-     - open, grid built and not analysed
-   * - sign-off result
-     - open
+- The kit's ``fakeram_256x128`` has only a typical Liberty view. At SS and FF the macro's delays and checks are therefore the typical ones with the SDC's 10% derate, and the timing of every path that starts or ends at a macro is an estimate, in the sign-off figures and in the timing models alike. The SRAMs' power, and with it the IR drop, rests on the same view and on the 2.5 mW taken for each macro.
+- The drc check of the sign-off command runs the platform's KLayout deck on a sample of windows. On a die of more than 36 windows of 10 um it checks 36 windows or a fifth of them, whichever is more. In r14 it checked 74 of the 368 windows and found no violation outside the 15 rules that stock blocks also break (53,655 markers in those rules are not judged). Elsewhere the layout rests on the router's own check, which ended with 0 violations in the ECO's detailed route. The sample can miss violations, and in r13 it passed a database on which the router had reported 541.
+- The eight SRAM instances have no layout, so DRC and LVS take them as their LEF pins.
+- One RC corner is extracted, and the same parasitics serve SS, TT and FF.
+- Only the SS timing models are compared with the flat timing.

@@ -183,7 +183,7 @@ mode       ``clk_core``  ``clk_cfg``  ``scan_en``
 ``shift``  10 ns         10 ns        1
 =========  ============  ===========  ===========
 
-Every flip-flop is a mux-D scan flip-flop (``SDFHx1``). Its output inverts, and a chain with an odd number of flip-flops returns its input inverted. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 hold the ``clk_core`` flip-flops and chain 7 the ``clk_cfg`` flip-flops, so no chain crosses clocks and no lock-up latch is needed. No chain ends on the first stage of a synchronizer. Flip-flops are swapped to scan cells after synthesis and stitched by location after placement. In shift mode the SRAM enables are held low by ``sf_sram`` and the clock gates are opened by their test enable.
+Every flip-flop is a mux-D scan flip-flop, swapped in as ``SDFHx1``, and timing repair may size a few up to ``SDFHx2`` (10 in r14). Its output inverts, and a chain with an odd number of flip-flops returns its input inverted. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 hold the ``clk_core`` flip-flops and chain 7 the ``clk_cfg`` flip-flops, so no chain crosses clocks and no lock-up latch is needed. No chain ends on the first stage of a synchronizer. Flip-flops are swapped to scan cells after synthesis and stitched by location after placement. In shift mode the SRAM enables are held low by ``sf_sram`` and the clock gates are opened by their test enable.
 
 Clock gating uses ``sf_clock_gate`` on every register group with a common enable: pipeline stages, queue entries, bank queues, the acknowledgment register and the registers. The enable of each gate is the group's load condition or the synchronized reset (R11). The fanout of a gate is limited by the clock slew limit at the slow corner (R15, R20), derived in `Clock tree`_.
 

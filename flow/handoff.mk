@@ -2,8 +2,9 @@ HANDOFF := build/handoff
 HANDOFF_OPENROAD := openroad -no_init -exit -threads 2
 HANDOFF_RUN := $(FLOW_ENV) $(HANDOFF_OPENROAD)
 HANDOFF_CHECKS := check-abstract check-model
-MODEL_LIB ?= $(HANDOFF)/sf_slice_SS.lib
-MODEL_EARLY_LIB ?= $(HANDOFF)/sf_slice_SS_early.lib
+MODEL_CORNERS ?= $(VIEW_CORNERS)
+MODEL_LIB ?= $(HANDOFF)/sf_slice_$${corner}.lib
+MODEL_EARLY_LIB ?= $(HANDOFF)/sf_slice_$${corner}_early.lib
 MODEL_LOG ?= $(BACKEND_REPORTS)/check_model.log
 
 .PHONY: handoff check-abstract test-check-abstract check-model test-check-model
@@ -31,7 +32,7 @@ handoff: views
 	  if [ -n "$$(git status --porcelain)" ]; then echo "tree dirty:"; git status --porcelain | sed 's/^/    /'; \
 	  else echo "tree clean"; fi; \
 	  grep -h "^check_abstract: .* agrees\|^check_abstract: [0-9]* failed" $(BACKEND_REPORTS)/check_abstract.log; \
-	  grep -h "^check_model: every\|^check_model: [0-9]* of" $(MODEL_LOG); \
+	  grep -h "^check_model: [A-Z]*: " $(MODEL_LOG); \
 	  echo; \
 	  ( cd $(HANDOFF) && sha256sum $$(ls | grep -v "^MANIFEST$$") ); \
 	} > $(HANDOFF)/MANIFEST; \
@@ -61,14 +62,19 @@ test-check-abstract: $(HANDOFF)/sf_slice.lef
 	@echo "test-check-abstract: the bad abstract failed as expected"
 
 # timing model against the flat database
-# A session of each: the flat one writes its figures and reference arrivals, and the wrapper's compares.
+# A session of each at every corner: the flat one writes its figures and reference arrivals, and the
+# wrapper's compares. Every corner runs, and the target fails if any of them does.
 check-model:
 	@mkdir -p $(BACKEND_REPORTS) $(dir $(MODEL_LOG))
-	@{ MODEL_CHECK_ROLE=flat $(HANDOFF_RUN) scripts/check_model.tcl \
-	    && MODEL_CHECK_ROLE=model MODEL_CHECK_LIB=$(MODEL_LIB) MODEL_CHECK_EARLY_LIB=$(MODEL_EARLY_LIB) sta -no_init -exit -threads 2 scripts/check_model.tcl; \
-	} > $(MODEL_LOG) 2>&1; status=$$?; \
+	@failed=0; \
+	for corner in $(MODEL_CORNERS); do \
+	    MODEL_CHECK_CORNER=$$corner MODEL_CHECK_ROLE=flat $(HANDOFF_RUN) scripts/check_model.tcl \
+	        && MODEL_CHECK_CORNER=$$corner MODEL_CHECK_ROLE=model MODEL_CHECK_LIB=$(MODEL_LIB) \
+	            MODEL_CHECK_EARLY_LIB=$(MODEL_EARLY_LIB) sta -no_init -exit -threads 2 scripts/check_model.tcl \
+	        || failed=1; \
+	done > $(MODEL_LOG) 2>&1; \
 	grep "^check_model:" $(MODEL_LOG) || tail -20 $(MODEL_LOG); \
-	exit $$status
+	exit $$failed
 
 # The model's setup of hn_req_valid is raised to 2 ns, about 2.1 ns above its own, so the group's setup
 # figure must fall far below the flat one.
@@ -76,12 +82,12 @@ test-check-model: $(HANDOFF)/sf_slice_SS.lib
 	@mkdir -p build/tests
 	sed -f tests/cases/model_slow_arc.sed $< > build/tests/model_slow_arc.lib
 	@! cmp -s $< build/tests/model_slow_arc.lib || { echo "test-check-model: the edit changed nothing"; exit 1; }
-	@if $(MAKE) --no-print-directory check-model MODEL_LIB=build/tests/model_slow_arc.lib \
+	@if $(MAKE) --no-print-directory check-model MODEL_CORNERS=SS MODEL_LIB=build/tests/model_slow_arc.lib \
 	        MODEL_LOG=build/tests/check_model.log > /dev/null 2>&1; then \
 	    cat build/tests/check_model.log; echo "test-check-model: the bad model passed"; exit 1; \
 	fi
 	@grep "FAIL" build/tests/check_model.log
-	@awk '/^check_model: FAIL hn_req_ setup:/ { found = 1; apart = $$9 - $$6 } \
+	@awk '/^check_model: FAIL SS hn_req_ setup:/ { found = 1; apart = $$10 - $$7 } \
 	    END { exit !(found && apart > 1000) }' build/tests/check_model.log \
 	    || { echo "test-check-model: hn_req_ setup did not fall by 1 ns"; exit 1; }
 	@echo "test-check-model: the bad model failed as expected"

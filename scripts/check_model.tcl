@@ -2,7 +2,8 @@ source flow/settings.tcl
 
 set groups {hn_req_ hn_rsp_ prb_tx_ prb_rx_ cfg_}
 set tolerance 2.0
-set figures $report_dir/model_check_flat.txt
+set kit_corner $::env(MODEL_CHECK_CORNER)
+set figures $report_dir/model_check_flat_$kit_corner.txt
 
 proc fail {message} {
     puts "check_model: FAIL $message"
@@ -43,7 +44,7 @@ set ::clock_tree_built 1
 # flat database
 if {$::env(MODEL_CHECK_ROLE) eq "flat"} {
     source scripts/libraries.tcl
-    read_kit_corner SS
+    read_kit_corner $kit_corner
     read_db build/sf_slice/final.odb
     read_sdc $constraints
     read_spef build/sf_slice/final.spef
@@ -66,7 +67,7 @@ if {$::env(MODEL_CHECK_ROLE) eq "flat"} {
     puts $channel [list slacks $slacks references $references]
     close $channel
     foreach group $groups {
-        puts [format "check_model: flat %-8s setup %8.2f ps, hold %8.2f ps" $group \
+        puts [format "check_model: %s flat %-8s setup %8.2f ps, hold %8.2f ps" $kit_corner $group \
             [dict get $slacks $group setup] [dict get $slacks $group hold]]
     }
     exit
@@ -87,7 +88,7 @@ foreach declaration $declarations {
     lappend names $name
     lappend connections ".$name\($name\)"
 }
-set wrapper $report_dir/model_check_wrapper.v
+set wrapper $report_dir/model_check_wrapper_$kit_corner.v
 set channel [open $wrapper w]
 puts $channel "module sf_slice_wrapper ([join $names {, }]);"
 puts $channel [join $declarations \n]
@@ -96,7 +97,7 @@ puts $channel "endmodule"
 close $channel
 
 # the driving cell's and the SRAM's libraries, which the SDC names
-foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib* $platform_dir/lib/NLDM/fakeram_256x128.lib] {
+foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${kit_corner}_nldm_*.lib* $platform_dir/lib/NLDM/fakeram_256x128.lib] {
     read_liberty $lib
 }
 read_liberty -max $::env(MODEL_CHECK_LIB)
@@ -149,7 +150,7 @@ foreach group $groups {
         set model_slack [dict get $slacks $group $check]
         set flat_slack [dict get $flat_slacks $group $check]
         set apart [expr {abs($model_slack - $flat_slack)}]
-        set comparison [format "%s %s: model %.2f ps, flat %.2f ps, %.2f ps apart" $group $check $model_slack $flat_slack $apart]
+        set comparison [format "%s %s %s: model %.2f ps, flat %.2f ps, %.2f ps apart" $kit_corner $group $check $model_slack $flat_slack $apart]
         if {$apart > $tolerance} {
             puts "check_model: FAIL $comparison"
             incr failed
@@ -159,7 +160,7 @@ foreach group $groups {
     }
 }
 if {$failed} {
-    puts "check_model: $failed of [expr {2 * [llength $groups]}] group figures more than $tolerance ps from the flat timing"
+    puts "check_model: $kit_corner: $failed of [expr {2 * [llength $groups]}] group figures more than $tolerance ps from the flat timing"
     exit 1
 }
-puts "check_model: every group within $tolerance ps of the flat timing"
+puts "check_model: $kit_corner: every group within $tolerance ps of the flat timing"

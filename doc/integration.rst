@@ -3,12 +3,12 @@ Integration of sf_slice
 
 ``sf_slice`` is one snoop filter slice of the coherent fabric. Eight instances are placed, one beside each home node, and each one serves the lines that the address interleave gives its home node. The block is hardened flat on ASAP7 with the reduced seven-layer stack (M1 to M7) and contains eight ``fakeram_256x128`` macros. Its ports, formats, registers and the rules for its environment are given in Interface of sf_slice, and its implementation in Specification of sf_slice.
 
-The delivered database is that of run r14, which ended in SIGNOFF PASS from a clean checkout of commit 721bc72. Its worst setup slack is +14.3 ps (``func``, SS) and its worst hold slack +6.3 ps (FF), over both modes and all three corners. The hand-off set was built from that database by ``make handoff`` at commit cb645d7, which adds the timing models. Every figure in these notes is of r14 unless another run is named.
+The delivered database is release 1.0, built by run r15 from a clean checkout of commit cb645d7, which ended in SIGNOFF PASS in ``make signoff`` and in ``signoff run --release``. Its worst setup slack is +14.3 ps (``func``, SS) and its worst hold slack +6.3 ps (FF), over both modes and all three corners. The run rebuilt the database of run r14 exactly, so the figures of the two runs are the same. Every figure in these notes is of r15 unless another run is named.
 
 Delivered views
 ---------------
 
-``make handoff`` builds the set in ``build/handoff``. It first builds the views of the final database (GDS, abstract and the timing models of the three corners), copies them with the netlist, the SPEF and the set-up script, and writes the SDC of each mode. It then checks the abstract and the timing model against the database, writes the manifest, and fails when either check fails. All views are on the reduced stack, and in r14 ``scripts/check_upper_metal.py`` found no shape on M8, M9, V7 or V8 in the GDS or the abstract.
+``make handoff`` builds the set in ``build/handoff``. It first builds the views of the final database (GDS, abstract and the timing models of the three corners), copies them with the netlist, the SPEF and the set-up script, and writes the SDC of each mode. It then checks the abstract and the timing model against the database, writes the manifest, and fails when either check fails. All views are on the reduced stack, and in r15 ``scripts/check_upper_metal.py`` found no shape on M8, M9, V7 or V8 in the GDS or the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ Delivered views
      - ``MANIFEST``
      - the commit, whether the tree was clean, the results of the two checks, and the SHA-256 of every other file
 
-The r14 manifest records commit cb645d7 with a clean tree. The abstract check (``scripts/check_abstract.tcl``) passed with the outline, the 354 signal pins (105 on the south edge on M5, 117 on the west edge on M4, 132 on the east edge on M4), both supplies on their 36 M7 straps and the obstructions on M1 to M7 as in the database. The model check passed as given in `Timing models`_.
+The r15 manifest records commit cb645d7 with a clean tree. The abstract check (``scripts/check_abstract.tcl``) passed with the outline, the 354 signal pins (105 on the south edge on M5, 117 on the west edge on M4, 132 on the east edge on M4), both supplies on their 36 M7 straps and the obstructions on M1 to M7 as in the database. The model check passed as given in `Timing models`_.
 
 Platform set-up
 ---------------
@@ -316,7 +316,7 @@ The table below gives the models' figures for each port group, read at a 20 ps i
      - 186.6
      - 145.6
 
-``make handoff`` checks the SS models with ``scripts/check_model.tcl``. One session times the flat final database with its SPEF and the block's SDC at SS in ``func`` and records the worst setup and hold slack of each port group. A second session times a wrapper around one instance of the models with the same SDC. Each port delay is moved there by the difference between the budget's reference register in the flat timing and the model's clock pin, so that the registers outside the wrapper are clocked as in the flat timing. The check passes when every group is within 2 ps of the flat figure. In r14 the largest difference is 1.13 ps.
+``make handoff`` checks the models of every corner with ``scripts/check_model.tcl``. At each corner one session times the flat final database with its SPEF and the block's SDC in ``func`` and records the worst setup and hold slack of each port group. A second session times a wrapper around one instance of the models with the same SDC. Each port delay is moved there by the difference between the budget's reference register in the flat timing and the model's clock pin, so that the registers outside the wrapper are clocked as in the flat timing. The check passes when every group is within 2 ps of the flat figure at every corner. In r15 the largest difference is 1.13 ps at SS, 0.71 ps at TT and 0.55 ps at FF. At cb645d7 the check compared the SS models only, and its extension to TT and FF (commit 664b9af) was run on the r15 build afterwards. The SS figures are these.
 
 .. list-table::
    :header-rows: 1
@@ -352,14 +352,13 @@ The table below gives the models' figures for each port group, read at a 20 ps i
      - 49.26
      - 49.64
 
-The TT and FF models are built in the same way but are not compared with the flat timing.
 
 Clocks
 ------
 
 ``clk_core`` (1.0 GHz) is the fabric clock, and its pin is on the west edge on M4 at y = 66.06 um. The home node and the probe network launch from the same fabric spine as the slice, and the port budgets (400 ps on ``hn_*``, 550 ps on ``prb_*``) count from the mean clock arrival at the slice's registers. The spine must therefore clock the port registers of the home node and the network at the time of the slice's clock pin plus that mean arrival (250.0 ps at SS). A port register of the slice that is clocked earlier or later than the mean spends the difference from its budget, and the slice's own timing already covers it.
 
-.. list-table:: ``clk_core`` in r14
+.. list-table:: ``clk_core`` in r15
    :header-rows: 1
 
    * - figure (ps)
@@ -407,7 +406,7 @@ The insertion, skew and slew rows are from ``scripts/clock_report.tcl`` on the f
 
 ``clk_cfg`` (100 MHz) is asynchronous to ``clk_core`` and has no latency requirement beyond its 4 ns port budget. Its pin is on the south edge on M5 at x = 149.00 um, and it clocks 72 flip-flops.
 
-.. list-table:: ``clk_cfg`` in r14
+.. list-table:: ``clk_cfg`` in r15
    :header-rows: 1
 
    * - figure (ps)
@@ -447,7 +446,7 @@ Power enters at bump sites on the package's 40 um grid, at (20 + 40i, 20 + 40j) 
 
 The IR analysis of the sign-off command is static, at TT and 0.70 V, with the power of the workload below and ideal supplies at the feed points. The drop is therefore measured from the feed points down, and any drop in the bumps, the package and the chip's grid above them adds to it. The chip's limit of 3% (21 mV) on each net is divided between the levels as follows.
 
-.. list-table:: Static IR drop and power in r14
+.. list-table:: Static IR drop and power in r15
    :header-rows: 1
 
    * - figure
@@ -509,9 +508,9 @@ Slice number
 Scan
 ----
 
-The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which hold every one of its 8,662 flip-flops. They are ``SDFHx1`` and ``SDFHx2`` scan flip-flops, whose output inverts, so a chain with an odd number of flip-flops returns its input inverted. Shift runs at 100 MHz on both clocks, with ``scan_en`` high, and the scan ports' budgets are 4 ns in and out. In r14 the worst setup slack at a scan output in ``shift`` is 5.67 ns at SS. ``scan_en`` must be held low in functional mode. During shift the SRAM enables are held low and the arrays are not written. Functional operation after scan starts with a core reset, which clears the shifted state and initializes the arrays again.
+The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which hold every one of its 8,662 flip-flops. They are ``SDFHx1`` and ``SDFHx2`` scan flip-flops, whose output inverts, so a chain with an odd number of flip-flops returns its input inverted. Shift runs at 100 MHz on both clocks, with ``scan_en`` high, and the scan ports' budgets are 4 ns in and out. In r15 the worst setup slack at a scan output in ``shift`` is 5.67 ns at SS. ``scan_en`` must be held low in functional mode. During shift the SRAM enables are held low and the arrays are not written. Functional operation after scan starts with a core reset, which clears the shifted state and initializes the arrays again.
 
-.. list-table:: Scan chains of r14
+.. list-table:: Scan chains of r15
    :header-rows: 1
 
    * - chain
@@ -531,7 +530,7 @@ The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which
      - 72 flip-flops
      - as shifted in
 
-The lengths are those that ``scripts/scan_shift.py`` found in the final netlist of r14 during ``make signoff``, where it shifted a pattern through every chain. They change with the netlist, and the delivered netlist sets them.
+The lengths are those that ``scripts/scan_shift.py`` found in the final netlist of r15 during ``make signoff``, where it shifted a pattern through every chain. They change with the netlist, and the delivered netlist sets them.
 
 Estimates
 ---------
@@ -539,7 +538,6 @@ Estimates
 The following figures are not fully measured:
 
 - The kit's ``fakeram_256x128`` has only a typical Liberty view. At SS and FF the macro's delays and checks are therefore the typical ones with the SDC's 10% derate, and the timing of every path that starts or ends at a macro is an estimate, in the sign-off figures and in the timing models alike. The SRAMs' power, and with it the IR drop, rests on the same view and on the 2.5 mW taken for each macro.
-- The drc check of the sign-off command runs the platform's KLayout deck on a sample of windows. On a die of more than 36 windows of 10 um it checks 36 windows or a fifth of them, whichever is more. In r14 it checked 74 of the 368 windows and found no violation outside the 15 rules that stock blocks also break (53,655 markers in those rules are not judged). Elsewhere the layout rests on the router's own check, which ended with 0 violations in the ECO's detailed route. The sample can miss violations, and in r13 it passed a database on which the router had reported 541.
+- The drc check of the sign-off command runs the platform's KLayout deck on a sample of windows. On a die of more than 36 windows of 10 um it checks 36 windows or a fifth of them, whichever is more. In r15 it checked 74 of the 368 windows and found no violation outside the 15 rules that stock blocks also break (53,655 markers in those rules are not judged). Elsewhere the layout rests on the router's own check, which ended with 0 violations in the ECO's detailed route. The sample can miss violations, and in r13 it passed a database on which the router had reported 541.
 - The eight SRAM instances have no layout, so DRC and LVS take them as their LEF pins.
 - One RC corner is extracted, and the same parasitics serve SS, TT and FF.
-- Only the SS timing models are compared with the flat timing.

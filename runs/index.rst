@@ -156,3 +156,13 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - 0 (route and ECO)
      - 7,228.9 (sign-off, standard cells)
      - 45,288 standard cells placed
+   * - `r15 <r15_release.rst>`_
+     - cb645d7, clean checkout, release 1.0
+     - ``make signoff``, ``make handoff``, ``signoff run --release``, SIGNOFF PASS; r14's database rebuilt exactly
+     - -13.3 routed, +14.3 at sign-off
+     - 0 at sign-off
+     - -12.7 routed, +6.3 at sign-off
+     - none (1 extra iteration, rule kept)
+     - 0 (route and ECO)
+     - 7,228.9 (sign-off, standard cells)
+     - 45,288 standard cells placed

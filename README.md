@@ -46,7 +46,7 @@ Closed: release 1.0 is signed off. `make signoff` from a clean checkout ends in 
 
 Open:
 
-- The ECO's detailed route stops with DRT-1231 on SE pins of `u_biq` flip-flops on untouched `scan_en` leaf nets. The ECO starts again in a new session with those nets rerouted, and r14 and r15 each needed two such restarts; a third would end the ECO. The cause in the router was not found (`runs/r13_tree_at_its_stage.rst`, `runs/r14_closure_clean.rst`).
+- The ECO's detailed route stops with DRT-1231 on SE pins of `u_biq` flip-flops on untouched `scan_en` leaf nets. The ECO starts again in a new session with those nets rerouted, and r14 and r15 each needed two such restarts; a third would end the ECO. The sign-off command's notes on closing (`signoff help closing`, ASAP7 at 20,000 cells and more) describe the same stop on untouched nets and the same remedy. The cause in the router was not found (`runs/r13_tree_at_its_stage.rst`, `runs/r14_closure_clean.rst`).
 - The routed database reads -13.3 ps of setup at the ECO's extraction, which the ECO repairs (C5). Two leaves read 50.0 and 52.5 ps routed and are split by the ECO against its own 50 ps target.
 - The trunk's tracks are not reserved ahead of signal routing. Global route keeps the rule without it.
 - The drc check judges the command's sample of windows (in r13 it passed a database with 541 router violations), and paths through the SRAMs rest on their typical-only views, as the command's report notes.

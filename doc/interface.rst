@@ -413,7 +413,7 @@ All registers are 32 bits wide, live in the ``clk_core`` domain and are cleared 
    * - 0x0C
      - ``STATUS``
      - read, write 1 to clear
-     - 0 a way disable write was refused
+     - 0 a way disable write was refused, 1 a corrected error was counted, 2 an uncorrectable error was counted (bits 1 and 2 from release 1.1)
    * - 0x10
      - ``ERR_INJECT``
      - read, write
@@ -438,6 +438,8 @@ All registers are 32 bits wide, live in the ``clk_core`` domain and are cleared 
 Error injection applies to the first write-back of the chosen array in the chosen bank whose write register is loaded at least two ``clk_core`` cycles after the write of ``ERR_INJECT`` completes on the core side. A write-back loaded earlier may or may not be injected. When both bit positions are equal and bit 16 is set, one bit is flipped. The bit positions count within the 31-bit tag entry or the 30-bit presence entry of the chosen way, check bits included, and a position beyond the entry flips nothing. When the write-back happens the armed bit clears. An initialization write is never injected.
 
 ECC counters count entries. A row in which two entries are corrected adds two. The last error fields record the last entry counted, an uncorrectable one taking precedence over corrected ones of the same row.
+
+``STATUS`` bits 1 and 2 summarize the four ``ECC_COUNT`` registers, so that an error handler reads one register for the slice. Bit 1 is set by every corrected error that any of the counters counts, and bit 2 by every uncorrectable one, a count that finds its counter saturated at 0xFFFF included. Clearing an ``ECC_COUNT`` register leaves them as they are. Writing 1 to a bit of ``STATUS`` clears it. When a clearing write and a newly counted error of that kind take effect at the same ``clk_core`` edge, the bit stays set, so that no error goes unreported. Bit 0 behaves in the same way towards a refused way disable write. ``rst_core_n`` clears the three bits, and bits 31 to 3 read 0. Release 1.0 has bit 0 alone.
 
 Resets
 ------

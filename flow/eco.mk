@@ -7,6 +7,7 @@ ECO_LOGS := $(ECO_BUILD)/logs
 ECO_ORFS := $(ECO_BUILD)/orfs
 ECO_CONFIG := signoff/sf_slice_$(ECO).toml
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+TB_FILES := $(sort $(BENCH_FILES) $(wildcard tb/*.sv))
 
 .PHONY: eco-source eco-synth eco-bench
 
@@ -16,12 +17,12 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 eco-source: $(ECO_SOURCE)/design.json
 
 $(ECO_STAMPS)/source: stage-inputs
-	$(call refresh_stamp,design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCH),)
+	$(call refresh_stamp,design.json $(RTL_FILES) $(TB_FILES) $(ECO_PATCH),)
 
 $(ECO_SOURCE)/design.json: $(ECO_STAMPS)/source
 	@rm -rf $(ECO_SOURCE)
 	@mkdir -p $(ECO_SOURCE)
-	cp --parents $(RTL_FILES) $(BENCH_FILES) $(ECO_SOURCE)/
+	cp --parents $(RTL_FILES) $(TB_FILES) $(ECO_SOURCE)/
 	patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH)
 	python3 -c 'import json, sys; d = json.load(open("design.json")); p = sys.argv[1] + "/"; \
 	    d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
@@ -48,7 +49,7 @@ ECO_PREFIX := $(ECO)_
 ECO_TREE := $(ECO_BUILD)
 ECO_SLICE := $(ECO_TREE)/build/sf_slice
 
-.PHONY: eco-patch eco-tree eco-stage eco-finish eco-views
+.PHONY: eco-patch eco-tree eco-stage eco-finish eco-views picture-eco1 eco-layers
 
 eco-patch: $(ECO_BUILD)/patch.txt
 
@@ -94,3 +95,16 @@ eco-finish: $(ECO_SLICE)/final.odb eco-tree
 
 eco-views: eco-finish
 	$(ECO_MAKE) -o build/sf_slice/final.odb -o build/sf_slice/final.gds views
+
+# layout picture of release 1.1, the ECO's cells marked
+picture-eco1: $(ECO_SLICE)/final.odb
+	DB=$(ECO_SLICE)/final.odb DUMP=$(ECO_BUILD)/final.dump MARK_PATCH=$(ECO_BUILD)/patch.txt \
+	    openroad -no_init -exit scripts/layout_dump.tcl > $(ECO_BUILD)/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py --dump $(ECO_BUILD)/final.dump --png runs/release_1.1.png
+	$(PYTHON_EXE) scripts/layout_picture.py --dump $(ECO_BUILD)/final.dump --png runs/release_1.1_small.png --width 600
+
+# masks that the ECO changes
+eco-layers: $(ECO_SLICE)/final.gds
+	$(PYTHON_EXE) scripts/gds_compare.py --old $(SLICE_BUILD)/final.gds --new $(ECO_SLICE)/final.gds \
+	    --report $(ECO_BUILD)/layers.rpt > /dev/null
+	@grep -v unchanged $(ECO_BUILD)/layers.rpt

@@ -252,7 +252,7 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-set configuration_file [open signoff/sf_slice.toml]
+set configuration_file [open signoff/sf_slice_common.toml]
 set configuration [read $configuration_file]
 close $configuration_file
 foreach net_name {VDD VSS} {
@@ -262,7 +262,7 @@ foreach net_name {VDD VSS} {
         lappend faults "sources.$net_name lists [llength $points] points, the grid has [llength $expected] under the sites"
     }
 }
-verdict "feed points in signoff/sf_slice.toml" $faults
+verdict "feed points in signoff/sf_slice_common.toml" $faults
 
 # routing layers
 set faults {}

@@ -27,13 +27,14 @@ COLOURS = {
     "branch": 0xff9f1c,
     "trunk": 0x111111,
     "clock_buffer": 0xffe000,
+    "eco_cell": 0xe00fd0,
     "die": 0x000000,
     # white hides the dot that the view draws at each text's origin
     "legend": 0xffffff,
 }
 
 # sizes in pixels
-WIDTHS = {"die": 2, "trunk": 5, "branch": 2, "clock_buffer": 9}
+WIDTHS = {"die": 2, "trunk": 5, "branch": 2, "clock_buffer": 9, "eco_cell": 7}
 MARGIN = 10
 # character width of the view's default font, by font size
 CHARACTER_WIDTHS = {0: 8, 1: 9, 2: 11}
@@ -44,6 +45,7 @@ LEGEND = {
     "trunk": "clk_core trunk",
     "branch": "clk_core branches",
     "clock_buffer": "clock buffers",
+    "eco_cell": "cells of the ECO",
     "macro": "SRAM",
 }
 
@@ -86,7 +88,7 @@ def main():
         if name in ("trunk", "branch"):
             width = round(WIDTHS[name] * pixel)
             shapes.insert(kdb.Path([kdb.Point(*numbers[:2]), kdb.Point(*numbers[2:])], width, width // 2, width // 2))
-        elif name == "clock_buffer":
+        elif name in ("clock_buffer", "eco_cell"):
             centre = kdb.Box(*numbers).center()
             shapes.insert(kdb.Box(round(WIDTHS[name] * pixel)).moved(centre - kdb.Point()))
         elif name == "die":
@@ -102,14 +104,15 @@ def main():
     # legend below the die
     font_size = 2 if args.width >= 800 else 0
     entries = [(name, text) for name, text in LEGEND.items() if counts.get(name)]
+    rows = 2 if len(entries) <= 6 else 3
     x = die.left
-    for column in (entries[index:index + 2] for index in range(0, len(entries), 2)):
+    for column in (entries[index:index + rows] for index in range(0, len(entries), rows)):
         for row, (name, text) in enumerate(column):
             y = die.bottom - (22 + 18 * row) * pixel
             sample = kdb.Box(round(x), round(y - 5 * pixel), round(x + 22 * pixel), round(y + 5 * pixel))
             if name in ("trunk", "branch"):
                 sample = sample.enlarged(0, round((WIDTHS[name] - 10) * pixel / 2))
-            elif name == "clock_buffer":
+            elif name in ("clock_buffer", "eco_cell"):
                 sample = kdb.Box(round(WIDTHS[name] * pixel)).moved(sample.center() - kdb.Point())
             top.shapes(layers[name]).insert(sample)
             label = kdb.Text(text, kdb.Trans(round(x + 28 * pixel), round(y)))
@@ -127,11 +130,11 @@ def main():
         props = lay.LayerPropertiesNode()
         props.source = f"{layout.get_info(index).layer}/0"
         props.fill_color = COLOURS[name]
-        props.frame_color = 0x000000 if name == "clock_buffer" else COLOURS[name]
+        props.frame_color = 0x000000 if name in ("clock_buffer", "eco_cell") else COLOURS[name]
         props.dither_pattern = 0
         view.insert_layer(view.end_layers(), props)
     view.max_hier()
-    frame = kdb.Box(die.left, round(die.bottom - 50 * pixel), die.right, die.top).enlarged(round(MARGIN * pixel))
+    frame = kdb.Box(die.left, round(die.bottom - (14 + 18 * rows) * pixel), die.right, die.top).enlarged(round(MARGIN * pixel))
     view.zoom_box(kdb.DBox(frame) * layout.dbu)
     height = round(frame.height() / pixel)
     view.save_image(args.png, args.width, height)

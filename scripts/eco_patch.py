@@ -6,7 +6,7 @@ import sys
 
 import numpy
 
-OUTPUT_PINS = {"Y", "QN", "GCLK", "L", "H", "rd_out"}
+OUTPUT_PINS = {"Y", "QN", "GCLK", "L", "H", "CON", "SN", "rd_out"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|fakeram)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\($")
 CONNECTION = re.compile(r"^\s*\.([A-Za-z0-9_]+)\((.*)\),?$")
@@ -34,6 +34,8 @@ def read_netlist(path):
     inputs, outputs = [], []
     current = None
     for line in open(path):
+        if line.lstrip().startswith("assign "):
+            sys.exit(f"eco_patch: {path} has an assign statement, which is not read")
         port = PORT.match(line)
         if port and current is None:
             direction, msb, lsb, name = port.groups()
@@ -210,10 +212,12 @@ def main():
             new_registers.append(name)
             continue
         for pin, net in sorted(cell["pins"].items()):
-            if is_output(pin) or pin == "CLK":
+            if is_output(pin):
                 continue
             old_net = old.cells[name]["pins"].get(pin)
             if old_net is None or old.value(old_net) != new.value(net):
+                if pin in ("CLK", "clk"):
+                    sys.exit(f"eco_patch: the clock of {name} changed, which the ECO does not rewire")
                 changed.append((name, pin, net))
     for port in new.outputs:
         if old.value(port) != new.value(port):

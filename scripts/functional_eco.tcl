@@ -99,10 +99,33 @@ foreach register $registers {
 foreach gate $gates {
     lassign $gate name master
     set inst [odb::dbInst_create $block [$database findMaster $master] $name]
-    set net [odb::dbNet_create $block ${name}_y]
-    [$inst findITerm Y] connect $net
-    dict set output_net [list gate $name Y] $net
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [[$iterm getMTerm] getName]
+            set net [odb::dbNet_create $block ${name}_[string tolower $pin]]
+            $iterm connect $net
+            dict set output_net [list gate $name $pin] $net
+        }
+    }
     lappend new_insts $inst
+}
+
+# A port read by new logic is read behind its input buffer, so that the port's load stays as it was.
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 77 "the patch reads port $name, which is not in the database"
+    }
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return [$iterm getNet]
+            }
+        }
+    }
+    return $net
 }
 
 proc reference_net {reference} {
@@ -110,7 +133,7 @@ proc reference_net {reference} {
     set block [ord::get_db_block]
     switch [lindex $reference 0] {
         existing { return [[[find_inst [lindex $reference 1]] findITerm [lindex $reference 2]] getNet] }
-        port { return [[$block findBTerm [lindex $reference 1]] getNet] }
+        port { return [port_net [lindex $reference 1]] }
         register - gate { return [dict get $output_net [list {*}$reference]] }
     }
     utl::error FLW 73 "no net for $reference"
@@ -131,20 +154,24 @@ set touched {}
 set old_nets {}
 foreach sink $sinks {
     lassign $sink name pin reference
+    if {$name eq "port"} {
+        utl::error FLW 78 "the patch changes output port $pin, which this ECO does not rewire"
+    }
     set iterm [[find_inst $name] findITerm $pin]
-    lappend old_nets [$iterm getNet]
+    lappend old_nets [[$iterm getNet] getName]
     dict set touched [[$iterm getNet] getName] 1
     $iterm disconnect
     $iterm connect [reference_net $reference]
-    puts "eco: [$iterm getInst] $pin now on [[$iterm getNet] getName]"
+    puts "eco: [[$iterm getInst] getName] $pin now on [[$iterm getNet] getName]"
 }
 
 # dead logic
 # Cells that drive nothing after the change are removed, down the cone, with the nets that only they drove.
 set removed {}
 while {[llength $old_nets]} {
-    set old_nets [lassign $old_nets net]
-    if {[$net isSpecial] || [llength [$net getBTerms]]} {
+    set old_nets [lassign $old_nets net_name]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
         continue
     }
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
@@ -164,7 +191,7 @@ while {[llength $old_nets]} {
     foreach iterm [$inst getITerms] {
         set input_net [$iterm getNet]
         if {[$iterm isInputSignal] && $input_net ne "NULL"} {
-            lappend old_nets $input_net
+            lappend old_nets [$input_net getName]
             dict set touched [$input_net getName] 1
         }
     }

@@ -18,7 +18,7 @@ reason = "the 19 gates of the old read data of STATUS bits 1 and 2 drive nothing
 figure = "cells_moved"
 max = 0
 
-# The change synthesizes to 44 cells (42 gates and 2 registers). The ECO touches 147 nets: the new cells'
+# The change synthesizes to 44 cells (42 gates and 2 registers). The ECO touches 145 nets: the new cells'
 # outputs, the existing nets that they read, the two scan chain nets that they split and the nets that lost a
 # pin to the removed gates. Each bound is twice that.
 [[goal]]
@@ -27,4 +27,4 @@ max = 88
 
 [[goal]]
 figure = "nets_rerouted"
-max = 294
+max = 290

@@ -49,7 +49,7 @@ ECO_PREFIX := $(ECO)_
 ECO_TREE := $(ECO_BUILD)
 ECO_SLICE := $(ECO_TREE)/build/sf_slice
 
-.PHONY: eco-patch eco-tree eco-stage eco-finish eco-views picture-eco1 eco-layers
+.PHONY: eco-patch eco-tree eco-stage eco-finish eco-views picture-eco1 eco-layers eco-prove eco-prove-all test-eco-prove
 
 eco-patch: $(ECO_BUILD)/patch.txt
 
@@ -108,3 +108,30 @@ eco-layers: $(ECO_SLICE)/final.gds
 	$(PYTHON_EXE) scripts/gds_compare.py --old $(SLICE_BUILD)/final.gds --new $(ECO_SLICE)/final.gds \
 	    --report $(ECO_BUILD)/layers.rpt > /dev/null
 	@grep -v unchanged $(ECO_BUILD)/layers.rpt
+
+# proof of the netlist patch
+# eco-prove proves the pins that the patch touches and that every other sequential input keeps its release
+# driver. eco-prove-all also proves every register input and output port against the patched netlist, which
+# covers a change that the patch missed (about 16 minutes).
+eco-prove: $(ECO_BUILD)/patch.txt
+	$(PYTHON_EXE) scripts/eco_prove.py --old $(SLICE_BUILD)/synth.v --new $(ECO_BUILD)/synth.v \
+	    --patch $(ECO_BUILD)/patch.txt --work $(ECO_BUILD)/prove
+
+eco-prove-all: $(ECO_BUILD)/patch.txt
+	$(PYTHON_EXE) scripts/eco_prove.py --old $(SLICE_BUILD)/synth.v --new $(ECO_BUILD)/synth.v \
+	    --patch $(ECO_BUILD)/patch.txt --work $(ECO_BUILD)/prove_all --all
+
+test-eco-prove: $(ECO_BUILD)/patch.txt
+	@mkdir -p build/tests
+	sed -f tests/cases/eco_prove_bad.sed $(ECO_BUILD)/patch.txt > build/tests/eco_prove_bad.txt
+	@if cmp -s $(ECO_BUILD)/patch.txt build/tests/eco_prove_bad.txt; then \
+	    echo "test-eco-prove: the damage did not apply to the patch"; exit 1; \
+	fi
+	@if $(PYTHON_EXE) scripts/eco_prove.py --old $(SLICE_BUILD)/synth.v --new $(ECO_BUILD)/synth.v \
+	        --patch build/tests/eco_prove_bad.txt --work build/tests/eco_prove > build/tests/eco_prove.log 2>&1; then \
+	    cat build/tests/eco_prove.log; echo "test-eco-prove: the damaged patch passed"; exit 1; \
+	fi
+	@cat build/tests/eco_prove.log
+	@grep -qxF 'eco_prove: FAIL u_regs.core_rdata[1]$$_SDFF_PN0_/D differs from build/eco1/synth.v' build/tests/eco_prove.log \
+	    || { echo "test-eco-prove: no FAIL line for u_regs.core_rdata[1]"; exit 1; }
+	@echo "test-eco-prove: the damaged patch failed at u_regs.core_rdata[1]"

@@ -200,3 +200,57 @@ A review of runs r07 to r11 found eight weaknesses in the closure of the block. 
      - The tree, routing, ECO and finishing scripts repeated their library, corner, filler, antenna and extraction code.
      - ``scripts/libraries.tcl`` holds it, and ``scripts/scan_units.tcl`` the scan units and stripes that the stitch, the restitch and the floorplan check share. ``duplicates`` lists no pair among the stage scripts. The one pair that it still lists is the command-line boilerplate of two check scripts (``reset_xcheck.py`` and ``scan_shift.py``).
      - r14
+
+Review of release 1.1
+---------------------
+
+The patch of release 1.1 and the ECO scripts were read against the interface specification by a reviewer who did not write them, looking for faults in the order rule, the reset and the scan chains. The reviewer also ran a lockstep unit test of the patched ``sf_regs`` against release 1.0's and a model of the specification (40,000 accesses with 2,696 and 1,915 clearing writes that met a corrected and an uncorrectable error at the same edge, 17,476 errors into a saturated counter, and no mismatch), a four-state simulation of ``STATUS`` after reset on three netlists, and SAT proofs of the patched netlist. No fault was found in the RTL. The rows give the faults in the tests, the records and the scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - E1
+     - The first patch changed only ``rtl/sf_regs.sv``, and release 1.0's runs pass on RTL without bits 1 and 2, so the bench of the patched sources tested nothing of the change.
+     - high
+     - The patch brings the reference model and the ``ecc`` run to the new bits. A clear that wins over a counted error fails ``status_same_edge``, and a bit 2 that ignores a saturated counter fails ``status_saturated_count``.
+     - bench ``ecc``, r16
+   * - E2
+     - The hand-off of release 1.1 rested on no finished sign-off, record or documents.
+     - high
+     - Run r16 is the release run of 1.1, with its record in ``runs/`` and ``runs/signoff.csv``, and the README, the interface specification and the integration notes describe 1.1.
+     - r16
+   * - E3
+     - ``scripts/eco_patch.py`` matches nets by simulation. A decode of an address against 0xFF0C lies outside its patterns (buses carry numbers below 256), so a change there is missed, or a new net is matched to an old one without the term.
+     - medium
+     - ``make eco-prove`` proves the touched pins against the patched netlist with Yosys SAT, and ``make eco-prove-all`` proves every register input and output port, which finds a missed change. ``equiv`` of the ECO's configuration proves the final database against the patched netlist.
+     - ``test-eco-prove``, r16
+   * - E4
+     - ``eco_patch.py`` never compared clock pins, so a register moved to another clock or gate gave an empty patch.
+     - medium
+     - Clock pins are compared, and a changed clock stops the ECO with a message. No case of a changed clock was run.
+     - not run
+   * - E5
+     - Two new inverters read ``slice_id[1]`` and ``slice_id[2]`` on the port nets beside their input buffers, which changes the ports' load.
+     - medium
+     - A port is read behind its input buffer. In r16 both inverters read the buffers' outputs.
+     - r16
+   * - E6
+     - A changed output port, a new gate whose output is not Y (a tie cell), an adder's CON or SN output, an ``assign`` statement or two changed sinks on one old net would break the scripts or edit the database wrongly.
+     - low
+     - Every output pin of a new gate is connected, CON and SN are outputs, and a changed output port or an ``assign`` stops the ECO with a message. The sweep works on net names. None of these cases arises in this ECO, and none was run.
+     - not run
+   * - E7
+     - The log printed pointers for rewired instances. The ECO's count of rerouted nets (145) differs from sign-off's (211), and the ``[frozen]`` exceptions name generated gates.
+     - low
+     - The log gives names. Sign-off's count also holds the neighbours that the detailed router moved, and the goal's bound of 290 is twice the ECO's own count. The generated names follow from the synthesis of release 1.0, which ``make`` rebuilds exactly, so a new synthesis needs new exceptions.
+     - r16
+   * - E8
+     - The ECO stage judges no timing and routes whole leaf nets again: ``clock_leaf_net955`` (23 to 25 sinks) and two ``scan_en`` leaves. Hold at ``u_regs.inject_armed_bit`` SI fell from 25.3 to 16.6 ps at FF in ``shift``.
+     - low
+     - The sign-off command's slack check is the ECO's timing check, and it passes in both modes at SS, TT and FF with the figures of release 1.0 (setup +14.3 ps, hold +6.3 ps).
+     - r16

@@ -582,7 +582,7 @@ The reference model (``tb/sf_ref_model.sv``) predicts the responses, probes and 
    * - ``biq_full``
      - a full back-invalidation queue with the network out of credits, and eviction notices behind lookups
    * - ``ecc``
-     - correctable and uncorrectable injection in tag and presence entries, counters and last-error registers
+     - correctable and uncorrectable injection in tag and presence entries, counters and last-error registers, and from release 1.1 the ``STATUS`` error bits: each array's corrected and uncorrectable errors, each bit cleared alone, ``ECC_COUNT`` clears, a clearing write that meets a counted error at the same edge, a saturated counter and a core reset
    * - ``way_disable``
      - way disable masks with the refused all-ones write, then traffic
    * - ``regs``
@@ -660,6 +660,17 @@ Flow
 The flow is OpenROAD-flow-scripts for synthesis, followed by the project's Tcl stages on OpenROAD: floorplan with power grid, placement with scan insertion, clock tree, routing, ECO, finishing and views. Each stage writes a database that the next one reads. The scripts find macros, pins and cells by query.
 
 The platform set-up script (``scripts/setup_platform.tcl``) builds the seven-layer platform from the installed kit. It copies the kit's ASAP7 platform and removes M8, M9, V7 and V8 from the technology LEF, the RC data, the extraction rules, the KLayout layer map and the routing tracks. V9 and the pad layer stand on M9 and go with it. Nothing else changes, and the kit's DRC and LVS decks apply as they are. Signals and the power grid share M1 to M7.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+A functional change after sign-off is made as an ECO on the released database, and the committed RTL, testbench and scripts stay those of the release, so that ``make`` still rebuilds it. Release 1.1 adds ``STATUS`` bits 1 and 2 in this way. ``eco/status_errors.patch`` changes ``rtl/sf_regs.sv``, the reference model and the ``ecc`` run, and ``make`` applies it to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/source``. That copy is synthesized with the settings of release 1.0.
+
+No tool computes the patch, and ABC maps the whole design afresh from the changed RTL, so the two synthesized netlists share registers and ports but few gates. ``scripts/eco_patch.py`` therefore matches nets by function. It simulates both netlists on the same 32,768 patterns of their registers and ports and finds the registers and outputs whose input changed. From each of these, and from each new register, it walks back through the patched netlist until it reaches a net that the release netlist has with the same patterns, and takes the gates that it passed as the patch. Half of the patterns give each bit several densities, and in the other half each bus carries a number below 256, so that register addresses decode both ways. A pattern match is not a proof. The ``equiv`` check of the ECO's sign-off configuration proves the patched database against the patched netlist, register by register.
+
+``scripts/functional_eco.tcl`` applies the patch to the final database of release 1.0. Each new register becomes the scan twin of its synthesized flip-flop and keeps its name. The changed inputs are moved to the new logic, and the gates that then drive nothing are removed. The new cells start at the mean position of the cells that they connect to and are legalized into free sites with every cell of the release locked. A new register takes the clock leaf of the nearest register that the patched netlist clocks from the same net, preferably one of its own unit. It goes into the nearest scan chain of its clock among those of the least length, ahead of a register of its own leaf, so that chain lengths stay within one. The nets of new cells, the nets that changed or lost a pin and the two chain nets lose their wires and are routed again by incremental global and detailed routing. Fillers are placed again in the free sites. The release's finishing, view and check scripts then run unchanged on the ECO's database in the stage folder ``build/eco1``, which is laid out as the project's root.
+
+The release has no spare cells, so the ECO places new base cells and changes every layer from the wells up. It is an all-layer ECO, and no mask of release 1.0 can be reused.
 
 Figures
 -------

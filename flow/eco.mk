@@ -119,7 +119,7 @@ eco-prove: $(ECO_BUILD)/patch.txt
 
 eco-prove-all: $(ECO_BUILD)/patch.txt
 	$(PYTHON_EXE) scripts/eco_prove.py --old $(SLICE_BUILD)/synth.v --new $(ECO_BUILD)/synth.v \
-	    --patch $(ECO_BUILD)/patch.txt --work $(ECO_BUILD)/prove_all --all
+	    --patch $(ECO_BUILD)/patch.txt --work $(ECO_BUILD)/prove_all --all --timeout 3600
 
 test-eco-prove: $(ECO_BUILD)/patch.txt
 	@mkdir -p build/tests

@@ -245,12 +245,12 @@ The patch of release 1.1 and the ECO scripts were read against the interface spe
      - Every output pin of a new gate is connected, CON and SN are outputs, and a changed output port or an ``assign`` stops the ECO with a message. The sweep works on net names. None of these cases arises in this ECO, and none was run.
      - not run
    * - E7
-     - The log printed pointers for rewired instances. The ECO's count of rerouted nets (145) differs from sign-off's (211), and the ``[frozen]`` exceptions name generated gates.
+     - The log printed pointers for rewired instances. The ECO's count of rerouted nets (145) differs from sign-off's (210 in r16), and the ``[frozen]`` exceptions name generated gates.
      - low
      - The log gives names. Sign-off's count also holds the neighbours that the detailed router moved, and the goal's bound of 290 is twice the ECO's own count. The generated names follow from the synthesis of release 1.0, which ``make`` rebuilds exactly, so a new synthesis needs new exceptions.
      - r16
    * - E8
      - The ECO stage judges no timing and routes whole leaf nets again: ``clock_leaf_net955`` (23 to 25 sinks) and two ``scan_en`` leaves. Hold at ``u_regs.inject_armed_bit`` SI fell from 25.3 to 16.6 ps at FF in ``shift``.
      - low
-     - The sign-off command's slack check is the ECO's timing check, and it passes in both modes at SS, TT and FF with the figures of release 1.0 (setup +14.3 ps, hold +6.3 ps).
+     - The sign-off command's slack check is the ECO's timing check, and it passes in both modes at SS, TT and FF (r16: setup +14.1 ps against release 1.0's +14.3 ps, hold +6.3 ps in both).
      - r16

@@ -3,7 +3,14 @@ Integration of sf_slice
 
 ``sf_slice`` is one snoop filter slice of the coherent fabric. Eight instances are placed, one beside each home node, and each one serves the lines that the address interleave gives its home node. The block is hardened flat on ASAP7 with the reduced seven-layer stack (M1 to M7) and contains eight ``fakeram_256x128`` macros. Its ports, formats, registers and the rules for its environment are given in Interface of sf_slice, and its implementation in Specification of sf_slice.
 
-The delivered database is release 1.0, built by run r15 from a clean checkout of commit cb645d7, which ended in SIGNOFF PASS in ``make signoff`` and in ``signoff run --release``. Its worst setup slack is +14.3 ps (``func``, SS) and its worst hold slack +6.3 ps (FF), over both modes and all three corners. The run rebuilt the database of run r14 exactly, so the figures of the two runs are the same. Every figure in these notes is of r15 unless another run is named.
+The delivered database is release 1.1, built by run r16 from a clean checkout of commit dd53dcf. Release 1.1 is release 1.0 with two error summary bits in ``STATUS``, added as a functional ECO on release 1.0's final database. The same run rebuilt release 1.0 exactly and signed off both. ``make signoff`` ended in SIGNOFF PASS for ``sf_slice`` and ``sf_slice-eco1``, and ``signoff run --release`` passed on the ECO's configuration. The worst setup slack of release 1.1 is +14.1 ps (``func``, SS) and its worst hold slack +6.3 ps (FF), over both modes and all three corners, against +14.3 ps and +6.3 ps in release 1.0. Every figure in these notes is of release 1.1 in r16 unless another run is named. Release 1.0's figures are those of r15.
+
+Release 1.1
+-----------
+
+``STATUS`` gains bit 1, set by every corrected error that the four ``ECC_COUNT`` registers count, and bit 2, set by every uncorrectable one (Interface of sf_slice, section Register port). Software that wrote 1 to bits 1 and 2 of ``STATUS`` on release 1.0 now clears them, and software that reads ``STATUS`` must mask the bits that it does not handle. Nothing else changes at the ports. The two releases have the same outline, pins and supply straps, the new registers hang on an existing leaf of the clock tree, and their timing models differ by at most 4.1 ps in any table entry (`Timing models`_).
+
+The change is an all-layer ECO, because release 1.0 has no spare cells. It adds 44 cells (5.42 um2): the two new registers (``SDFHx1``), clocked from the leaf of their unit's ``status_refused`` register and stitched into scan chains 3 and 4, and 42 gates of their logic and of the read data of bits 1 and 2. It removes 19 gates of release 1.0's read data that drive nothing after the change. No cell of release 1.0 moved or changed size. The ECO routed 145 nets again, and the sign-off command counts 210 nets whose wires changed, with the neighbours that the detailed router moved. The new registers are ``u_regs.status_corrected`` and ``u_regs.status_uncorrectable``, both on ``clock_leaf_net955``. The layers that change are the base layers Active, GCut, LIG, LISD, SDT, SLVT and LVT, the contacts V0, and every metal and via from M1 to M7 (``make eco-layers``, a KLayout XOR of the two GDS). Well, fin, gate, Nselect, Pselect and the boundary are unchanged. The pin and label layers of M1, M2 and the wells change with the cells, and those of M4, M5 and M7 do not.
 
 Delivered views
 ---------------
@@ -41,7 +48,7 @@ Delivered views
      - ``MANIFEST``
      - the commit, whether the tree was clean, the results of the two checks, and the SHA-256 of every other file
 
-The r15 manifest records commit cb645d7 with a clean tree. The abstract check (``scripts/check_abstract.tcl``) passed with the outline, the 354 signal pins (105 on the south edge on M5, 117 on the west edge on M4, 132 on the east edge on M4), both supplies on their 36 M7 straps and the obstructions on M1 to M7 as in the database. The model check passed as given in `Timing models`_.
+The r16 manifest records release 1.1 and commit dd53dcf. The abstract check (``scripts/check_abstract.tcl``) passed with the outline, the 354 signal pins (105 on the south edge on M5, 117 on the west edge on M4, 132 on the east edge on M4), both supplies on their 36 M7 straps and the obstructions on M1 to M7 as in the database. The model check passed as given in `Timing models`_.
 
 Platform set-up
 ---------------
@@ -200,7 +207,7 @@ The following ports have no arcs:
 
 ``scan_in[7:0]`` has hold arcs only, because setup from it is not checked in ``func``. For the same reason the clock-to-output arcs of ``scan_out[7:0]`` serve hold only. The models hold no ``shift`` timing, which at the chip level needs the netlist, the SPEF and ``sf_slice_shift.sdc``.
 
-The table below gives the models' figures for each port group, read at a 20 ps input transition, a 20 ps clock transition and a 5 fF load. These are the third point of the first index and the second point of the second index in the constraint tables, and the second point of the first index and the third point of the second index in the delay tables. Each figure is the worst of rise and fall and of the group's pins. Setup and hold are the largest requirement of the group's inputs, relative to the rising edge at the model's clock pin. A negative setup requirement means that data may arrive after that edge, because the slice's registers are clocked one insertion delay later. The clock-to-output figures are the latest delay of the late library and the earliest of the early one.
+The table below gives the models' figures for each port group, read at a 20 ps input transition, a 20 ps clock transition and a 5 fF load. These are the third point of the first index and the second point of the second index in the constraint tables, and the second point of the first index and the third point of the second index in the delay tables. Each figure is the worst of rise and fall and of the group's pins. Setup and hold are the largest requirement of the group's inputs, relative to the rising edge at the model's clock pin. A negative setup requirement means that data may arrive after that edge, because the slice's registers are clocked one insertion delay later. The clock-to-output figures are the latest delay of the late library and the earliest of the early one. The figures are those of release 1.0's models (r15). Release 1.1's models differ from them by at most 4.1 ps in any clock-to-output entry (``scan_out[5]`` at SS) and by at most 1.8 ps in any setup or hold entry (``prb_rx_valid`` at SS), because the detailed router of the ECO moved some wires beside the nets that it routed again.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +323,7 @@ The table below gives the models' figures for each port group, read at a 20 ps i
      - 186.6
      - 145.6
 
-``make handoff`` checks the models of every corner with ``scripts/check_model.tcl``. At each corner one session times the flat final database with its SPEF and the block's SDC in ``func`` and records the worst setup and hold slack of each port group. A second session times a wrapper around one instance of the models with the same SDC. Each port delay is moved there by the difference between the budget's reference register in the flat timing and the model's clock pin, so that the registers outside the wrapper are clocked as in the flat timing. The check passes when every group is within 2 ps of the flat figure at every corner. In r15 the largest difference is 1.13 ps at SS, 0.71 ps at TT and 0.55 ps at FF. At cb645d7 the check compared the SS models only, and its extension to TT and FF (commit 664b9af) was run on the r15 build afterwards. The SS figures are these.
+``make handoff`` checks the models of every corner with ``scripts/check_model.tcl``. At each corner one session times the flat final database with its SPEF and the block's SDC in ``func`` and records the worst setup and hold slack of each port group. A second session times a wrapper around one instance of the models with the same SDC. Each port delay is moved there by the difference between the budget's reference register in the flat timing and the model's clock pin, so that the registers outside the wrapper are clocked as in the flat timing. The check passes when every group is within 2 ps of the flat figure at every corner. In r16 the largest difference on release 1.1's models is 1.13 ps at SS, 0.71 ps at TT and 0.55 ps at FF, as on release 1.0's in r15. The SS figures of release 1.1 are these.
 
 .. list-table::
    :header-rows: 1
@@ -327,27 +334,27 @@ The table below gives the models' figures for each port group, read at a 20 ps i
      - hold, flat (ps)
      - hold, model (ps)
    * - ``hn_req_``
-     - 306.73
-     - 306.70
-     - 37.48
-     - 37.83
+     - 306.74
+     - 306.71
+     - 37.49
+     - 37.84
    * - ``hn_rsp_``
-     - 161.40
-     - 161.37
+     - 161.41
+     - 161.38
      - 127.85
      - 128.98
    * - ``prb_tx_``
-     - 226.87
-     - 226.84
-     - 57.26
-     - 57.60
+     - 226.85
+     - 226.82
+     - 57.22
+     - 57.55
    * - ``prb_rx_``
-     - 75.47
-     - 76.53
-     - 65.34
-     - 65.66
+     - 77.03
+     - 78.09
+     - 63.92
+     - 64.24
    * - ``cfg_``
-     - 5755.98
+     - 5755.99
      - 5756.97
      - 49.26
      - 49.64
@@ -356,9 +363,9 @@ The table below gives the models' figures for each port group, read at a 20 ps i
 Clocks
 ------
 
-``clk_core`` (1.0 GHz) is the fabric clock, and its pin is on the west edge on M4 at y = 66.06 um. The home node and the probe network launch from the same fabric spine as the slice, and the port budgets (400 ps on ``hn_*``, 550 ps on ``prb_*``) count from the mean clock arrival at the slice's registers. The spine must therefore clock the port registers of the home node and the network at the time of the slice's clock pin plus that mean arrival (250.0 ps at SS). A port register of the slice that is clocked earlier or later than the mean spends the difference from its budget, and the slice's own timing already covers it.
+``clk_core`` (1.0 GHz) is the fabric clock, and its pin is on the west edge on M4 at y = 66.06 um. The home node and the probe network launch from the same fabric spine as the slice, and the port budgets (400 ps on ``hn_*``, 550 ps on ``prb_*``) count from the mean clock arrival at the slice's registers. The spine must therefore clock the port registers of the home node and the network at the time of the slice's clock pin plus that mean arrival (250.1 ps at SS). A port register of the slice that is clocked earlier or later than the mean spends the difference from its budget, and the slice's own timing already covers it.
 
-.. list-table:: ``clk_core`` in r15
+.. list-table:: ``clk_core`` in r16
    :header-rows: 1
 
    * - figure (ps)
@@ -369,7 +376,7 @@ Clocks
    * - insertion delay, earliest to latest sink
      - at most 350
      - 247.0 to 313.7
-     - 191.6 to 248.8
+     - 191.6 to 248.7
      - 160.2 to 215.9
    * - insertion delay at the macro clock pins
      -
@@ -385,28 +392,28 @@ Clocks
      - at most 60
      - 46.8
      - 43.8
-     - 43.6
+     - 43.5
    * - mean arrival at the registers
      -
-     - 250.0
+     - 250.1
      - 195.7
      - 167.0
    * - largest distance of a port register from the mean
      - at most 50
-     - 17.1
-     - 14.2
+     - 17.0
+     - 14.1
      - 14.5
    * - model, ``min_clock_tree_path`` to ``max_clock_tree_path`` at a 20 ps clock transition
      -
-     - 211.2 to 284.5
+     - 211.2 to 284.4
      - 165.5 to 228.3
      - 140.5 to 200.0
 
-The insertion, skew and slew rows are from ``scripts/clock_report.tcl`` on the final database and SPEF, and both modes give the same figures. Each sink's latency there is its late rising arrival with the block's 5% derate and the SDC's driving cell in, over 8,598 sinks (8,590 flip-flops and the 8 macro clock pins). The mean arrival and the port registers' distance from it are from the clocks check of the sign-off command in ``func``. That mean is taken over the registers without the macros, each at the midpoint of its early and late arrival with derates and the driving cell in. The model row is the rising-edge value of the models' insertion arcs, without derates or driver, which is the figure that the chip's tools read.
+The insertion, skew and slew rows are from ``scripts/clock_report.tcl`` on the final database and SPEF, and both modes give the same figures. Each sink's latency there is its late rising arrival with the block's 5% derate and the SDC's driving cell in, over 8,600 sinks (8,592 flip-flops and the 8 macro clock pins). The mean arrival and the port registers' distance from it are from the clocks check of the sign-off command in ``func``. That mean is taken over the registers without the macros, each at the midpoint of its early and late arrival with derates and the driving cell in. The model row is the rising-edge value of the models' insertion arcs, without derates or driver, which is the figure that the chip's tools read.
 
 ``clk_cfg`` (100 MHz) is asynchronous to ``clk_core`` and has no latency requirement beyond its 4 ns port budget. Its pin is on the south edge on M5 at x = 149.00 um, and it clocks 72 flip-flops.
 
-.. list-table:: ``clk_cfg`` in r15
+.. list-table:: ``clk_cfg`` in r16
    :header-rows: 1
 
    * - figure (ps)
@@ -446,7 +453,7 @@ Power enters at bump sites on the package's 40 um grid, at (20 + 40i, 20 + 40j) 
 
 The IR analysis of the sign-off command is static, at TT and 0.70 V, with the power of the workload below and ideal supplies at the feed points. The drop is therefore measured from the feed points down, and any drop in the bumps, the package and the chip's grid above them adds to it. The chip's limit of 3% (21 mV) on each net is divided between the levels as follows.
 
-.. list-table:: Static IR drop and power in r15
+.. list-table:: Static IR drop and power in r16
    :header-rows: 1
 
    * - figure
@@ -463,7 +470,7 @@ The IR analysis of the sign-off command is static, at TT and 0.70 V, with the po
      - 9.6 mV on VDD, 11.3 mV on VSS
    * - power at the workload, TT
      -
-     - 59.3 mW
+     - 59.2 mW
    * - of which the eight SRAMs
      -
      - 42.8 mW
@@ -508,20 +515,20 @@ Slice number
 Scan
 ----
 
-The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which hold every one of its 8,662 flip-flops. They are ``SDFHx1`` and ``SDFHx2`` scan flip-flops, whose output inverts, so a chain with an odd number of flip-flops returns its input inverted. Shift runs at 100 MHz on both clocks, with ``scan_en`` high, and the scan ports' budgets are 4 ns in and out. In r15 the worst setup slack at a scan output in ``shift`` is 5.67 ns at SS. ``scan_en`` must be held low in functional mode. During shift the SRAM enables are held low and the arrays are not written. Functional operation after scan starts with a core reset, which clears the shifted state and initializes the arrays again.
+The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which hold every one of its 8,664 flip-flops. They are ``SDFHx1`` and ``SDFHx2`` scan flip-flops, whose output inverts, so a chain with an odd number of flip-flops returns its input inverted. Shift runs at 100 MHz on both clocks, with ``scan_en`` high, and the scan ports' budgets are 4 ns in and out. In r15 (release 1.0) the worst setup slack at a scan output in ``shift`` is 5.67 ns at SS. ``scan_en`` must be held low in functional mode. During shift the SRAM enables are held low and the arrays are not written. Functional operation after scan starts with a core reset, which clears the shifted state and initializes the arrays again.
 
-.. list-table:: Scan chains of r15
+.. list-table:: Scan chains of r16
    :header-rows: 1
 
    * - chain
      - clock
      - length
      - output
-   * - 0
+   * - 0, 3 and 4
      - ``clk_core``
-     - 1,228 flip-flops
+     - 1,228 flip-flops each
      - as shifted in
-   * - 1 to 6
+   * - 1, 2, 5 and 6
      - ``clk_core``
      - 1,227 flip-flops each
      - inverted
@@ -530,7 +537,7 @@ The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which
      - 72 flip-flops
      - as shifted in
 
-The lengths are those that ``scripts/scan_shift.py`` found in the final netlist of r15 during ``make signoff``, where it shifted a pattern through every chain. They change with the netlist, and the delivered netlist sets them.
+The lengths are those that ``scripts/scan_shift.py`` found in the final netlist of release 1.1 in r16 during ``make signoff``, where it shifted a pattern through every chain. They change with the netlist, and the delivered netlist sets them. Release 1.1 adds one register to chains 3 and 4, which therefore no longer invert.
 
 Estimates
 ---------

@@ -670,7 +670,7 @@ No tool computes the patch, and ABC maps the whole design afresh from the change
 
 ``scripts/functional_eco.tcl`` applies the patch to the final database of release 1.0. Each new register becomes the scan twin of its synthesized flip-flop and keeps its name. The changed inputs are moved to the new logic, and the gates that then drive nothing are removed. The new cells start at the mean position of the cells that they connect to and are legalized into free sites with every cell of the release locked. A new register takes the clock leaf of the nearest register that the patched netlist clocks from the same net, preferably one of its own unit. It goes into the nearest scan chain of its clock among those of the least length, ahead of a register of its own leaf, so that chain lengths stay within one. The nets of new cells, the nets that changed or lost a pin and the two chain nets lose their wires and are routed again by incremental global and detailed routing. Fillers are placed again in the free sites. The release's finishing, view and check scripts then run unchanged on the ECO's database in the stage folder ``build/eco1``, which is laid out as the project's root.
 
-The release has no spare cells, so the ECO places new base cells and changes every layer from the wells up. It is an all-layer ECO, and no mask of release 1.0 can be reused.
+The release has no spare cells, so the ECO places new base cells. It is an all-layer ECO: in release 1.1 it changes the active, cut, local interconnect and threshold layers and every metal and via, and leaves the wells, fins, gates and implant selects as they were (``make eco-layers``).
 
 Figures
 -------

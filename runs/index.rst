@@ -166,3 +166,13 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - 0 (route and ECO)
      - 7,228.9 (sign-off, standard cells)
      - 45,288 standard cells placed
+   * - `r16 <r16_release_1_1.rst>`_
+     - dd53dcf, clean checkout, release 1.1
+     - release 1.0 rebuilt exactly, functional ECO, ``make signoff`` of both configurations, ``make handoff``, ``signoff run --release``
+     - +14.3 at sign-off (1.0 and 1.1)
+     - 0 at sign-off
+     - +6.3 at sign-off (1.0 and 1.1)
+     - none
+     - 0 (route, both ECOs)
+     - 7,232.0 (sign-off, standard cells, 1.1)
+     - 45,313 standard cells placed (1.1)

@@ -72,7 +72,7 @@ Open:
 - Release 1.0's routed database reads -13.3 ps of setup at the ECO's extraction, which its routing ECO repairs (C5). The trunk's tracks are not reserved ahead of signal routing.
 - The drc check judges the command's sample of windows, and paths through the SRAMs rest on their typical-only views, as the command's report notes.
 
-`runs/signoff.csv` holds r16's figures of both configurations.
+`runs/signoff.csv` holds r16's figures of both configurations. Commits after dd53dcf add the proof targets of the netlist patch (1e5d74a) and change the documents and records only.
 
 RTL freeze: the RTL of commit 6d14057 is frozen as release 1.0, and release 1.1 changes it only through `eco/status_errors.patch`. Outline figures: synthesized cell area 5,764 um2 (17,000 um2 with the macros, r04), 44,557 placed instances before the clock tree (r04), `BIQ_DEPTH` 28, die 227.72 x 153.12 um and core 223.40 x 148.80 um (about 3:2) at 52% utilization at the floorplan.
 

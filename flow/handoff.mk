@@ -7,21 +7,14 @@ MODEL_LIB ?= $(HANDOFF)/sf_slice_$${corner}.lib
 MODEL_EARLY_LIB ?= $(HANDOFF)/sf_slice_$${corner}_early.lib
 MODEL_LOG ?= $(BACKEND_REPORTS)/check_model.log
 
-.PHONY: handoff handoff-set handoff-1.0 check-abstract test-check-abstract check-model test-check-model
+.PHONY: handoff check-abstract test-check-abstract check-model test-check-model
 
 # hand-off
-# The platform's extraction rules hold one RC corner, so one SPEF is delivered. make handoff builds the set of
-# release 1.1 from the ECO's stage folder and copies it to build/handoff; handoff-1.0 builds release 1.0's.
-RELEASE ?= 1.0
+# The platform's extraction rules hold one RC corner, so one SPEF is delivered. RELEASE names the release in the
+# manifest, which otherwise calls the set a build of the main line.
+RELEASE ?=
 
-handoff: eco-views
-	$(ECO_MAKE) -o build/views/sf_slice.lef RELEASE=1.1 GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) handoff-set
-	@rm -rf $(HANDOFF)
-	cp -a $(ECO_TREE)/$(HANDOFF) $(HANDOFF)
-
-handoff-1.0: handoff-set
-
-handoff-set: views
+handoff: views
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF) $(BACKEND_REPORTS) $(FLOW_LOGS)
 	cp $(VIEWS)/sf_slice.gds $(VIEWS)/sf_slice.v $(HANDOFF)/
@@ -38,7 +31,7 @@ handoff-set: views
 	for check in $(HANDOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "handoff: $$check FAILED"; }; \
 	done; \
-	{ echo "release $(RELEASE)"; \
+	{ echo "$(if $(RELEASE),release $(RELEASE),build of the main line)"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
 	  if [ -n "$$(git status --porcelain)" ]; then echo "tree dirty:"; git status --porcelain | sed 's/^/    /'; \
 	  else echo "tree clean"; fi; \

@@ -19,23 +19,6 @@ foreach inst [$block getInsts] {
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
-# cells added by an ECO, from its patch file
-if {[info exists ::env(MARK_PATCH)]} {
-  set channel [open $::env(MARK_PATCH)]
-  foreach line [split [string trim [read $channel]] \n] {
-    if {[lindex $line 0] ni {register gate}} {
-      continue
-    }
-    set inst [$block findInst [lindex $line 1]]
-    if {$inst eq "NULL"} {
-      error "layout_dump: [lindex $line 1] of the patch is not in the database"
-    }
-    set box [$inst getBBox]
-    puts $out "eco_cell [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-  }
-  close $channel
-}
-
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue

@@ -154,6 +154,7 @@ package sf_ref_pkg;
     logic [7:0] disabled [BANKS];
     injection_t injection;
     ecc_record_t ecc [BANKS][2];
+    logic [2:0] status_bits;
     victim_t queue [$];
     longint unsigned now = 0;
     int window_sets [$];
@@ -182,6 +183,7 @@ package sf_ref_pkg;
         end
       end
       injection = '{armed: 0, bank: 0, array: 0, way: 0, first_bit: 0, second_bit: 0, both: 0, certain_cycle: 0};
+      status_bits = '0;
       window_sets.delete();
       queue.delete();
     endfunction
@@ -189,6 +191,24 @@ package sf_ref_pkg;
     function automatic void clear_ecc(int bank, int array);
       ecc[bank][array] = '{corrected: 0, uncorrectable: 0, last_valid: 0, last_uncorrectable: 0,
                            last_ambiguous: 0, last_set: 0, last_way: 0, last_syndrome: '0};
+    endfunction
+
+    function automatic void clear_counts(int bank, int array);
+      ecc[bank][array].corrected = 0;
+      ecc[bank][array].uncorrectable = 0;
+    endfunction
+
+    // STATUS bits: 0 refused way disable write, 1 corrected error counted, 2 uncorrectable error counted
+    function automatic logic [31:0] status();
+      return {29'b0, status_bits};
+    endfunction
+
+    function automatic void refuse_way_disable();
+      status_bits[0] = 1'b1;
+    endfunction
+
+    function automatic void clear_status(logic [31:0] data);
+      status_bits &= ~data[2:0];
     endfunction
 
     function automatic void set_disabled(int bank, logic [7:0] mask);
@@ -238,6 +258,8 @@ package sf_ref_pkg;
       record.last_way = injection.way;
       record.last_syndrome = syndrome;
       ecc[injection.bank][injection.array] = record;
+      status_bits[1] |= flips == 1;
+      status_bits[2] |= flips == 2;
       window_sets.delete();
     endfunction
 
@@ -319,6 +341,9 @@ package sf_ref_pkg;
         ecc[bank][array].last_ambiguous = (double_errors > 0) ? double_errors > 1 : single_errors > 1;
         uncorrectable |= double_errors > 0;
         correctable |= single_errors > 0;
+        // a count that finds its counter saturated still sets the bit
+        status_bits[1] |= single_errors > 0;
+        status_bits[2] |= double_errors > 0;
       end
       return uncorrectable;
     endfunction

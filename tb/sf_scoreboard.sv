@@ -50,6 +50,7 @@ package sf_scoreboard_pkg;
     int peak_queue = 0;
     int largest_latency = 0;
     int last_latency = 0;
+    longint unsigned last_response_cycle = 0;
     longint unsigned latency_total = 0;
     response_t last_response;
     request_t last_request;
@@ -138,6 +139,7 @@ package sf_scoreboard_pkg;
       outstanding.delete(int'(seen.tid));
       tid_busy[int'(seen.tid)] = 0;
       last_latency = int'(now - entry.accepted);
+      last_response_cycle = now;
       latency_total += longint'(last_latency);
       if (last_latency > largest_latency) begin
         largest_latency = last_latency;

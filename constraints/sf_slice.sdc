@@ -7,10 +7,21 @@ if {$mode ni {func shift}} {
     error "sf_slice.sdc: SIGNOFF_MODE is $mode, not func or shift"
 }
 
+# clock periods by mode, ps
+# CORE_PERIOD_PS replaces the func core period for a study of another clock grade.
+set clock_periods {
+    func  {clk_core 1000  clk_cfg 10000}
+    shift {clk_core 10000 clk_cfg 10000}
+}
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+    dict set clock_periods func clk_core $::env(CORE_PERIOD_PS)
+}
+# A bound of one core period is the func one in both modes, because it holds the same wires.
+set core_bound [dict get $clock_periods func clk_core]
+
 # clocks
-set core_period [dict get {func 1000 shift 10000} $mode]
-create_clock -name clk_core -period $core_period [get_ports clk_core]
-create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
+create_clock -name clk_core -period [dict get $clock_periods $mode clk_core] [get_ports clk_core]
+create_clock -name clk_cfg -period [dict get $clock_periods $mode clk_cfg] [get_ports clk_cfg]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -77,7 +88,7 @@ set_input_delay {*}$cfg_reference -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$cfg_reference -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg_reference -min 0 [get_ports {scan_out[7]}]
 if {$mode eq "func"} {
-    # scan_en is 0 in func, so scan_in and scan_out carry no data and their 4 ns shift budget is not met at 1 ns.
+    # scan_en is 0 in func, so scan_in and scan_out carry no data and their 4 ns shift budget is not met in a core period.
     # Hold is still checked, because the flip-flops' scan inputs are timed in every mode.
     set_false_path -setup -from [get_ports scan_in*]
     set_false_path -setup -to [get_ports scan_out*]
@@ -88,17 +99,17 @@ if {$mode eq "func"} {
 # paths a start, and the bound below replaces the clock's requirement up to the first stage.
 set_input_delay {*}$core_reference 0 [get_ports rst_core_n]
 set_input_delay {*}$cfg_reference 0 [get_ports rst_cfg_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay -ignore_clock_latency $core_bound -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 # slice_id is tied at the slice's place in the SoC and never changes while a clock runs, so its delay is only bounded.
 set_input_delay {*}$core_reference 0 [get_ports slice_id*]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports slice_id*]
+set_max_delay -ignore_clock_latency $core_bound -from [get_ports slice_id*]
 set_false_path -hold -from [get_ports slice_id*]
 
 # clock crossings
 # clk_core and clk_cfg are asynchronous. Every path between them is a synchronized level or a field held stable
 # behind one, so each is bounded to one core period and has no hold check.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_bound -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay -ignore_clock_latency $core_bound -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]

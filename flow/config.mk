@@ -14,8 +14,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # synthesis
-# The SDC sets the core period by mode, which the flow's own period search cannot read.
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+# abc's delay target is the func core period of the SDC's table, which the flow's own period search cannot read.
+CORE_PERIOD_TABLE := $(shell sed -n '/^set clock_periods {/,/^}/p' $(SDC_FILE) | \
+    { cat; echo 'puts [dict get $$clock_periods func clk_core]'; } | tclsh)
+export ABC_CLOCK_PERIOD_IN_PS := $(or $(CORE_PERIOD_PS),$(CORE_PERIOD_TABLE))
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_ARGS = -noabc

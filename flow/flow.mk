@@ -14,7 +14,9 @@ STAGE_SETTINGS := flow/settings.tcl scripts/flow_checks.tcl
 # Yosys's abc hangs under a dumb terminal with a long temporary path.
 # The stages time func with scan_en held at 0. The scan flip-flops check SI whatever SE is, so the shift paths
 # are still seen by repair, and func has the short core period.
-FLOW_ENV := TMPDIR=/tmp TERM=xterm SIGNOFF_MODE=func
+# CORE_PERIOD_PS, when set, replaces the func core period of the SDC's table for a study of another clock grade.
+CORE_PERIOD_PS ?=
+FLOW_ENV := TMPDIR=/tmp TERM=xterm SIGNOFF_MODE=func CORE_PERIOD_PS=$(CORE_PERIOD_PS)
 OPENROAD_RUN := $(FLOW_ENV) openroad -no_init -exit -threads $(FLOW_THREADS)
 
 # The platform assigns DONT_USE_CELLS itself, so the whole list goes on the command line.
@@ -24,7 +26,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # A stamp holds the checksums of a stage's inputs and changes only when they do.
 define refresh_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1); echo '$(2)'; $(if $(CORE_PERIOD_PS),echo 'CORE_PERIOD_PS $(CORE_PERIOD_PS)';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

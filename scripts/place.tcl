@@ -11,6 +11,11 @@ source $rc_settings
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
+# timing before repair
+puts "place: before repair"
+report_worst_slack -max
+report_tns
+
 # repair at the slow corner
 repair_design
 repair_timing -setup -repair_tns 100
@@ -25,6 +30,7 @@ estimate_parasitics -placement
 
 # reports
 file mkdir $report_dir
+puts "place: after repair"
 report_design_area
 report_worst_slack -max
 report_tns

@@ -12,7 +12,7 @@ all: bench
 -include flow/handoff.mk
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench -j 6
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench -j 6
 
 model:
 	bash model/run.sh

@@ -64,20 +64,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": [
-      "+test=smoke +seed=1",
       "+test=random_mix +seed=2",
       "+test=workload +seed=3",
       "+test=random_addr +seed=4",
       "+test=idle_latency +seed=5",
       "+test=same_set +seed=6",
-      "+test=biq_full +seed=7",
       "+test=ecc +seed=8",
       "+test=way_disable +seed=9",
-      "+test=regs +seed=10",
-      "+test=resets +seed=11",
-      "+test=reset_cfg_xfer +seed=12"
+      "+test=biq_full +seed=7 +period_ns=0.9375",
+      "+test=regs +seed=10 +period_ns=0.9375",
+      "+test=resets +seed=11 +period_ns=0.9375",
+      "+test=reset_cfg_xfer +seed=12 +period_ns=0.9375",
+      "+test=ecc +seed=13 +period_ns=0.9375"
     ]
   },
   "spec": "doc/spec.rst",

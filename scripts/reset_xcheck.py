@@ -54,7 +54,9 @@ def main():
     started = time.time()
 
     with open("design.json") as design:
-        rtl_files = json.load(design)["files"]
+        described = json.load(design)
+    rtl_files = described["files"]
+    core_period = next(clock["period_ns"] for clock in described["clocks"] if clock["port"] == "clk_core")
     models, modelled = write_cell_models(work)
     if on_rtl:
         if options.patch:
@@ -78,7 +80,7 @@ def main():
     run(["iverilog", "-g2012", "-o", image, "-s", "reset_xcheck_tb", "tb/reset_xcheck_tb.sv",
          "tb/fakeram_256x128.sv", *sources], os.path.join(work, "build.log"), "iverilog build")
     log_path = os.path.join(work, "simulation.log")
-    run(["vvp", "-n", image], log_path, "four-state simulation")
+    run(["vvp", "-n", image, f"+period_ns={core_period}"], log_path, "four-state simulation")
     with open(log_path) as log:
         report = log.read()
 

@@ -5,3 +5,24 @@ design = "design.json"
 synth = "build/sf_slice/synth.v"
 odb = "build/sf_slice/final.odb"
 gds = "build/sf_slice/final.gds"
+
+# faults of the STATUS error bits, each caught by the ecc run at both core periods
+[[fault]]
+name = "status_clear_wins_1000ps"
+patch = "tests/cases/status_clear_wins.patch"
+fails = "bench:run/test=ecc,seed=8"
+
+[[fault]]
+name = "status_clear_wins_937ps"
+patch = "tests/cases/status_clear_wins.patch"
+fails = "bench:run/test=ecc,seed=13,period_ns=0.9375"
+
+[[fault]]
+name = "status_saturated_ignored_1000ps"
+patch = "tests/cases/status_saturated_ignored.patch"
+fails = "bench:run/test=ecc,seed=8"
+
+[[fault]]
+name = "status_saturated_ignored_937ps"
+patch = "tests/cases/status_saturated_ignored.patch"
+fails = "bench:run/test=ecc,seed=13,period_ns=0.9375"

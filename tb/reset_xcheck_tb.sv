@@ -12,6 +12,7 @@ module reset_xcheck_tb;
   localparam int PROBE_CREDITS_AFTER_READY = 150;
   localparam int TIMEOUT_CYCLES = 1000;
 
+  real         period_ns = 1.0;
   logic        clk_core = 1'b0;
   logic        clk_cfg = 1'b0;
   logic        rst_core_n = 1'b0;
@@ -57,12 +58,17 @@ module reset_xcheck_tb;
   );
 
   // clocks
-  // clk_cfg starts 0.3 ns late so that its edges never meet clk_core's
-  always #0.5 clk_core = ~clk_core;
-
+  // clk_cfg starts 0.3 of a core period late so that its edges never meet clk_core's
   initial begin
-    #0.3;
-    forever #5 clk_cfg = ~clk_cfg;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    $display("reset_xcheck: clk_core period %0.4f ns", period_ns);
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #(0.3 * period_ns);
+        forever #5 clk_cfg = ~clk_cfg;
+      end
+    join
   end
 
   // resets
@@ -71,7 +77,7 @@ module reset_xcheck_tb;
 
   initial begin
     repeat (CORE_RESET_CYCLES) @(posedge clk_core);
-    #0.2 rst_core_n = 1'b1;
+    #(0.2 * period_ns) rst_core_n = 1'b1;
   end
 
   initial begin

@@ -126,6 +126,7 @@ module sf_slice_tb;
 
   event core_edge_done;
   realtime core_edge_time = 0;
+  realtime core_period_seen = 0;
   int reset_edges = 0;
   int release_edges = 0;
   bit core_ready = 0;
@@ -166,13 +167,18 @@ module sf_slice_tb;
     scoreboard.slice_id = int'(slice_id);
     cfg_period_ns = 10.0 + 0.001 * real'(random.below(40));
     cfg_phase_ns = 0.1 + 0.001 * real'(random.below(9000));
+    // A whole ratio of the two periods holds the clocks' phase still, and a register write could then never be
+    // aligned clear of the clk_core edges. The register clock is moved 4 ps off such a ratio.
+    if (whole_ratio(cfg_period_ns, period_ns)) begin
+      cfg_period_ns += 0.004;
+    end
     for (int array = 0; array < 2; array++) begin
       for (int position = 0; position < 32; position++) begin
         syndrome_seen[array][position] = -1;
       end
     end
     traffic = default_traffic();
-    $display("NOTE run %s seed %0d slice_id %0d clk_core %0.3f ns clk_cfg %0.3f ns phase %0.3f ns", test_name, seed,
+    $display("NOTE run %s seed %0d slice_id %0d clk_core %0.4f ns clk_cfg %0.3f ns phase %0.3f ns", test_name, seed,
              slice_id, period_ns, cfg_period_ns, cfg_phase_ns);
     fork
       forever #(period_ns / 2.0) clk_core = ~clk_core;
@@ -187,8 +193,14 @@ module sf_slice_tb;
     join_none
   end
 
+  // a phase drift of under 2 ps for each clk_cfg cycle counts as a whole ratio
+  function automatic bit whole_ratio(real slow_period, real fast_period);
+    real drift = slow_period - fast_period * $floor(slow_period / fast_period + 0.5);
+    return drift < 0.002 && drift > -0.002;
+  endfunction
+
   task automatic watchdog();
-    #(400_000.0 * period_ns);
+    repeat (400_000) @(posedge clk_core);
     fail("watchdog", $sformatf("run %s still going after %0d clk_core cycles", test_name, cycle));
     finish_bench();
   endtask
@@ -220,6 +232,7 @@ module sf_slice_tb;
   task automatic core_loop();
     forever begin
       @(posedge clk_core);
+      core_period_seen = $realtime - core_edge_time;
       core_edge_time = $realtime;
       cycle++;
       core_edge();
@@ -557,12 +570,16 @@ module sf_slice_tb;
     prb_rx_valid = 1'b0;
   endfunction
 
+  // rst_core_n falls at a random point and rises at that same fraction of the cycle after the last of its length
+  // rising clk_core edges, so that it spans length edges at any period
   task automatic core_reset(int length);
-    #(period_ns * (0.05 + 0.9 * real'(random.below(1000)) / 1000.0));
+    real fraction = 0.05 + 0.9 * real'(random.below(1000)) / 1000.0;
+    #(period_ns * fraction);
     rst_core_n = 1'b0;
     core_reset_start = $realtime;
     fabric_reset();
-    #(period_ns * real'(length));
+    repeat (length) @(posedge clk_core);
+    #(period_ns * fraction);
     rst_core_n = 1'b1;
     core_reset_end = $realtime;
   endtask
@@ -603,7 +620,8 @@ module sf_slice_tb;
     fabric_reset();
     fork
       begin
-        #(period_ns * real'(core_length) + 0.3 * period_ns);
+        repeat (core_length) @(posedge clk_core);
+        #(0.3 * period_ns);
         rst_core_n = 1'b1;
       end
       begin
@@ -1899,24 +1917,18 @@ module sf_slice_tb;
     end
   endtask
 
-  // A write raised at a falling clk_cfg edge clear of the clk_core edges takes effect a fixed number of clk_core
-  // edges later, because its request crosses through synchronizers. A lookup's offset against it is taken from the
-  // lookup's response, which follows its error count by a fixed number of edges.
-  function automatic bit safe_phase(real elapsed, real cfg_period);
-    real rising = elapsed + cfg_period / 2.0;
-    rising -= period_ns * $floor(rising / period_ns);
-    return elapsed >= 0.15 * period_ns && elapsed <= 0.85 * period_ns && rising >= 0.1 * period_ns &&
-           rising <= 0.9 * period_ns;
-  endfunction
-
+  // A write is raised at a falling clk_cfg edge and sampled at the next rising one, from which its request crosses
+  // into clk_core through a synchronizer. It therefore takes effect a fixed number of clk_core edges after the
+  // first one that follows that rising edge, which is chosen clear of the clk_core edges. Both clocks' periods and
+  // the clk_cfg low phase are measured, because the simulator rounds the requested half periods. A lookup's offset
+  // against the write is taken from the lookup's response, which follows its error count by a fixed number of edges.
   task automatic aligned_write(logic [15:0] addresses [BANKS], logic [31:0] data, int offset,
                                logic [32:0] lines [BANKS], output int landed, output int bank);
-    realtime previous;
-    real cfg_period;
-    real ratio;
-    bit locked;
-    real whole;
-    real next_elapsed;
+    realtime falling;
+    realtime cfg_period;
+    realtime cfg_low;
+    real until_rise;
+    real elapsed;
     int edges;
     int waited = 0;
     longint unsigned start;
@@ -1924,21 +1936,22 @@ module sf_slice_tb;
     longint unsigned accept;
     request_t request;
     @(negedge clk_cfg);
+    falling = $realtime;
+    @(posedge clk_cfg);
+    cfg_low = $realtime - falling;
     forever begin
-      previous = $realtime;
       @(negedge clk_cfg);
-      cfg_period = $realtime - previous;
-      ratio = cfg_period / period_ns;
-      whole = $realtime - core_edge_time + cfg_period;
-      edges = int'($floor(whole / period_ns));
-      next_elapsed = whole - period_ns * real'(edges);
-      // with the periods in a whole ratio the phase never moves, and every falling edge behaves alike
-      locked = ratio - $floor(ratio + 0.5) < 1.0e-6 && $floor(ratio + 0.5) - ratio < 1.0e-6;
-      if (locked || safe_phase(next_elapsed, cfg_period)) begin
+      cfg_period = $realtime - falling;
+      falling = $realtime;
+      // the rising edge after the next falling one, against the last clk_core edge
+      until_rise = $realtime + cfg_period + cfg_low - core_edge_time;
+      edges = int'($floor(until_rise / core_period_seen));
+      elapsed = until_rise - core_period_seen * real'(edges);
+      if (elapsed >= 0.1 * core_period_seen && elapsed <= 0.9 * core_period_seen) begin
         break;
       end
       if (++waited > 2000) begin
-        fail("bench_alignment", "no falling clk_cfg edge clear of the clk_core edges");
+        fail("bench_alignment", "no rising clk_cfg edge clear of the clk_core edges");
         finish_bench();
       end
     end
@@ -1952,6 +1965,7 @@ module sf_slice_tb;
       cfg_write_register(addresses[bank], data);
       begin
         @(negedge clk_cfg);
+        @(posedge clk_cfg);
         seen_start = cycle + 1;
       end
       begin
@@ -2060,7 +2074,7 @@ module sf_slice_tb;
       end
       aligned_write(addresses, mask, offset, lines, landed, bank);
       cfg_read_register(STATUS, status_after);
-      // an attempt whose falling edge came at another clk_core edge than planned is not judged
+      // an attempt whose rising clk_cfg edge came after another clk_core edge than planned is not judged
       if (landed == -100) begin
         model.status_bits[kind] = status_after[kind];
       end else begin
@@ -2460,7 +2474,7 @@ module sf_slice_tb;
             if (round == 3) begin
               #(cfg_period_ns);
             end else begin
-              #(period_ns * real'(CORE_RESET_CYCLES + 1));
+              repeat (CORE_RESET_CYCLES + 2) @(posedge clk_core);
             end
             cfg_write_register(ERR_INJECT, value);
             if (!core_ready) begin
@@ -2671,7 +2685,8 @@ module sf_slice_tb;
           cfg_reset_assert();
           fork
             begin
-              #(period_ns * real'(CORE_RESET_CYCLES));
+              repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+              #(0.3 * period_ns);
               rst_core_n = 1'b1;
             end
             begin

@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/sf_slice.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all bench model ci signoff slvt hold-classes
+.PHONY: all bench model ci signoff slvt hold-classes endpoint-classes
 
 all: bench
 
@@ -73,6 +73,11 @@ slvt: build/sf_slice/final.odb
 HOLD_DATABASE ?= build/sf_slice/final.odb
 hold-classes: $(HOLD_DATABASE)
 	DB=$(HOLD_DATABASE) openroad -no_init -exit scripts/hold_classes.tcl
+
+# the worst endpoints by class and unit, at placement unless another database is named
+ENDPOINT_DATABASE ?= build/sf_slice/placed.odb
+endpoint-classes: $(ENDPOINT_DATABASE)
+	DB=$(ENDPOINT_DATABASE) $(OPENROAD_RUN) scripts/endpoint_classes.tcl
 
 signoff: views
 	@failed=0; \

@@ -176,3 +176,23 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - 0 (route, both ECOs)
      - 7,232.0 (sign-off, standard cells, 1.1)
      - 45,313 standard cells placed (1.1)
+   * - `r17 <r17_bench_at_937ps.rst>`_
+     - e681543
+     - testbench at 0.9375 and 1.0 ns before and after the alignment fix, bench, coverage, mutants and faults
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `r18 <r18_placement_at_937ps.rst>`_
+     - 8d8cfee, clean checkout, ``CORE_PERIOD_PS=937.5``
+     - placement, measurement of the main line at 937.5 ps (1.0 ns beside it: +21.5, 0)
+     - -12.9
+     - -43.8
+     - not run
+     - not run
+     - not run
+     - 5,821.7 (synthesis, standard cells)
+     - 44,907

@@ -3,7 +3,7 @@ Integration of sf_slice
 
 ``sf_slice`` is one snoop filter slice of the coherent fabric. Eight instances are placed, one beside each home node, and each one serves the lines that the address interleave gives its home node. The block is hardened flat on ASAP7 with the reduced seven-layer stack (M1 to M7) and contains eight ``fakeram_256x128`` macros. Its ports, formats, registers and the rules for its environment are given in Interface of sf_slice, and its implementation in Specification of sf_slice.
 
-The delivered database is release 1.1, built by run r16 from a clean checkout of commit dd53dcf. Release 1.1 is release 1.0 with two error summary bits in ``STATUS``, added as a functional ECO on release 1.0's final database. The same run rebuilt release 1.0 exactly and signed off both. ``make signoff`` ended in SIGNOFF PASS for ``sf_slice`` and ``sf_slice-eco1``, and ``signoff run --release`` passed on the ECO's configuration. The worst setup slack of release 1.1 is +14.1 ps (``func``, SS) and its worst hold slack +6.3 ps (FF), over both modes and all three corners, against +14.3 ps and +6.3 ps in release 1.0. Every figure in these notes is of release 1.1 in r16 unless another run is named. Release 1.0's figures are those of r15.
+The delivered database is release 1.1, built by run r16 from a clean checkout of commit dd53dcf. Release 1.1 is release 1.0 with two error summary bits in ``STATUS``, added as a functional ECO on release 1.0's final database. The same run rebuilt release 1.0 exactly and signed off both. ``make signoff`` ended in SIGNOFF PASS for ``sf_slice`` and ``sf_slice-eco1``, and ``signoff run --release`` passed on the ECO's configuration. The worst setup slack of release 1.1 is +14.1 ps (``func``, SS) and its worst hold slack +6.3 ps (FF), over both modes and all three corners, against +14.3 ps and +6.3 ps in release 1.0. Every figure in these notes is of release 1.1 in r16 unless another run is named. Release 1.0's figures are those of r15. A release is rebuilt from its own commit (cb645d7 for 1.0, dd53dcf for 1.1). Later commits hold release 1.1's function in their RTL and build a database of their own, which is not a release.
 
 Release 1.1
 -----------
@@ -15,7 +15,7 @@ The change is an all-layer ECO, because release 1.0 has no spare cells. It adds 
 Delivered views
 ---------------
 
-``make handoff`` builds the set in ``build/handoff``. It first builds the views of the final database (GDS, abstract and the timing models of the three corners), copies them with the netlist, the SPEF and the set-up script, and writes the SDC of each mode. It then checks the abstract and the timing model against the database, writes the manifest, and fails when either check fails. All views are on the reduced stack, and in r15 ``scripts/check_upper_metal.py`` found no shape on M8, M9, V7 or V8 in the GDS or the abstract.
+In a checkout of the release's commit, ``make signoff`` and then ``make handoff`` build the set in ``build/handoff``. It first builds the views of the final database (GDS, abstract and the timing models of the three corners), copies them with the netlist, the SPEF and the set-up script, and writes the SDC of each mode. It then checks the abstract and the timing model against the database, writes the manifest, and fails when either check fails. All views are on the reduced stack, and in r15 ``scripts/check_upper_metal.py`` found no shape on M8, M9, V7 or V8 in the GDS or the abstract.
 
 .. list-table::
    :header-rows: 1

@@ -242,12 +242,14 @@ ports                                    outside the slice  left inside the slic
 
 The tightest inside path is the response of bank 1. Its register sits under the bank, up to about 200 um from the west pins, and the path crosses repeated wire, the selector and an output buffer within 570 ps. Minimum port delays are 0.
 
-The paths between ``clk_core`` and ``clk_cfg`` are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with ``set_false_path -hold``. The bound keeps each field ahead of its level. A level is first captured at some edge of the receiving clock, passes the second synchronizer stage at the next one, and is used no earlier than the edge after that, so a field that settles within one ``clk_core`` period (1.0 ns) of its level is stable when it is read. The asynchronous reset pins and the static ``slice_id`` are bounded in the same way.
+The paths between ``clk_core`` and ``clk_cfg`` are bounded by ``set_max_delay -ignore_clock_latency`` of one ``func`` core period with ``set_false_path -hold``. The bound keeps each field ahead of its level. A level is first captured at some edge of the receiving clock, passes the second synchronizer stage at the next one, and is used no earlier than the edge after that, so a field that settles within one ``clk_core`` period of its level is stable when it is read. The asynchronous reset pins and the static ``slice_id`` are bounded in the same way. The bound is the ``func`` period in ``shift`` too, because the same wires must meet it.
 
 Constraints
 -----------
 
 Both modes are constrained by ``constraints/sf_slice.sdc``, which takes the mode from ``SIGNOFF_MODE`` (``func`` when it is unset) and is arranged by clock and interface. The clocks, uncertainty, derates and port budgets are those of `Timing`_. Every input is driven by ``BUFx4_ASAP7_75t_L``, and every port is loaded with 5 fF.
+
+Every clock period stands once, in a table by mode at the head of the file, and each bound of one core period takes the ``func`` core period from it. The synthesis delay target (``flow/config.mk``) reads the same table. For a study of another clock grade, ``CORE_PERIOD_PS`` in the environment, or on the ``make`` command line, replaces the ``func`` core period and enters the stage stamps, so that ``make place CORE_PERIOD_PS=937.5`` builds every stage at 937.5 ps (run r18). The port budgets of `Timing`_ are fixed in time and do not follow the period.
 
 The file holds the following exceptions. The endpoints are those of the final database of run r11, and they are the same in both modes wherever an exception applies to both.
 
@@ -568,7 +570,7 @@ The reference model (``tb/sf_ref_model.sv``) predicts the responses, probes and 
    * - run
      - covers
    * - ``smoke``
-     - a short sequence of lookups and eviction notices
+     - a short sequence of lookups and eviction notices, outside the list of ``design.json``
    * - ``random_mix``
      - mixed opcodes with field-check rejections and moderate address reuse
    * - ``workload``
@@ -595,6 +597,10 @@ The reference model (``tb/sf_ref_model.sv``) predicts the responses, probes and 
 Random bank bits load each bank to its full capacity, so no finite bank queue reaches one lookup per cycle in ``random_addr``. A cycle model of the plan gave about 0.94 with eight-entry bank queues. That figure is reported beside ``lookups_per_cycle``, whose goal is at least 0.99.
 
 At commit 28ce40b all twelve runs pass in ``signoff run --only lock,design,bench``.
+
+The bench takes the ``clk_core`` period from ``+period_ns``, which the sign-off command sets to ``design.json``'s period after a run's own arguments, so a run that names its own period keeps it. The list holds twelve runs, the command's limit. Seven run at 1.0 ns and five at 0.9375 ns, the period of the LPDDR5X-8533 grade: ``biq_full``, ``regs``, ``resets``, ``reset_cfg_xfer`` and a second ``ecc`` run. ``smoke`` is not in the list. The bench runs at 1 fs resolution, so that 0.9375 ns is exact, and every wait that stands for a number of ``clk_core`` cycles counts edges.
+
+The same-edge checks of the ``ecc`` run judge the ``clk_core`` edge at which a register write takes effect. The bench raises a write at a falling ``clk_cfg`` edge and the register port samples it at the next rising one, after which it crosses through a synchronizer and takes effect a fixed number of ``clk_core`` edges after the first one that follows that rising edge. The bench measures both clock periods and the ``clk_cfg`` low phase, chooses a rising edge that falls 0.1 to 0.9 of a core period clear of the ``clk_core`` edges, and confirms at that edge the count on which its prediction rests. A ``clk_cfg`` period that keeps its phase against ``clk_core`` within 2 ps a cycle is moved 4 ps, because no such edge might ever come. Two faulty copies of ``sf_regs`` (``tests/cases/status_clear_wins.patch`` and ``tests/cases/status_saturated_ignored.patch``) are ``[[fault]]`` entries of the sign-off configuration, and each must fail the ``ecc`` run at both periods (run r17).
 
 ==============================  ======  ====================================
 figure                          value   run
@@ -664,13 +670,7 @@ The platform set-up script (``scripts/setup_platform.tcl``) builds the seven-lay
 Functional ECO
 ~~~~~~~~~~~~~~
 
-A functional change after sign-off is made as an ECO on the released database, and the committed RTL, testbench and scripts stay those of the release, so that ``make`` still rebuilds it. Release 1.1 adds ``STATUS`` bits 1 and 2 in this way. ``eco/status_errors.patch`` changes ``rtl/sf_regs.sv``, the reference model and the ``ecc`` run, and ``make`` applies it to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/source``. That copy is synthesized with the settings of release 1.0.
-
-No tool computes the patch, and ABC maps the whole design afresh from the changed RTL, so the two synthesized netlists share registers and ports but few gates. ``scripts/eco_patch.py`` therefore matches nets by function. It simulates both netlists on the same 32,768 patterns of their registers and ports and finds the registers and outputs whose input changed. From each of these, and from each new register, it walks back through the patched netlist until it reaches a net that the release netlist has with the same patterns, and takes the gates that it passed as the patch. Half of the patterns give each bit several densities, and in the other half each bus carries a number below 256, so that register addresses decode both ways. A pattern match is not a proof. The ``equiv`` check of the ECO's sign-off configuration proves the patched database against the patched netlist, register by register.
-
-``scripts/functional_eco.tcl`` applies the patch to the final database of release 1.0. Each new register becomes the scan twin of its synthesized flip-flop and keeps its name. The changed inputs are moved to the new logic, and the gates that then drive nothing are removed. The new cells start at the mean position of the cells that they connect to and are legalized into free sites with every cell of the release locked. A new register takes the clock leaf of the nearest register that the patched netlist clocks from the same net, preferably one of its own unit. It goes into the nearest scan chain of its clock among those of the least length, ahead of a register of its own leaf, so that chain lengths stay within one. The nets of new cells, the nets that changed or lost a pin and the two chain nets lose their wires and are routed again by incremental global and detailed routing. Fillers are placed again in the free sites. The release's finishing, view and check scripts then run unchanged on the ECO's database in the stage folder ``build/eco1``, which is laid out as the project's root.
-
-The release has no spare cells, so the ECO places new base cells. It is an all-layer ECO: in release 1.1 it changes the active, cut, local interconnect and threshold layers and every metal and via, and leaves the wells, fins, gates and implant selects as they were (``make eco-layers``).
+A functional change after sign-off is made as an ECO on the released database, and the committed RTL, testbench and scripts stay those of the release, so that ``make`` still rebuilds it. Release 1.1 added ``STATUS`` bits 1 and 2 in this way, from commit dd53dcf. Its RTL and testbench change was a patch that ``make`` applied to a copy of the sources. ``scripts/eco_patch.py`` found the changed logic by simulating the release netlist and the patched one, ``scripts/eco_prove.py`` proved the result with Yosys SAT, and ``scripts/functional_eco.tcl`` placed the 44 new cells in free sites with every cell of release 1.0 locked and routed the touched nets again. The release had no spare cells, so it was an all-layer ECO. These scripts stay in commit dd53dcf. The main line holds the change in ``rtl/`` and ``tb/`` since commit cd77b4c, and its own flow builds a new database from it.
 
 Figures
 -------

@@ -193,6 +193,15 @@ package sf_ref_pkg;
                            last_ambiguous: 0, last_set: 0, last_way: 0, last_syndrome: '0};
     endfunction
 
+    function automatic void clear_last(int bank, int array);
+      ecc[bank][array].last_valid = 0;
+      ecc[bank][array].last_uncorrectable = 0;
+      ecc[bank][array].last_ambiguous = 0;
+      ecc[bank][array].last_set = 0;
+      ecc[bank][array].last_way = 0;
+      ecc[bank][array].last_syndrome = '0;
+    endfunction
+
     function automatic void clear_counts(int bank, int array);
       ecc[bank][array].corrected = 0;
       ecc[bank][array].uncorrectable = 0;

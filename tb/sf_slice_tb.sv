@@ -570,10 +570,11 @@ module sf_slice_tb;
     prb_rx_valid = 1'b0;
   endfunction
 
-  // rst_core_n falls at a random point and rises at that same fraction of the cycle after the last of its length
-  // rising clk_core edges, so that it spans length edges at any period
+  // rst_core_n falls at a random fraction of a clk_core cycle and rises at the same fraction of the cycle after the
+  // last of its length rising edges, so that it lasts length cycles and spans length edges at any period
   task automatic core_reset(int length);
     real fraction = 0.05 + 0.9 * real'(random.below(1000)) / 1000.0;
+    @(posedge clk_core);
     #(period_ns * fraction);
     rst_core_n = 1'b0;
     core_reset_start = $realtime;
@@ -582,6 +583,10 @@ module sf_slice_tb;
     #(period_ns * fraction);
     rst_core_n = 1'b1;
     core_reset_end = $realtime;
+    if (core_reset_end - core_reset_start < real'(length) * core_period_seen - 1.0e-6) begin
+      fail("bench_reset_length", $sformatf("rst_core_n was low for %0.4f ns, under %0d cycles of %0.4f ns",
+                                           core_reset_end - core_reset_start, length, core_period_seen));
+    end
   endtask
 
   function automatic void cfg_fields_junk();
@@ -620,8 +625,9 @@ module sf_slice_tb;
     fabric_reset();
     fork
       begin
+        // low from time 0, so 0.8 of a cycle after the last edge gives core_length cycles and a third
         repeat (core_length) @(posedge clk_core);
-        #(0.3 * period_ns);
+        #(0.8 * period_ns);
         rst_core_n = 1'b1;
       end
       begin
@@ -2046,6 +2052,36 @@ module sf_slice_tb;
                    corrected ? "corrected" : "uncorrectable", first, pattern, edge_offset));
   endtask
 
+  // A clear of ECC_LAST against one uncorrectable tag error of the bank. The record must stay exactly when the
+  // error is counted at the clear's edge or later.
+  task automatic last_clear_attempt(int offset, int edge_offset);
+    logic [15:0] addresses [BANKS];
+    logic [32:0] lines [BANKS];
+    logic [31:0] data;
+    int landed = -100;
+    int bank;
+    for (int b = 0; b < BANKS; b++) begin
+      addresses[b] = ECC_LAST + 16'(4 * (2 * b + ARRAY_TAG));
+      lines[b] = uncorrectable_row[b];
+    end
+    for (int attempt = 0; attempt < 3 && landed != offset; attempt++) begin
+      aligned_write(addresses, 32'h0, offset, lines, landed, bank);
+      cfg_read_register(addresses[bank], data);
+      if (landed != -100 && data[31] != (landed >= edge_offset)) begin
+        fail("last_same_edge", $sformatf("ECC_LAST bank %0d tag reads %08h after a clear, with an uncorrectable error counted %0d edges after the clear's edge",
+                                         bank, data, landed - edge_offset));
+      end
+      if (!data[31]) begin
+        model.clear_last(bank, ARRAY_TAG);
+      end
+      check_ecc_last("last_same_edge", bank, ARRAY_TAG);
+      note($sformatf("ECC_LAST clear, uncorrectable error at response offset %0d: ECC_LAST %08h", landed, data));
+    end
+    if (landed != offset) begin
+      fail("bench_alignment", $sformatf("lookups meant for offset %0d answered at offset %0d", offset, landed));
+    end
+  endtask
+
   // a clear of one STATUS bit with the bit set beforehand, against one counted error of its kind
   task automatic status_clear_attempt(int offset, int kind, int edge_offset);
     logic [15:0] addresses [BANKS] = '{STATUS, STATUS};
@@ -2115,6 +2151,9 @@ module sf_slice_tb;
 
     find_count_edge(-3, 0, edge_offset[2]);
     find_count_edge(edge_offset[2] - 3, 1, edge_offset[1]);
+    for (int offset = edge_offset[2] + 1; offset >= edge_offset[2] - 1; offset--) begin
+      last_clear_attempt(offset, edge_offset[2]);
+    end
     // from the latest offset down, so that only the last attempt needs the bit raised again
     for (int kind = 1; kind <= 2; kind++) begin
       for (int offset = edge_offset[kind] + 1; offset >= edge_offset[kind] - 2; offset--) begin
@@ -2680,6 +2719,8 @@ module sf_slice_tb;
           wait (cfg_busy);
           repeat (random.below(4)) @(posedge clk_cfg);
           #(cfg_period_ns * 0.3);
+          @(posedge clk_core);
+          #(0.3 * period_ns);
           rst_core_n = 1'b0;
           fabric_reset();
           cfg_reset_assert();

@@ -254,3 +254,47 @@ The patch of release 1.1 and the ECO scripts were read against the interface spe
      - low
      - The sign-off command's slack check is the ECO's timing check, and it passes in both modes at SS, TT and FF (r16: setup +14.1 ps against release 1.0's +14.3 ps, hold +6.3 ps in both).
      - r16
+
+Review of the testbench at 937.5 ps
+-----------------------------------
+
+The testbench of release 1.1 was run at a 937.5 ps core clock before it is locked for release 2.0 (run r17). T1 is the fault that those runs found. The fix was then read against the order rules of the interface specification by a reviewer who did not write it. The reviewer ran the ``ecc`` run at seven periods from 0.9375 to 1.0 ns and at 1 ps and 1 fs resolution, every run finding the same edge, and ran five altered copies of ``sf_regs`` and the bench at both periods. T2 to T6 are the reviewer's findings. No fault was found in the prediction of the effect edge, in races between the bench's processes at one time step, or in the delays that remain in the bench, which are ``clk_cfg`` fractions or edge counts. ``STATUS`` bit 0 needs no same-edge check, because a refused way disable and a ``STATUS`` clear both come through the one register port and never meet at one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - T1
+     - The ``ecc`` run failed 11 of 20 seeds at 0.9375 ns in ``status_same_edge`` and ``status_clear``. The bench counted the ``clk_core`` edges of a register write from the falling ``clk_cfg`` edge that raises it, while the port samples it at the next rising edge. Half a ``clk_cfg`` period held exactly 5 core edges at 1.0 ns and 5 or 6 by phase at 0.9375 ns.
+     - high
+     - The bench counts from the rising edge, with both periods and the ``clk_cfg`` low phase measured, and confirms the count at that edge. A whole ratio of the periods is moved 4 ps. Waits that stood for cycles count edges (e681543).
+     - r17, ``ecc`` at both periods in ``design.json``
+   * - T2
+     - After e681543 a core reset that started between ``clk_core`` edges spanned eight edges but could be low for only 7.1 cycles (42 of 78 resets in ``resets`` seed 11 at 0.9375 ns), under the interface's minimum. Before it, an eight-cycle reset lasted 7.5 ns at 0.9375 ns while the clock ran at 0.938 ns, so one asserted within 4 ps after an edge spanned seven edges.
+     - low
+     - Each core reset starts a fraction of a cycle after a ``clk_core`` edge and ends at the same fraction after its last edge, the initial reset ends 0.8 of a cycle after its last edge, and both resets together start after a ``clk_core`` edge. The bench fails a core reset that is low for less than its cycles (``bench_reset_length``, 7dbf370).
+     - r17, ``resets`` and ``reset_cfg_xfer`` at both periods
+   * - T3
+     - No run cleared ``ECC_LAST`` while an error was recorded at the same edge, so a copy in which the clear wins passed at both periods.
+     - medium
+     - The ``ecc`` run clears ``ECC_LAST`` with an uncorrectable error one edge after, at, and one edge before the clear's edge, and the record must stay in the first two. ``tests/cases/last_clear_wins.patch`` is a ``[[fault]]`` entry that the run catches at both periods (7dbf370).
+     - r17, ``faults``
+   * - T4
+     - The bench takes the same edge of a clear and a counted error from the ``ECC_COUNT`` sweep, and judges ``STATUS`` against it. A copy in which both the ``ECC_COUNT`` and the ``STATUS`` clears win therefore passed at both periods. Each fault alone fails.
+     - medium
+     - Open. The interface specification gives no exact latency of a register write or of an error count, so a black-box bench cannot place the edge without the sweep. Stating one would bind the register path of release 2.0, which may need another stage at 937.5 ps.
+     - not run as a fault
+   * - T5
+     - No run writes ``ERR_INJECT`` at the edge of the write-back that applies the previous injection, so a copy in which the write-back clears the armed bit over the write passed at both periods.
+     - medium
+     - Open. The check needs the write-back's edge, and the interface lets a write-back loaded within two cycles of the write take either setting, so a sweep must first pin that window.
+     - not run
+   * - T6
+     - Clearing ``BIQ_LEVEL``'s high-water mark or ``ACK_DROPPED`` at the edge of an entry or a dropped acknowledgment is not tested. The bench clears both only when idle.
+     - low
+     - Open, found by reading only.
+     - not run

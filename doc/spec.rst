@@ -600,7 +600,7 @@ At commit 28ce40b all twelve runs pass in ``signoff run --only lock,design,bench
 
 The bench takes the ``clk_core`` period from ``+period_ns``, which the sign-off command sets to ``design.json``'s period after a run's own arguments, so a run that names its own period keeps it. The list holds twelve runs, the command's limit. Seven run at 1.0 ns and five at 0.9375 ns, the period of the LPDDR5X-8533 grade: ``biq_full``, ``regs``, ``resets``, ``reset_cfg_xfer`` and a second ``ecc`` run. ``smoke`` is not in the list. The bench runs at 1 fs resolution, so that 0.9375 ns is exact, and every wait that stands for a number of ``clk_core`` cycles counts edges.
 
-The same-edge checks of the ``ecc`` run judge the ``clk_core`` edge at which a register write takes effect. The bench raises a write at a falling ``clk_cfg`` edge and the register port samples it at the next rising one, after which it crosses through a synchronizer and takes effect a fixed number of ``clk_core`` edges after the first one that follows that rising edge. The bench measures both clock periods and the ``clk_cfg`` low phase, chooses a rising edge that falls 0.1 to 0.9 of a core period clear of the ``clk_core`` edges, and confirms at that edge the count on which its prediction rests. A ``clk_cfg`` period that keeps its phase against ``clk_core`` within 2 ps a cycle is moved 4 ps, because no such edge might ever come. Two faulty copies of ``sf_regs`` (``tests/cases/status_clear_wins.patch`` and ``tests/cases/status_saturated_ignored.patch``) are ``[[fault]]`` entries of the sign-off configuration, and each must fail the ``ecc`` run at both periods (run r17).
+The same-edge checks of the ``ecc`` run judge the ``clk_core`` edge at which a register write takes effect. The bench raises a write at a falling ``clk_cfg`` edge and the register port samples it at the next rising one, after which it crosses through a synchronizer and takes effect a fixed number of ``clk_core`` edges after the first one that follows that rising edge. The bench measures both clock periods and the ``clk_cfg`` low phase, chooses a rising edge that falls 0.1 to 0.9 of a core period clear of the ``clk_core`` edges, and confirms at that edge the count on which its prediction rests. A ``clk_cfg`` period that keeps its phase against ``clk_core`` within 2 ps a cycle is moved 4 ps, because no such edge might ever come. The run also clears ``ECC_LAST`` one edge after, at and one edge before the edge of a recorded error. Three faulty copies of ``sf_regs`` (``tests/cases/status_clear_wins.patch``, ``tests/cases/status_saturated_ignored.patch`` and ``tests/cases/last_clear_wins.patch``) are ``[[fault]]`` entries of the sign-off configuration, and each must fail the ``ecc`` run at both periods (run r17). The same edge is found by the ``ECC_COUNT`` sweep, because the interface specification gives no exact latency of a register write, so a copy in which both the ``ECC_COUNT`` and the ``STATUS`` clears win is not caught (design review T4).
 
 ==============================  ======  ====================================
 figure                          value   run

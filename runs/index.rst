@@ -196,3 +196,13 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - not run
      - 5,821.7 (synthesis, standard cells)
      - 44,907
+   * - `r19 <r19_main_line.rst>`_
+     - f15cd04, clone with an empty build folder (stages from 8d8cfee and e681543 unchanged)
+     - main line with release 1.1's function, ``make signoff``, SIGNOFF PASS
+     - +6.7 routed, +28.7 at sign-off
+     - 0 at sign-off
+     - -7.5 routed, +5.1 at sign-off
+     - none (3 extra iterations)
+     - 0 (route and ECO)
+     - 7,289.5 (sign-off, standard cells)
+     - 45,681 placed cells (sign-off's count)

@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-CONFIG := signoff/sf_slice.toml
+CONFIG := signoff/sf_slice_8533.toml
 export TMPDIR ?= /tmp
 
 .PHONY: all bench model ci signoff slvt hold-classes endpoint-classes
@@ -62,7 +62,7 @@ picture-%:
 # Builds every stage from the committed files, then runs the project's own checks on the final database while
 # the whole sign-off command runs in a folder of its own. Every part runs, and the target fails if any of them
 # does. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_OUT := build/signoff/sf_slice
+SIGNOFF_OUT := build/signoff/sf_slice_8533
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := clock-report scan-shift reset-xcheck slvt check-floorplan upper-metal
 

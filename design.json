@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
     },
     {
       "port": "clk_cfg",
@@ -73,11 +73,11 @@
       "+test=same_set +seed=6",
       "+test=ecc +seed=8",
       "+test=way_disable +seed=9",
-      "+test=biq_full +seed=7 +period_ns=0.9375",
-      "+test=regs +seed=10 +period_ns=0.9375",
-      "+test=resets +seed=11 +period_ns=0.9375",
-      "+test=reset_cfg_xfer +seed=12 +period_ns=0.9375",
-      "+test=ecc +seed=13 +period_ns=0.9375"
+      "+test=biq_full +seed=7",
+      "+test=regs +seed=10",
+      "+test=resets +seed=11",
+      "+test=reset_cfg_xfer +seed=12",
+      "+test=ecc +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

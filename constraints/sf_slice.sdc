@@ -10,7 +10,7 @@ if {$mode ni {func shift}} {
 # clock periods by mode, ps
 # CORE_PERIOD_PS replaces the func core period for a study of another clock grade.
 set clock_periods {
-    func  {clk_core 1000  clk_cfg 10000}
+    func  {clk_core 937.5 clk_cfg 10000}
     shift {clk_core 10000 clk_cfg 10000}
 }
 if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {

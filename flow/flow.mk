@@ -126,7 +126,7 @@ $(SLICE_BUILD)/placed.odb: $(STAMPS)/place
 EARLY_DATABASE ?= $(SLICE_BUILD)/placed.odb
 
 early: $(EARLY_DATABASE)
-	signoff run signoff/sf_slice.toml --early $(EARLY_DATABASE) --out build/signoff-early
+	signoff run $(CONFIG) --early $(EARLY_DATABASE) --out build/signoff-early
 
 check-floorplan: $(EARLY_DATABASE)
 	CHECK_DATABASE=$(EARLY_DATABASE) $(OPENROAD_RUN) scripts/check_floorplan.tcl

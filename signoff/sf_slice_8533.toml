@@ -1,4 +1,4 @@
-include = ["signoff/sf_slice.limits.toml", "signoff/sf_slice_common.toml"]
+include = ["signoff/sf_slice_8533.limits.toml", "signoff/sf_slice_common.toml"]
 design = "design.json"
 
 [files]
@@ -6,33 +6,33 @@ synth = "build/sf_slice/synth.v"
 odb = "build/sf_slice/final.odb"
 gds = "build/sf_slice/final.gds"
 
-# faults of the STATUS error bits and the last-error record, each caught by the ecc run at both core periods
+# faults of the STATUS error bits and the last-error record, each caught by both ecc runs
 [[fault]]
-name = "status_clear_wins_1000ps"
+name = "status_clear_wins_seed8"
 patch = "tests/cases/status_clear_wins.patch"
 fails = "bench:run/test=ecc,seed=8"
 
 [[fault]]
-name = "status_clear_wins_937ps"
+name = "status_clear_wins_seed13"
 patch = "tests/cases/status_clear_wins.patch"
-fails = "bench:run/test=ecc,seed=13,period_ns=0.9375"
+fails = "bench:run/test=ecc,seed=13"
 
 [[fault]]
-name = "status_saturated_ignored_1000ps"
+name = "status_saturated_ignored_seed8"
 patch = "tests/cases/status_saturated_ignored.patch"
 fails = "bench:run/test=ecc,seed=8"
 
 [[fault]]
-name = "status_saturated_ignored_937ps"
+name = "status_saturated_ignored_seed13"
 patch = "tests/cases/status_saturated_ignored.patch"
-fails = "bench:run/test=ecc,seed=13,period_ns=0.9375"
+fails = "bench:run/test=ecc,seed=13"
 
 [[fault]]
-name = "last_clear_wins_1000ps"
+name = "last_clear_wins_seed8"
 patch = "tests/cases/last_clear_wins.patch"
 fails = "bench:run/test=ecc,seed=8"
 
 [[fault]]
-name = "last_clear_wins_937ps"
+name = "last_clear_wins_seed13"
 patch = "tests/cases/last_clear_wins.patch"
-fails = "bench:run/test=ecc,seed=13,period_ns=0.9375"
+fails = "bench:run/test=ecc,seed=13"

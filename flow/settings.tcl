@@ -50,6 +50,7 @@ set m6_m7_cut_pitch 0.078
 
 # placement
 set place_density 0.62
+set place_setup_margin 25
 
 # routing layers
 set min_routing_layer M2

@@ -16,9 +16,18 @@ puts "place: before repair"
 report_worst_slack -max
 report_tns
 
-# repair at the slow corner
+# electrical repair
 repair_design
-repair_timing -setup -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+puts "place: legalized, before timing repair"
+report_worst_slack -max
+report_tns
+
+# timing repair at the slow corner
+# Repair works on the legalized placement, because legalization moved cells far enough to cost about 18 ps that a
+# repair before it never saw. The margin is the placement target above zero.
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 global_connect
 
 # legal placement

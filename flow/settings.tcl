@@ -52,6 +52,13 @@ set m6_m7_cut_pitch 0.078
 set place_density 0.62
 set place_setup_margin 25
 
+# setup margins of the tree and global-route repairs, ps
+# Each is the largest loss measured over the next step in release 1.x: from the tree's repair to global route
+# 18.5 ps in r15 and 11.0 ps in r19, and from global route to the extracted routed database 34.0 ps in r15 and
+# 15.3 ps in r19.
+set cts_setup_margin 20
+set route_setup_margin 35
+
 # routing layers
 set min_routing_layer M2
 set max_routing_layer M7

@@ -576,12 +576,13 @@ repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
 
 # repair at both corners
-# Hold is repaired to 10 ps over the limit, because routing and the extracted wires move it by a few.
+# Hold is repaired to 10 ps over the limit, because routing and the extracted wires move it by a few. Setup is
+# repaired to the margin that global routing has cost before.
 # scan_en's case analysis is lifted for repair_design, so that it buffers the enable's nets across the die.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_connect
 

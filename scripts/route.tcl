@@ -39,10 +39,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
 # Extracted, the long nets behind weak drivers read 14 to 33% more capacitance than their global-route
-# estimate, and r08's routed worst paths lost 6.5 to 36 ps each between the two (16.5 ps on average, WNS
-# -19.0 ps from +6.3 ps). Setup is therefore repaired here to 20 ps over the limit.
+# estimate, so setup is repaired here to the margin that detailed routing and extraction have cost before.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement

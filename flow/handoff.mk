@@ -11,8 +11,8 @@ MODEL_LOG ?= $(BACKEND_REPORTS)/check_model.log
 
 # hand-off
 # The platform's extraction rules hold one RC corner, so one SPEF is delivered. RELEASE names the release in the
-# manifest, which otherwise calls the set a build of the main line.
-RELEASE ?=
+# manifest.
+RELEASE ?= 2.0
 
 handoff: views
 	@rm -rf $(HANDOFF)
@@ -31,7 +31,7 @@ handoff: views
 	for check in $(HANDOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { failed=1; echo "handoff: $$check FAILED"; }; \
 	done; \
-	{ echo "$(if $(RELEASE),release $(RELEASE),build of the main line)"; \
+	{ echo "release $(RELEASE)"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
 	  if [ -n "$$(git status --porcelain)" ]; then echo "tree dirty:"; git status --porcelain | sed 's/^/    /'; \
 	  else echo "tree clean"; fi; \

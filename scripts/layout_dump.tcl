@@ -11,6 +11,8 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[$master getType] ne "CORE"} {
     set kind physical
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
   } elseif {[regexp {^(u_[a-z_0-9]+)[./]} [$inst getName] -> unit]} {
     set kind $unit
   } else {

@@ -27,13 +27,14 @@ COLOURS = {
     "branch": 0xff9f1c,
     "trunk": 0x111111,
     "clock_buffer": 0xffe000,
+    "spare": 0x00a651,
     "die": 0x000000,
     # white hides the dot that the view draws at each text's origin
     "legend": 0xffffff,
 }
 
 # sizes in pixels
-WIDTHS = {"die": 2, "trunk": 5, "branch": 2, "clock_buffer": 9}
+WIDTHS = {"die": 2, "trunk": 5, "branch": 2, "clock_buffer": 9, "spare": 5}
 MARGIN = 10
 # character width of the view's default font, by font size
 CHARACTER_WIDTHS = {0: 8, 1: 9, 2: 11}
@@ -44,6 +45,7 @@ LEGEND = {
     "trunk": "clk_core trunk",
     "branch": "clk_core branches",
     "clock_buffer": "clock buffers",
+    "spare": "spare cells",
     "macro": "SRAM",
 }
 
@@ -86,7 +88,7 @@ def main():
         if name in ("trunk", "branch"):
             width = round(WIDTHS[name] * pixel)
             shapes.insert(kdb.Path([kdb.Point(*numbers[:2]), kdb.Point(*numbers[2:])], width, width // 2, width // 2))
-        elif name == "clock_buffer":
+        elif name in ("clock_buffer", "spare"):
             centre = kdb.Box(*numbers).center()
             shapes.insert(kdb.Box(round(WIDTHS[name] * pixel)).moved(centre - kdb.Point()))
         elif name == "die":
@@ -110,7 +112,7 @@ def main():
             sample = kdb.Box(round(x), round(y - 5 * pixel), round(x + 22 * pixel), round(y + 5 * pixel))
             if name in ("trunk", "branch"):
                 sample = sample.enlarged(0, round((WIDTHS[name] - 10) * pixel / 2))
-            elif name == "clock_buffer":
+            elif name in ("clock_buffer", "spare"):
                 sample = kdb.Box(round(WIDTHS[name] * pixel)).moved(sample.center() - kdb.Point())
             top.shapes(layers[name]).insert(sample)
             label = kdb.Text(text, kdb.Trans(round(x + 28 * pixel), round(y)))
@@ -128,7 +130,7 @@ def main():
         props = lay.LayerPropertiesNode()
         props.source = f"{layout.get_info(index).layer}/0"
         props.fill_color = COLOURS[name]
-        props.frame_color = 0x000000 if name == "clock_buffer" else COLOURS[name]
+        props.frame_color = 0x000000 if name in ("clock_buffer", "spare") else COLOURS[name]
         props.dither_pattern = 0
         view.insert_layer(view.end_layers(), props)
     view.max_hier()

@@ -89,7 +89,7 @@ $(SLICE_BUILD)/synth.v: $(STAMPS)/synth
 floorplan: $(SLICE_BUILD)/power_grid.odb
 
 $(STAMPS)/floorplan: $(SLICE_BUILD)/synth.v stage-inputs
-	$(call refresh_stamp,$< constraints/sf_slice.sdc scripts/floorplan.tcl scripts/pin_sides.tcl $(STAGE_SETTINGS) $(PLATFORM_MANIFEST),)
+	$(call refresh_stamp,$< constraints/sf_slice.sdc constraints/sf_slice_slot.tcl scripts/floorplan.tcl $(STAGE_SETTINGS) $(PLATFORM_MANIFEST),)
 
 $(SLICE_BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(call run_logged,floorplan,$(OPENROAD_RUN) scripts/floorplan.tcl)
@@ -111,7 +111,7 @@ $(SLICE_BUILD)/scan_swap.odb: $(STAMPS)/scan_swap
 	$(call run_logged,scan_swap,$(OPENROAD_RUN) scripts/scan_swap.tcl)
 
 $(STAMPS)/global_place: $(SLICE_BUILD)/scan_swap.odb stage-inputs
-	$(call refresh_stamp,$< constraints/sf_slice.sdc scripts/global_place.tcl scripts/pin_sides.tcl scripts/scan_stitch.tcl scripts/scan_units.tcl $(STAGE_SETTINGS),)
+	$(call refresh_stamp,$< constraints/sf_slice.sdc scripts/global_place.tcl scripts/scan_stitch.tcl scripts/scan_units.tcl $(STAGE_SETTINGS),)
 
 $(SLICE_BUILD)/global_place.odb: $(STAMPS)/global_place
 	$(call run_logged,global_place,$(OPENROAD_RUN) scripts/global_place.tcl)

@@ -19,14 +19,17 @@ set constraints constraints/sf_slice.sdc
 set report_dir build/sf_slice/reports
 
 # floorplan
-set core_utilization 0.52
-set core_aspect 1.5
+# release 1.x's slot, which the chip floorplan holds for either release
+set die_width 227.718
+set die_height 153.12
+set slot_table constraints/sf_slice_slot.tcl
+set side_margin 2.16
+set top_margin 1.08
+# twelve rows, where release 1.x's search for a macro row with its pins on M4 tracks left the core's south edge
+set bottom_margin 3.24
 set pair_channel 15.0
 set back_gap 2.0
 set macro_halo 1.0
-set side_margin 2.16
-set bottom_margin 2.16
-set top_margin 1.08
 set tap_distance 25
 
 # power grid

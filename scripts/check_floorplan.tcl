@@ -20,29 +20,48 @@ proc microns {block value} {
     return [expr {double($value) / [$block getDbUnitsPerMicron]}]
 }
 
-# utilization at the floorplan
+proc area {inst} {
+    set master [$inst getMaster]
+    return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+
+# utilization
+# A result of the fixed outline, reported and not held to a figure. Fillers are left out, and spare cells are
+# counted apart from the design's own.
+proc utilization {block} {
+    set areas {cells 0.0 taps 0.0 macros 0.0 spares 0.0}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set kind macros
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            continue
+        } elseif {[string match spare_* [$inst getName]]} {
+            set kind spares
+        } elseif {[$master getType] eq "CORE_WELLTAP"} {
+            set kind taps
+        } else {
+            set kind cells
+        }
+        dict set areas $kind [expr {[dict get $areas $kind] + [area $inst]}]
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
+    set um2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+    set line [format "%.1f%% of the core (cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2)" \
+        [expr {100 * $used / $core_area}] [expr {[dict get $areas cells] / $um2}] \
+        [expr {[dict get $areas taps] / $um2}] [expr {[dict get $areas macros] / $um2}] [expr {$core_area / $um2}]]
+    if {[dict get $areas spares] > 0} {
+        append line [format ", %.1f%% with %.1f um2 of spare cells" \
+            [expr {100 * ($used + [dict get $areas spares]) / $core_area}] [expr {[dict get $areas spares] / $um2}]]
+    }
+    return $line
+}
+
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_database
-set floorplan_block [[$floorplan_db getChip] getBlock]
-set used 0.0
-foreach inst [$floorplan_block getInsts] {
-    set master [$inst getMaster]
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-}
-set core [$floorplan_block getCoreArea]
-set utilization [expr {$used / (double([$core dx]) * [$core dy])}]
-set faults {}
-if {abs($utilization - 0.52) > 0.01} {
-    lappend faults [format "%.1f%% of the core, not 52%%" [expr {100 * $utilization}]]
-}
-if {$core_utilization != 0.52} {
-    lappend faults "settings ask for $core_utilization"
-}
-set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($aspect - 1.5) > 0.1} {
-    lappend faults [format "core aspect %.2f, not 1.5" $aspect]
-}
-verdict [format "utilization %.1f%% at the floorplan" [expr {100 * $utilization}]] $faults
+puts "utilization of $floorplan_database: [utilization [[$floorplan_db getChip] getBlock]]"
 
 read_db $placed_database
 set block [ord::get_db_block]
@@ -51,6 +70,73 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
     [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] {}]]
+puts "utilization of $placed_database: [utilization $block]"
+
+# die against the slot
+source $slot_table
+set faults {}
+lassign $slot_die slot_width slot_height
+set wanted [list 0 0 [expr {round($slot_width * $dbu)}] [expr {round($slot_height * $dbu)}]]
+if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne $wanted} {
+    lappend faults [format "the die is %.3f x %.3f um from (%.3f, %.3f)" [microns $block [$die dx]] \
+        [microns $block [$die dy]] [microns $block [$die xMin]] [microns $block [$die yMin]]]
+}
+if {$die_width != $slot_width || $die_height != $slot_height} {
+    lappend faults "the flow settings ask for $die_width x $die_height um"
+}
+verdict "die $slot_width x $slot_height um of the slot" $faults
+
+# pins against the slot
+set faults {}
+set listed {}
+foreach entry $slot_pins {
+    lassign $entry name layer x_low y_low x_high y_high
+    dict set listed $name 1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        lappend faults "$name is not a port"
+        continue
+    }
+    set shapes {}
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set wanted [list $layer {*}[lmap value [list $x_low $y_low $x_high $y_high] { expr {round($value * $dbu)} }]]
+    if {$shapes ne [list $wanted]} {
+        set found [lmap shape $shapes {
+            format "%s %.3f %.3f %.3f %.3f" [lindex $shape 0] {*}[lmap value [lrange $shape 1 end] { microns $block $value }]
+        }]
+        lappend faults "$name is at {[join $found {, }]}, not {$layer $x_low $y_low $x_high $y_high}"
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+        lappend faults "[$bterm getName] has no place in $slot_table"
+    }
+}
+verdict "[llength $slot_pins] pins at their places in $slot_table" $faults
+
+# macros against the slot
+set faults {}
+foreach entry $slot_macros {
+    lassign $entry name orientation x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend faults "no macro $name"
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orientation || [$box xMin] != round($x * $dbu) || [$box yMin] != round($y * $dbu)} {
+        lappend faults [format "$name is [$inst getOrient] at (%.3f, %.3f), not $orientation at ($x, $y)" \
+            [microns $block [$box xMin]] [microns $block [$box yMin]]]
+    }
+}
+if {[llength $macros] != [llength $slot_macros]} {
+    lappend faults "[llength $macros] macros, the slot has [llength $slot_macros]"
+}
+verdict "macro places of $slot_table" $faults
 
 # macro row
 set faults {}
@@ -165,9 +251,19 @@ proc through_buffers {net} {
 source scripts/scan_units.tcl
 
 set faults {}
-set scan_flops [lsearch -all -inline -not [lmap inst [$block getInsts] {
-    expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : ""}
-}] {}]
+# Spare flip-flops have SI and SE tied off, so they are counted apart and held to no chain.
+set scan_flops {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        lappend scan_flops $inst
+    }
+}
 set on_chain {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set want_clock [expr {$chain < 7 ? "clk_core" : "clk_cfg"}]
@@ -210,8 +306,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     puts "  chain $chain: $length flip-flops on $want_clock"
 }
-if {[dict size $on_chain] != [llength $scan_flops]} {
-    lappend faults "[expr {[llength $scan_flops] - [dict size $on_chain]}] scan flip-flops on no chain"
+puts "  spare scan flip-flops, apart: $spare_flops"
+set off_chain 0
+foreach flop $scan_flops {
+    if {![dict exists $on_chain [$flop getName]]} {
+        incr off_chain
+    }
+}
+if {$off_chain} {
+    lappend faults "$off_chain scan flip-flops on no chain"
 }
 set enabled {}
 foreach load [through_buffers [[$block findBTerm scan_en] getNet]] {
@@ -224,7 +327,12 @@ foreach flop $scan_flops {
         lappend faults "[$flop getName] has SE off scan_en"
     }
 }
-set remaining [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^DFF}]
+set remaining {}
+foreach inst [$block getInsts] {
+    if {[string match DFF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        lappend remaining $inst
+    }
+}
 if {[llength $remaining]} {
     lappend faults "[llength $remaining] flip-flops without scan"
 }

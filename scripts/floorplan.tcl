@@ -18,17 +18,22 @@ set dbu [$block getDbUnitsPerMicron]
 proc to_dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+proc area {inst} {
+    set master [$inst getMaster]
+    return [expr {double([$master getWidth]) * [$master getHeight] / [to_dbu 1] / [to_dbu 1]}]
+}
 
-# synthesized area
+# cells and macros
 set cell_area 0.0
+set spare_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
+    if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
+    } elseif {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + [area $inst]}]
     } else {
-        set cell_area [expr {$cell_area + $area}]
+        set cell_area [expr {$cell_area + [area $inst]}]
     }
 }
 set macro_master [[lindex $macros 0] getMaster]
@@ -37,7 +42,6 @@ set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 
 # outline
-# Taps are counted at one cell per tap distance in each row of the logic band, plus the end caps.
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $site_name] ne "NULL"} {
         set site [$lib findSite $site_name]
@@ -45,17 +49,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set tap_master_object [[ord::get_db] findMaster $tap_master]
-set tap_area [expr {double([$tap_master_object getWidth]) * [$tap_master_object getHeight] / $dbu / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-    set band_rows [expr {round(($core_area / $core_width - $macro_height) / $row_height)}]
-    set taps [expr {$band_rows * (2 + int($core_width / $tap_distance))}]
-    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
+set core_lx $side_margin
+set core_ux [expr {$die_width - $side_margin}]
+set core_width [expr {$core_ux - $core_lx}]
+if {[to_dbu $core_width] % [$site getWidth]} {
+    utl::error FLW 13 "core width $core_width um is not a whole number of sites"
 }
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set band_rows [expr {round(($core_area / $core_width - $macro_height) / $row_height)}]
 
 # macro row span
 set macros_per_bank [expr {[llength $macros] / 2}]
@@ -66,46 +65,37 @@ if {$end_column < 2 * $macro_halo} {
 }
 
 # vertical placement
-# The macro row starts on a row boundary and its M4 pins, mirrored to put the control pins south, must land on
-# M4 tracks. The bottom margin takes up to seven more rows until both hold.
+# The macros stand flush with the core's north edge, so that edge fixes their row. The row must start on a row
+# boundary, and the macros' M4 pins, mirrored to put the control pins south, must land on M4 tracks.
+set core_uy [expr {$die_height - $top_margin}]
+set macro_y [expr {[to_dbu $core_uy] - [$macro_master getHeight]}]
+set core_ly $bottom_margin
+if {$macro_y % [$site getHeight] || [to_dbu $core_ly] % [$site getHeight] || [to_dbu $core_ly] >= $macro_y} {
+    utl::error FLW 14 "die height $die_height um with margins $top_margin and $bottom_margin um puts the macro row or the core off the rows"
+}
 set clock_pin [$macro_master findMTerm clk]
 set pin_box [lindex [[lindex [$clock_pin getMPins] 0] getGeometry] 0]
 set pin_center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set track_file [open $track_settings]
 regexp -line {^make_tracks M4 .*-y_offset (\S+) -y_pitch (\S+)} [read $track_file] -> m4_offset m4_pitch
 close $track_file
-set m4_offset [to_dbu $m4_offset]
-set m4_pitch [to_dbu $m4_pitch]
-set bottom_rows [expr {round($bottom_margin / $row_height)}]
-for {set extra 0} {$extra < 8} {incr extra} {
-    set macro_y [expr {round(($bottom_rows + $extra + $band_rows) * $row_height * $dbu)}]
-    set pin_y [expr {$macro_y + [$macro_master getHeight] - $pin_center}]
-    if {($pin_y - $m4_offset) % $m4_pitch == 0} {
-        break
-    }
+set pin_y [expr {$macro_y + [$macro_master getHeight] - $pin_center}]
+if {($pin_y - [to_dbu $m4_offset]) % [to_dbu $m4_pitch]} {
+    utl::error FLW 11 "the macro row at [expr {double($macro_y) / $dbu}] um puts the macro pins off the M4 tracks"
 }
-if {$extra == 8} {
-    utl::error FLW 11 "no row boundary puts the macro pins on M4 tracks"
-}
-set core_ly [expr {($bottom_rows + $extra) * $row_height}]
-set core_lx $side_margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {double($macro_y) / $dbu + $macro_height}]
-set die_ux [expr {$core_ux + $side_margin}]
-set die_uy [expr {$core_uy + $top_margin}]
+set band_rows [expr {($macro_y - [to_dbu $core_ly]) / [$site getHeight]}]
 initialize_floorplan -site $site_name \
-    -die_area [list 0 0 $die_ux $die_uy] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]
 
 # The floorplan rounds the core down to whole rows. The core is set back to the macros' top edge, which is not a
 # row boundary, so that the macros stand flush with it and still start on a row.
 set core_box [$block getCoreArea]
-$block setCoreArea [odb::new_Rect [$core_box xMin] [$core_box yMin] [$core_box xMax] [expr {$macro_y + [$macro_master getHeight]}]]
+$block setCoreArea [odb::new_Rect [$core_box xMin] [$core_box yMin] [$core_box xMax] [to_dbu $core_uy]]
 source $track_settings
 
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, logic band %d rows" \
-    $die_ux $die_uy $core_width [expr {$core_uy - $core_ly}] $band_rows]
-puts [format "synthesized area: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+    $die_width $die_height $core_width [expr {$core_uy - $core_ly}] $band_rows]
 
 # macro row
 # West to east in each bank: tag_lo, tag_hi, pres_lo, pres_hi. Lower halves face east and upper halves west,
@@ -146,9 +136,52 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# utilization
+set tap_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + [area $inst]}]
+    }
+}
+set core_area [expr {$core_width * ($core_uy - $core_ly)}]
+puts [format "utilization: %.1f%% of the core (cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2)" \
+    [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}] $cell_area $tap_area $macro_area $core_area]
+if {$spare_area > 0} {
+    puts [format "utilization with spare cells: %.1f%% (spares %.1f um2)" \
+        [expr {100 * ($cell_area + $tap_area + $macro_area + $spare_area) / $core_area}] $spare_area]
+}
+
 # pins
-source scripts/pin_sides.tcl
-place_pins -hor_layers M4 -ver_layers M5
+# Every pin stands where release 1.1's abstract has it. They are placed FIRM, and no later stage moves pins.
+source $slot_table
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend ports [$bterm getName]
+    }
+}
+set table_pins [lmap entry $slot_pins { lindex $entry 0 }]
+set unlisted {}
+foreach name $ports {
+    if {$name ni $table_pins} {
+        lappend unlisted $name
+    }
+}
+set absent {}
+foreach name $table_pins {
+    if {$name ni $ports} {
+        lappend absent $name
+    }
+}
+if {[llength $unlisted] || [llength $absent]} {
+    utl::error FLW 15 "ports without a pin in $slot_table: [lrange $unlisted 0 9]; pins without a port: [lrange $absent 0 9]"
+}
+foreach entry $slot_pins {
+    lassign $entry name layer x_low y_low x_high y_high
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]] \
+        -pin_size [list [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+}
 
 check_macros
 write_db build/sf_slice/floorplan.odb

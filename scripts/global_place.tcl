@@ -10,10 +10,7 @@ read_checked_sdc $constraints
 source $rc_settings
 set_dont_use $dont_use_cells
 
-# cells first, then pins toward their cells
-global_placement -skip_io -density $place_density
-source scripts/pin_sides.tcl
-place_pins -hor_layers M4 -ver_layers M5
+# The pins stay where the floorplan put them, at release 1.x's places.
 global_placement -density $place_density
 
 # scan chains by location

@@ -137,8 +137,18 @@ test-check-floorplan: $(EARLY_DATABASE)
 	        $(OPENROAD_RUN) scripts/check_floorplan.tcl > build/tests/check_floorplan.log 2>&1; then \
 	    echo "test-check-floorplan: the bad settings passed"; exit 1; \
 	fi
-	@grep "FAIL" build/tests/check_floorplan.log
+	@grep "^FAIL die .*settings ask for 228.096" build/tests/check_floorplan.log
+	@grep "^FAIL routing layers" build/tests/check_floorplan.log
 	@echo "test-check-floorplan: the bad settings failed as expected"
+	@DB=$(EARLY_DATABASE) OUT=build/tests/floorplan_moved.odb $(OPENROAD_RUN) tests/cases/floorplan_moved.tcl \
+	    > build/tests/floorplan_moved.log 2>&1 || { tail -20 build/tests/floorplan_moved.log; exit 1; }
+	@if CHECK_DATABASE=build/tests/floorplan_moved.odb \
+	        $(OPENROAD_RUN) scripts/check_floorplan.tcl > build/tests/check_floorplan_moved.log 2>&1; then \
+	    echo "test-check-floorplan: the moved pin and the wrong die passed"; exit 1; \
+	fi
+	@grep "^FAIL die .*the die is 228.096 x 153.120" build/tests/check_floorplan_moved.log
+	@grep "^FAIL .* pins at their places.*hn_req_valid is at" build/tests/check_floorplan_moved.log
+	@echo "test-check-floorplan: the moved pin and the wrong die failed as expected"
 
 test-flow-checks: $(SLICE_BUILD)/placed.odb
 	@mkdir -p build/tests

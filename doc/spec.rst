@@ -6,7 +6,7 @@ Design
 
 ``sf_slice`` is one of eight snoop filter slices of the coherent fabric, each placed beside its home node and serving the lines that the address interleave gives it. The slice records which of six agents may hold each 32-byte sector of 4,096 lines of 128 bytes. It answers each lookup with the per-agent presence of the touched sectors, so that the home node probes only the agents that may hold them, and it back-invalidates a line that it must drop while agents still hold it. The ports, the request and response formats, the registers and the rules that the home node, the agents and the probe network must follow are given in the interface specification. This document gives the implementation.
 
-The slice is built on ASAP7 with the reduced seven-layer stack (M1 to M7) and hardened flat as a single level. The core runs on ``clk_core`` at 1.0 GHz and the register port on ``clk_cfg`` at 100 MHz, asynchronous to ``clk_core``.
+The slice is built on ASAP7 with the reduced seven-layer stack (M1 to M7) and hardened flat as a single level. This document specifies release 2.0, the slice of the SoC's faster grade. Its core runs on ``clk_core`` at 1066.7 MHz (937.5 ps), the CK of LPDDR5X-8533 on which that grade's fabric runs, and the register port on ``clk_cfg`` at 100 MHz, asynchronous to ``clk_core``. Release 1.x ran ``clk_core`` at 1.0 GHz, and release 2.0 takes its slot. The die (227.72 x 153.12 um), the pins and their sides, the macro places, the bump sites and the power grid are those of release 1.x, so the chip floorplan can take either release. Release 2.0 is built through the whole flow from the RTL of the main line, which has release 1.1's function (the ``STATUS`` error bits). Scan shift at 100 MHz, the uncertainty, the derates, the corners and every other target of release 1.x are unchanged.
 
 =============================  ===============================  ====================================================================
 quantity                       value                            derivation
@@ -179,7 +179,7 @@ Modes, scan and clock gating
 =========  ============  ===========  ===========
 mode       ``clk_core``  ``clk_cfg``  ``scan_en``
 =========  ============  ===========  ===========
-``func``   1.0 ns        10 ns        0
+``func``   937.5 ps      10 ns        0
 ``shift``  10 ns         10 ns        1
 =========  ============  ===========  ===========
 
@@ -193,7 +193,7 @@ Timing
 ====================  ======================================================================
 item                  value
 ====================  ======================================================================
-``clk_core`` period   1000 ps in ``func``, 10 ns in ``shift``
+``clk_core`` period   937.5 ps in ``func`` (1066.7 MHz), 10 ns in ``shift``
 ``clk_cfg`` period    10 ns
 uncertainty           30 ps setup, 8 ps hold
 derate                5% early and late on cells and nets, 10% on the typical-only SRAM view
@@ -205,7 +205,7 @@ clock slew            60 ps at every clock-tree pin at the SS corner
 Setup is closed at the SS corner with scan cells, clock gates, OCV and uncertainty in. The SRAM has a typical-only Liberty view, and figures for paths that start or end at a macro are estimates.
 
 ========  =======================================================================  ===============================  ======================
-stage     path                                                                     plan estimate at SS              slack at r01 placement
+stage     path                                                                     plan estimate at SS              slack at r01, 1.0 ns
 ========  =======================================================================  ===============================  ======================
 E1 to E2  issue register to the macro address pins, up to about 200 um for bank 1  short, repeated wire             not reported
 E2 to E3  macro read (240 ps) to the capture registers in the channel              about 700 ps left for capture    not reported
@@ -215,7 +215,7 @@ E5 to E6  merge, encoding and error injection into the write register           
 E6 to E7  write register to the macro data pins                                    short                            not reported
 ========  =======================================================================  ===============================  ======================
 
-The plan expected E3 to E4 and E4 to E5 to bind. At placement in r01 each had about 190 ps of slack, and the worst paths lay in the control logic. The E5 to E6 figure of r01 is the error injection path that was then moved a cycle ahead (see `Bank pipeline`_). The placement runs give the following slack at the SS corner in ``func`` with ideal clocks. TNS was 0 after repair in each.
+The plan expected E3 to E4 and E4 to E5 to bind. At placement in r01 each had about 190 ps of slack at 1.0 ns, and the worst paths lay in the control logic. The E5 to E6 figure of r01 is the error injection path that was then moved a cycle ahead (see `Bank pipeline`_). The placement runs of release 1.0 give the following slack at the SS corner in ``func`` with ideal clocks and a 1.0 ns period. TNS was 0 after repair in each.
 
 ===  =================  ================  ===================================================================
 run  WNS before repair  WNS after repair  worst endpoint
@@ -225,31 +225,75 @@ r02  -12 ps             +4.8 ps           ``sf_egress.flit_index``, from the pro
 r03  -66.7 ps           +0.5 ps           ``sf_egress.flit_index``, from the probe selection
 ===  =================  ================  ===================================================================
 
-In r03 the paths that end within a few picoseconds of zero after repair are the probe selection into ``sf_egress.flit_index``, the arrival bypass into ``sf_biq.used`` and the bank's busy state into the issue registers of ``sf_ingress``. Repair stops at zero slack, so placement leaves no set margin for the clock tree, and the tree's own repair must absorb its skew.
+In r03 the paths that end within a few picoseconds of zero after repair are the probe selection into ``sf_egress.flit_index``, the arrival bypass into ``sf_biq.used`` and the bank's busy state into the issue registers of ``sf_ingress``. Repair then stopped at zero slack and left no margin for the clock tree.
 
-Flip-flops, clock buffers and most logic use LVT. SLVT is held to 32% of cells. At placement it was 22.9% of cells in r02 and 22.2% in r03. RVT may be used where speed is not needed.
+At 937.5 ps every path between ``clk_core`` registers has 62.5 ps less. Run r18 placed the main line at that period with the repair order of release 1.x, timing repair before legalization. The repair read +5.4 ps on its own estimate, and after legalization the design read -12.9 ps on four endpoints of ``u_bank0.ecc_syndrome``, so legalization cost about 18 ps that the repair never saw. Placement now repairs timing on the legalized placement, to the margin of `Setup repair margins`_. Run r20 (commit 2bba953, ``make place``) gives these figures at SS in ``func`` with ideal clocks:
+
+=====================================================  ==========  ===========
+placement step                                         WNS         TNS
+=====================================================  ==========  ===========
+after global placement, before repair                  -232.8 ps   -5,513 ps
+after ``repair_design`` and legalization               -108.6 ps   -2,537 ps
+after timing repair and the second legalization        +29.3 ps    0
+=====================================================  ==========  ===========
+
+The worst groups of endpoints, by the units of their start and end, are the following. A blank means that the group was not among the worst at that step.
+
+===================================  =============  ===================================
+from, to                             before repair  after repair
+===================================  =============  ===================================
+``u_reset_sync``, ``u_bank0``        -232.8 ps
+``u_ingress``, ``u_ingress``         -108.3 ps      +31.4 ps (15 endpoints)
+``u_ingress``, ``u_biq``             -99.6 ps       +29.3 ps (4 endpoints)
+``u_bank0``, ``u_bank0``             -68.1 ps       +53.9 ps
+``u_reset_sync``, ``u_bank1``        -54.1 ps
+``u_bank1``, ``u_biq``               -38.0 ps
+``u_egress``, ``prb_*`` outputs      -28.8 ps
+``u_ingress``, ``u_conflict``        -24.9 ps
+``prb_*`` inputs, ``u_egress``                      +32.0 ps
+``u_regs``, ``u_bank0``                             +48.6 ps
+===================================  =============  ===================================
+
+Before repair the worst path is the unbuffered fan-out of the synchronized core reset into the banks, which ``repair_design`` buffers. After repair the tightest paths start at the ingress register (``u_ingress.arrival_data``) and end in the valid bits of the bank queues and in the back-invalidation queue's count of used entries (``u_biq.used``).
+
+The RTL changes of release 2.0 for timing are not yet part of this specification.
+
+Flip-flops, clock buffers and most logic use LVT. SLVT is held to 32% of cells. At placement it was 22.9% of cells in r02 and 22.2% in r03, and 21.1% (8,654 of 40,948 cells) at 937.5 ps in r20. RVT may be used where speed is not needed.
 
 Port budgets count from the mean clock arrival at the registers, because the fabric spine balances the launch clocks of the home node and the probe network to the slice's insertion delay. A port register that is clocked earlier or later than the mean spends that difference from its budget.
 
-=======================================  =================  =====================
-ports                                    outside the slice  left inside the slice
-=======================================  =================  =====================
-``hn_*``                                 400 ps             570 ps
-``prb_*``                                550 ps             420 ps
-``cfg_*`` (``clk_cfg``)                  4 ns               5.97 ns
-``scan_in*``, ``scan_out*`` (``shift``)  4 ns               5.97 ns
-=======================================  =================  =====================
+The port delays outside the slice come from the fabric's wires and not from its clock, so they are those of release 1.x, and the paths inside the slice lose the whole 62.5 ps. What is left inside is the period less the port delay and the 30 ps setup uncertainty.
 
-The tightest inside path is the response of bank 1. Its register sits under the bank, up to about 200 um from the west pins, and the path crosses repeated wire, the selector and an output buffer within 570 ps. Minimum port delays are 0.
+=======================================  =================  ==============================  ============================
+ports                                    outside the slice  left inside at 937.5 ps         left inside at 1.0 ns (1.x)
+=======================================  =================  ==============================  ============================
+``hn_*``                                 400 ps             507.5 ps                        570 ps
+``prb_*``                                550 ps             357.5 ps                        420 ps
+``cfg_*`` (``clk_cfg``)                  4 ns               5.97 ns                         5.97 ns
+``scan_in*``, ``scan_out*`` (``shift``)  4 ns               5.97 ns                         5.97 ns
+=======================================  =================  ==============================  ============================
 
-The paths between ``clk_core`` and ``clk_cfg`` are bounded by ``set_max_delay -ignore_clock_latency`` of one ``func`` core period with ``set_false_path -hold``. The bound keeps each field ahead of its level. A level is first captured at some edge of the receiving clock, passes the second synchronizer stage at the next one, and is used no earlier than the edge after that, so a field that settles within one ``clk_core`` period of its level is stable when it is read. The asynchronous reset pins and the static ``slice_id`` are bounded in the same way. The bound is the ``func`` period in ``shift`` too, because the same wires must meet it.
+Minimum port delays are 0. The longest inside path is the response of bank 1, whose register sits under the bank, up to about 200 um from the west pins, behind repeated wire, the selector and an output buffer. The smallest slack of a port group was that of the ``prb_rx_`` inputs, 77.0 ps at SS in release 1.1 (r16), against 161.4 ps for ``hn_rsp_``. Less 62.5 ps, these leave about 14.5 ps and 99 ps.
+
+The paths between ``clk_core`` and ``clk_cfg`` are bounded by ``set_max_delay -ignore_clock_latency`` of one ``func`` core period (937.5 ps) with ``set_false_path -hold``. The bound keeps each field ahead of its level. A level is first captured at some edge of the receiving clock, passes the second synchronizer stage at the next one, and is used no earlier than the edge after that, so a field that settles within one ``clk_core`` period of its level is stable when it is read. The asynchronous reset pins and the static ``slice_id`` are bounded in the same way. The bound is the ``func`` period in ``shift`` too, because the same wires must meet it.
 
 Constraints
 -----------
 
 Both modes are constrained by ``constraints/sf_slice.sdc``, which takes the mode from ``SIGNOFF_MODE`` (``func`` when it is unset) and is arranged by clock and interface. The clocks, uncertainty, derates and port budgets are those of `Timing`_. Every input is driven by ``BUFx4_ASAP7_75t_L``, and every port is loaded with 5 fF.
 
-Every clock period stands once, in a table by mode at the head of the file, and each bound of one core period takes the ``func`` core period from it. The synthesis delay target (``flow/config.mk``) reads the same table. For a study of another clock grade, ``CORE_PERIOD_PS`` in the environment, or on the ``make`` command line, replaces the ``func`` core period and enters the stage stamps, so that ``make place CORE_PERIOD_PS=937.5`` builds every stage at 937.5 ps (run r18). The port budgets of `Timing`_ are fixed in time and do not follow the period.
+Every clock period stands once, in a table by mode at the head of the file, in ps:
+
+.. code-block:: tcl
+
+   set clock_periods {
+       func  {clk_core 937.5 clk_cfg 10000}
+       shift {clk_core 10000 clk_cfg 10000}
+   }
+
+Each bound of one core period takes the ``func`` core period from this table, in ``shift`` too, and the synthesis delay target (``flow/config.mk``) reads it as well. No other period or bound is written in the file. For a study of another clock grade, ``CORE_PERIOD_PS`` in the environment, or on the ``make`` command line, replaces the ``func`` core period and enters the stage stamps, so that ``make place CORE_PERIOD_PS=1000`` builds every stage at release 1.x's period. Run r18 placed the main line at 937.5 ps in this way, before the table took that period. The port budgets of `Timing`_ are fixed in time and do not follow the period.
+
+Release 2.0's SDC also sets a data transition limit and a fanout limit, which are derived here when they are set.
 
 The file holds the following exceptions. The endpoints are those of the final database of run r11, and they are the same in both modes wherever an exception applies to both.
 
@@ -352,7 +396,9 @@ The resets and the register port are the crossings of `Clocks and resets`_. The 
 Floorplan
 ---------
 
-The outline is a rectangle of about 3:2, wider than tall, whose area follows from a utilization of 52% (cells, taps and macros over the core area). ``scripts/floorplan.tcl`` computes it from the synthesized netlist. It rounds the core to whole rows and raises the macro row by up to seven rows until the macro pins fall on M4 tracks. The figures below are those of run r02. The outline becomes final at RTL freeze.
+Release 2.0 has the die of release 1.x, 227.718 x 153.12 um with a core of 223.40 x 148.80 um, and its pins and macros stand at release 1.x's places. The way in which the floorplan of release 2.0 holds them is described here with the run that builds it.
+
+In release 1.x the outline was derived from the netlist. It is a rectangle of about 3:2, wider than tall, whose area follows from a utilization of 52% (cells, taps and macros over the core area). ``scripts/floorplan.tcl`` computes it from the synthesized netlist. It rounds the core to whole rows and raises the macro row by up to seven rows until the macro pins fall on M4 tracks. The figures below are those of run r02. The outline became final at RTL freeze (r04), with the core given above. Derived in the same way from the main line's netlist, which adds the ``STATUS`` bits, the die came out 228.096 um wide in r19, which is outside the slot.
 
 ============  ===================  =====================================================================
 item          value                derivation
@@ -384,6 +430,8 @@ Each facing pair shares a channel of about 15 um that holds its capture register
 
 The logic band below the macros runs the full width. The ingress, the conflict tracker and the response selector are placed at its west end next to the home-node pins. Each bank's issue registers, victim choice and merge are placed under its channels. The back-invalidation queue is placed in the middle between the banks. The probe transmitter and acknowledgment receiver are placed at the east end, and the registers and the ``clk_cfg`` logic at the south middle next to the register port.
 
+Release 2.0 adds spare cells to the region of every unit, and their types and counts by unit are given here when they are placed.
+
 ===========================  ===============================================================  =====  ======================
 side                         pins                                                             count  pitch
 ===========================  ===============================================================  =====  ======================
@@ -399,7 +447,7 @@ Power grid
 
 ``scripts/power_grid.tcl`` builds the grid. M1 and M2 follow the cell rows. M5 straps run north to south and reach the M4 supply stripes of the macros, which block M1 to M4 only. M6 straps run east to west, and M7 straps run north to south and carry the feed points.
 
-Power enters at bump sites on the package's 40 um grid, at (20 + 40i, 20 + 40j) um from the lower-left corner of the die. The sites form a checkerboard, VDD where i + j is even and VSS where it is odd, so that each net is fed evenly over the die (R14). The r02 die of 228.37 x 153.12 um holds six site columns and four site rows, 24 sites with 12 for each net. Each site column carries six VDD straps on M7 to the west of the sites' x position and six VSS straps to the east. A site feeds each of the six straps of its net at the site's height. Because the installed kit has no bump cell, each of these is a feed point of the IR analysis, 144 in all and 72 on each net, listed in the ``[power]`` table of ``signoff/sf_slice.toml``.
+Power enters at bump sites on the package's 40 um grid, at (20 + 40i, 20 + 40j) um from the lower-left corner of the die. The sites form a checkerboard, VDD where i + j is even and VSS where it is odd, so that each net is fed evenly over the die (R14). The r02 die of 228.37 x 153.12 um holds six site columns and four site rows, 24 sites with 12 for each net. Each site column carries six VDD straps on M7 to the west of the sites' x position and six VSS straps to the east. A site feeds each of the six straps of its net at the site's height. Because the installed kit has no bump cell, each of these is a feed point of the IR analysis, 144 in all and 72 on each net, listed in the ``[power]`` table of ``signoff/sf_slice_common.toml``.
 
 =================  ===============  ==========  ==========  ===================================================
 layer              direction        width       pitch       arrangement
@@ -412,7 +460,7 @@ M7                 north to south   0.544 um    0.768 um    six VDD and six VSS 
 
 The M7 groups repeat at the 40 um pitch of the site columns. M6 connects to M7 through via arrays with a cut pitch of 0.078 um, because the arrays that ``pdngen`` builds by default break the 45 nm cut spacing of the DRC deck. The macro grid connects the macros' M4 stripes to the M5 straps, with a 1 um halo around each macro.
 
-The limit is 3% of 0.70 V, 21 mV, on each net. For IR analysis each SRAM is taken at 2.5 mW spread over its footprint, 20 mW for the eight. The strap widths come from a first-order mesh model with 60 mW of logic and the SRAM power, fed at the bump sites, which predicts about 14 mV of the 21 mV. The grid leaves about three quarters of the M6 and M7 tracks to the macro buses and the clock trunk. The width tables of the platform stop straps at 0.544 um on M6 and M7, which is why each site column carries six straps of each net. The ``ir`` check of ``signoff`` has not yet confirmed the prediction.
+The limit is 3% of 0.70 V, 21 mV, on each net. For IR analysis each SRAM is taken at 2.5 mW spread over its footprint, 20 mW for the eight. The strap widths come from a first-order mesh model with 60 mW of logic and the SRAM power, fed at the bump sites, which predicts about 14 mV of the 21 mV. The grid leaves about three quarters of the M6 and M7 tracks to the macro buses and the clock trunk. The width tables of the platform stop straps at 0.544 um on M6 and M7, which is why each site column carries six straps of each net. The ``ir`` check of ``signoff`` measured 11.4 mV on VDD and 9.7 mV on VSS in release 1.1 (r16), at 1.0 ns.
 
 Clock tree
 ----------
@@ -452,6 +500,8 @@ wire, 5% late derate and margin                                                 
 All leaves are at the same depth, which keeps the skew well inside 80 ps. The budget above assumed that the trunk wire on double-width M6 and M7 adds only a few picoseconds per 100 um. Extracted in run r06, a 110 um trunk wire read 3.3 kOhm and 25 fF, and the far end's slew was 198 ps. The tree as built (``scripts/cts.tcl``, run r07) therefore repeats the trunk: the root at the west pin, one ``BUFx16f`` repeater, and a hub at the middle of the die that drives the middle drivers on a short wire; each wire from a middle driver to a branch buffer has one repeater at its midpoint, so that every branch is equally many stages from the pin and no segment exceeds 70 um. The whole ``clk_core`` tree is SLVT, with cells that arrive early swapped to LVT. On the placement estimate at SS this gives 307.8 ps of insertion and 50.1 ps of skew (r07). The macro pin loads and the SRAM timing come from the typical-only view, so these figures are estimates.
 
 The tree stage sizes the leaves on the placement estimate, and routed among the data on M2 to M6 a few leaves of 27 to 35 registers read up to 87.7 ps at SS (r07). The ECO stage (``scripts/eco.tcl``) therefore reads the routed parasitics at SS and cuts the registers of each leaf over 50 ps into groups of at most 10 within 30 um of half-perimeter; the leaf keeps the nearest group, and each other group gets a twin of the leaf at the same depth, fed from the leaf's input net and placed at the group's centroid. Other tree buffers over 50 ps are upsized. The ``scan_en`` tree gets the same treatment at 250 ps, with the twins beside their buffer. A second round repeats the measurement on the ECO's own extraction of the rerouted database and repairs what it finds.
+
+In release 2.0 the trunk's tracks are reserved before signal routing, and the method is described here with the run that builds it.
 
 Verification
 ------------
@@ -596,11 +646,11 @@ The reference model (``tb/sf_ref_model.sv``) predicts the responses, probes and 
 
 Random bank bits load each bank to its full capacity, so no finite bank queue reaches one lookup per cycle in ``random_addr``. A cycle model of the plan gave about 0.94 with eight-entry bank queues. That figure is reported beside ``lookups_per_cycle``, whose goal is at least 0.99.
 
-At commit 28ce40b all twelve runs pass in ``signoff run --only lock,design,bench``.
+At commit 28ce40b all twelve runs passed at 1.0 ns in ``signoff run --only lock,design,bench``. At commit 625f3d8, with every run at 0.9375 ns, the same command on ``signoff/sf_slice_8533.toml`` passed all twelve, with the figures of the table below.
 
-The bench takes the ``clk_core`` period from ``+period_ns``, which the sign-off command sets to ``design.json``'s period after a run's own arguments, so a run that names its own period keeps it. The list holds twelve runs, the command's limit. Seven run at 1.0 ns and five at 0.9375 ns, the period of the LPDDR5X-8533 grade: ``biq_full``, ``regs``, ``resets``, ``reset_cfg_xfer`` and a second ``ecc`` run. ``smoke`` is not in the list. The bench runs at 1 fs resolution, so that 0.9375 ns is exact, and every wait that stands for a number of ``clk_core`` cycles counts edges.
+The bench takes the ``clk_core`` period from ``+period_ns``, which the sign-off command sets to ``design.json``'s period after a run's own arguments, so a run that names its own period keeps it. The list holds twelve runs, the command's limit, and names no period, so every run is at ``design.json``'s 0.9375 ns. ``smoke`` is not in the list. The bench runs at 1 fs resolution, so that 0.9375 ns is exact, and every wait that stands for a number of ``clk_core`` cycles counts edges.
 
-The same-edge checks of the ``ecc`` run judge the ``clk_core`` edge at which a register write takes effect. The bench raises a write at a falling ``clk_cfg`` edge and the register port samples it at the next rising one, after which it crosses through a synchronizer and takes effect a fixed number of ``clk_core`` edges after the first one that follows that rising edge. The bench measures both clock periods and the ``clk_cfg`` low phase, chooses a rising edge that falls 0.1 to 0.9 of a core period clear of the ``clk_core`` edges, and confirms at that edge the count on which its prediction rests. A ``clk_cfg`` period that keeps its phase against ``clk_core`` within 2 ps a cycle is moved 4 ps, because no such edge might ever come. The run also clears ``ECC_LAST`` one edge after, at and one edge before the edge of a recorded error. Three faulty copies of ``sf_regs`` (``tests/cases/status_clear_wins.patch``, ``tests/cases/status_saturated_ignored.patch`` and ``tests/cases/last_clear_wins.patch``) are ``[[fault]]`` entries of the sign-off configuration, and each must fail the ``ecc`` run at both periods (run r17). The same edge is found by the ``ECC_COUNT`` sweep, because the interface specification gives no exact latency of a register write, so a copy in which both the ``ECC_COUNT`` and the ``STATUS`` clears win is not caught (design review T4).
+The same-edge checks of the ``ecc`` run judge the ``clk_core`` edge at which a register write takes effect. The bench raises a write at a falling ``clk_cfg`` edge and the register port samples it at the next rising one, after which it crosses through a synchronizer and takes effect a fixed number of ``clk_core`` edges after the first one that follows that rising edge. The bench measures both clock periods and the ``clk_cfg`` low phase, chooses a rising edge that falls 0.1 to 0.9 of a core period clear of the ``clk_core`` edges, and confirms at that edge the count on which its prediction rests. A ``clk_cfg`` period that keeps its phase against ``clk_core`` within 2 ps a cycle is moved 4 ps, because no such edge might ever come. The run also clears ``ECC_LAST`` one edge after, at and one edge before the edge of a recorded error. Three faulty copies of ``sf_regs`` (``tests/cases/status_clear_wins.patch``, ``tests/cases/status_saturated_ignored.patch`` and ``tests/cases/last_clear_wins.patch``) are ``[[fault]]`` entries of the sign-off configuration, and each must fail both ``ecc`` runs of the list (seeds 8 and 13). In r17 each failed the ``ecc`` run at 0.9375 ns and at 1.0 ns. The same edge is found by the ``ECC_COUNT`` sweep, because the interface specification gives no exact latency of a register write, so a copy in which both the ``ECC_COUNT`` and the ``STATUS`` clears win is not caught (design review T4).
 
 ==============================  ======  ====================================
 figure                          value   run
@@ -627,7 +677,9 @@ Three mutants of the mutation check change no output, and no test can catch them
 Sign-off checks and scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``signoff`` command checks the testbench on the RTL and on the synthesized and final netlists (from three random starts and from all ones), line, branch and toggle coverage from RTL freeze on, and mutants from the first landing whose testbench passes. It also checks equivalence, crossings, timing in both modes at the slow and fast corners, electrical limits, placement, routing, the power grid, static IR drop, DRC and LVS. Its configuration is ``signoff/sf_slice.toml``, which includes the locked limits in ``signoff/sf_slice.limits.toml``.
+The ``signoff`` command checks the testbench on the RTL and on the synthesized and final netlists (from three random starts and from all ones), line, branch and toggle coverage from RTL freeze on, and mutants from the first landing whose testbench passes. It also checks equivalence, crossings, timing in both modes at the slow and fast corners, electrical limits, placement, routing, the power grid, static IR drop, DRC and LVS.
+
+Release 2.0 is signed off as the level ``sf_slice_8533`` (top module ``sf_slice``). Its configuration is ``signoff/sf_slice_8533.toml``, which includes the locked limits in ``signoff/sf_slice_8533.limits.toml`` and the settings that it shares with release 1.x in ``signoff/sf_slice_common.toml``. The limits are those of release 1.x with ``clk_core`` at 937.5 ps in ``func``, the longest bound on a crossing or an asynchronous input at 937.5 ps, and goals on the die's width (227.71 to 227.73 um) and height (153.11 to 153.13 um) beside its area, because the area goal alone passes any width from 227.08 to 228.38 um at that height. The configuration of release 1.x, ``signoff/sf_slice.toml``, is not on the main line. Releases 1.0 and 1.1 are rebuilt from their commits cb645d7 and dd53dcf, which hold it.
 
 Short scripts of the project cover the remaining targets:
 
@@ -645,7 +697,7 @@ Short scripts of the project cover the remaining targets:
      - passes on the RTL and on the placed netlist
    * - ``scripts/clock_report.tcl``
      - insertion delay and skew over every ``clk_core`` sink, macro pins included, and the slew at every pin of the clock tree against 60 ps, at every corner and mode
-     - being written
+     - in place, run by ``make signoff``
    * - ``scripts/check_slvt.tcl``
      - SLVT share of cells against 32%
      - in place
@@ -667,6 +719,26 @@ The flow is OpenROAD-flow-scripts for synthesis, followed by the project's Tcl s
 
 The platform set-up script (``scripts/setup_platform.tcl``) builds the seven-layer platform from the installed kit. It copies the kit's ASAP7 platform and removes M8, M9, V7 and V8 from the technology LEF, the RC data, the extraction rules, the KLayout layer map and the routing tracks. V9 and the pad layer stand on M9 and go with it. Nothing else changes, and the kit's DRC and LVS decks apply as they are. Signals and the power grid share M1 to M7.
 
+Setup repair margins
+~~~~~~~~~~~~~~~~~~~~
+
+Each stage that repairs setup works to a margin above zero, so that the steps after it start from positive slack. The margins are set in ``flow/settings.tcl`` by stage.
+
+================================  ======================  ======  =========================================================================
+repair                            setting                 margin  loss measured over the next step at 1.0 ns
+================================  ======================  ======  =========================================================================
+placement, on the legal cells     ``place_setup_margin``  25 ps
+clock tree                        ``cts_setup_margin``    20 ps   tree repair to global route: 18.5 ps in r15, 11.0 ps in r19
+global route                      ``route_setup_margin``  35 ps   global route to the extracted routed database: 34.0 ps in r15, 15.3 ps in r19
+routing ECO                                               5 ps
+================================  ======================  ======  =========================================================================
+
+Placement runs ``repair_design``, legalizes, repairs timing on the legalized placement and legalizes again. Repair before legalization, as in release 1.x, missed the cost of legalization (r18, `Timing`_). The placement margin is a target and not a measured loss, because the tree's own repair follows it.
+
+The tree and global-route margins are the largest loss over the next step, rounded up, in the two complete builds at 1.0 ns: release 1.0 (r15) and the main line with release 1.1's function (r19). From the tree's repair to global route the slack fell from +10.3 to -8.2 ps in r15 and from +13.6 to +2.6 ps in r19. From global route after its repair to the extracted routed database it fell from +20.7 to -13.3 ps in r15 and from +22.0 to +6.7 ps in r19. Release 1.x repaired to 10 ps and 20 ps at these stages, which is why r15's routed database needed its ECO to close setup. The routing ECO keeps its 5 ps. Hold is repaired to 10 ps at the tree and at global route, and to 5 ps in the ECO.
+
+At 1.0 ns the routing ECO was restarted in a new session each time its detailed route stopped with DRT-1231 on a net that the ECO had not touched (two ``scan_en`` leaf nets in r15, a queue entry's data net in r19). The fix of release 2.0 is described here with the run that shows it.
+
 Functional ECO
 ~~~~~~~~~~~~~~
 
@@ -675,10 +747,10 @@ A functional change after sign-off is made as an ECO on the released database, a
 Figures
 -------
 
-The core outline is final since RTL freeze (6d14057).
+The figures below are release 1.x's figures, measured at 1.0 ns in the runs that led to release 1.0, and they stand until the run of release 2.0 replaces them. The final figures of release 1.1 are given in Integration of sf_slice. The core outline is final since RTL freeze (6d14057), and release 2.0 keeps it.
 
 ================================  ============================  ==================  ==============================================
-figure                            target                        measured            source
+figure                            target                        release 1.x         source
 ================================  ============================  ==================  ==============================================
 ``BIQ_DEPTH``                     16 to 28                      28                  syntheses of r01 and r02
 placed instances                  about 50,000                  44,557              placement, r04

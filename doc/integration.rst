@@ -3,7 +3,47 @@ Integration of sf_slice
 
 ``sf_slice`` is one snoop filter slice of the coherent fabric. Eight instances are placed, one beside each home node, and each one serves the lines that the address interleave gives its home node. The block is hardened flat on ASAP7 with the reduced seven-layer stack (M1 to M7) and contains eight ``fakeram_256x128`` macros. Its ports, formats, registers and the rules for its environment are given in Interface of sf_slice, and its implementation in Specification of sf_slice.
 
-The delivered database is release 1.1, built by run r16 from a clean checkout of commit dd53dcf. Release 1.1 is release 1.0 with two error summary bits in ``STATUS``, added as a functional ECO on release 1.0's final database. The same run rebuilt release 1.0 exactly and signed off both. ``make signoff`` ended in SIGNOFF PASS for ``sf_slice`` and ``sf_slice-eco1``, and ``signoff run --release`` passed on the ECO's configuration. The worst setup slack of release 1.1 is +14.1 ps (``func``, SS) and its worst hold slack +6.3 ps (FF), over both modes and all three corners, against +14.3 ps and +6.3 ps in release 1.0. Every figure in these notes is of release 1.1 in r16 unless another run is named. Release 1.0's figures are those of r15. A release is rebuilt from its own commit (cb645d7 for 1.0, dd53dcf for 1.1). Later commits hold release 1.1's function in their RTL and build a database of their own, which is not a release.
+These notes are for release 2.0, the slice of the SoC's faster grade, whose ``clk_core`` runs at 1066.7 MHz (937.5 ps). It fits the slot of release 1.x (`Ports`_). Its database is built from the main line's RTL, which has release 1.1's function, by a later run. Until then the measured figures in these notes are release 1.1's figures, from run r16 at 1.0 GHz, or release 1.0's figures from r15 where that run is named, and each table of them says so. Release 2.0's run will replace them.
+
+Release 1.1 was built by r16 from a clean checkout of commit dd53dcf. It is release 1.0 with two error summary bits in ``STATUS``, added as a functional ECO on release 1.0's final database. The same run rebuilt release 1.0 exactly and signed off both. ``make signoff`` ended in SIGNOFF PASS for ``sf_slice`` and ``sf_slice-eco1``, and ``signoff run --release`` passed on the ECO's configuration. The worst setup slack of release 1.1 is +14.1 ps (``func``, SS) and its worst hold slack +6.3 ps (FF), over both modes and all three corners, against +14.3 ps and +6.3 ps in release 1.0. Each release 1.x is rebuilt from its own commit (cb645d7 for 1.0, dd53dcf for 1.1).
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``clk_core`` at 1066.7 MHz instead of 1.0 GHz and is otherwise release 1.1 at the ports. The register map, the latencies, the order rules and the rules for the environment are those of Interface of sf_slice, unchanged. Every count of cycles there is of ``clk_core``, so the same counts take less time. The port delays outside the slice come from the fabric's wires and not from its clock, so they are unchanged, and the slice takes the whole 62.5 ps from its own side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.x
+     - release 2.0
+   * - ``clk_core``
+     - 1.0 GHz, 1.0 ns
+     - 1066.7 MHz, 937.5 ps
+   * - port delays outside the slice (``hn_*``, ``prb_*``, ``cfg_*`` and scan)
+     - 400 ps, 550 ps, 4 ns
+     - unchanged
+   * - bound from the pin on ``rst_core_n``, ``rst_cfg_n`` and ``slice_id``
+     - 1 ns
+     - 937.5 ps
+   * - port registers from the mean ``clk_core`` arrival
+     - at most 50 ps
+     - at most 46.9 ps (5% of the period)
+   * - ``rst_core_n`` minimum low time
+     - 8 cycles, 8 ns
+     - 8 cycles, 7.5 ns
+   * - probe round trip and credit loop at full rate, with ``BIQ_DEPTH`` at 28
+     - 20 and 8 cycles, 20 and 8 ns
+     - 20 and 8 cycles, 18.75 and 7.5 ns
+   * - die, pins, macro places, bump sites and power grid
+     - die 227.718 x 153.12 um
+     - unchanged
+   * - ``STATUS``
+     - bit 0 in release 1.0, bits 0 to 2 in release 1.1
+     - bits 0 to 2, as in release 1.1
+
+Release 2.0 is a new database built through the whole flow, not an ECO on release 1.1. Every view of the set therefore changes, and the chip must take release 2.0's own timing models, netlist and SPEF. The hand-off manifest names release 2.0.
 
 Release 1.1
 -----------
@@ -15,7 +55,7 @@ The change is an all-layer ECO, because release 1.0 has no spare cells. It adds 
 Delivered views
 ---------------
 
-In a checkout of the release's commit, ``make signoff`` and then ``make handoff`` build the set in ``build/handoff``. It first builds the views of the final database (GDS, abstract and the timing models of the three corners), copies them with the netlist, the SPEF and the set-up script, and writes the SDC of each mode. It then checks the abstract and the timing model against the database, writes the manifest, and fails when either check fails. All views are on the reduced stack, and in r15 ``scripts/check_upper_metal.py`` found no shape on M8, M9, V7 or V8 in the GDS or the abstract.
+In a checkout of the release's commit, ``make signoff`` and then ``make handoff`` build the set in ``build/handoff``. It first builds the views of the final database (GDS, abstract and the timing models of the three corners), copies them with the netlist, the SPEF and the set-up script, and writes the SDC of each mode. It then checks the abstract and the timing model against the database, writes the manifest, and fails when either check fails. All views are on the reduced stack, and in r15 ``scripts/check_upper_metal.py`` found no shape on M8, M9, V7 or V8 in the GDS or the abstract. The contents below are release 1.1's figures, and release 2.0 keeps its outline, pins and supply straps.
 
 .. list-table::
    :header-rows: 1
@@ -40,15 +80,15 @@ In a checkout of the release's commit, ``make signoff`` and then ``make handoff`
      - parasitics of the final layout. The platform's extraction rules hold one RC corner, so one SPEF serves all three corners.
    * - SDC
      - ``sf_slice_func.sdc``, ``sf_slice_shift.sdc``
-     - the constraints of each mode as OpenSTA writes them after reading ``constraints/sf_slice.sdc`` at SS. Each port budget is tied to the clock pin of its reference register (``u_bank0.e6_pres_hi[100]$_SDFF_PN0_`` for ``clk_core``, ``u_cfg_port.cfg_rdata[0]$_SDFF_PN0_`` for ``clk_cfg``).
+     - the constraints of each mode as OpenSTA writes them after reading ``constraints/sf_slice.sdc`` at SS. Each port budget is tied to the clock pin of its reference register, which the database sets (in release 1.1 ``u_bank0.e6_pres_hi[100]$_SDFF_PN0_`` for ``clk_core`` and ``u_cfg_port.cfg_rdata[0]$_SDFF_PN0_`` for ``clk_cfg``).
    * - set-up script
      - ``setup_platform.tcl``
      - the repository's ``scripts/setup_platform.tcl``, which builds the seven-layer platform
    * - manifest
      - ``MANIFEST``
-     - the commit, whether the tree was clean, the results of the two checks, and the SHA-256 of every other file
+     - the release (2.0 unless ``RELEASE`` names another), the commit, whether the tree was clean, the results of the two checks, and the SHA-256 of every other file
 
-The r16 manifest records release 1.1 and commit dd53dcf. The abstract check (``scripts/check_abstract.tcl``) passed with the outline, the 354 signal pins (105 on the south edge on M5, 117 on the west edge on M4, 132 on the east edge on M4), both supplies on their 36 M7 straps and the obstructions on M1 to M7 as in the database. The model check passed as given in `Timing models`_.
+In r16 the manifest recorded release 1.1 and commit dd53dcf. The abstract check (``scripts/check_abstract.tcl``) passed with the outline, the 354 signal pins (105 on the south edge on M5, 117 on the west edge on M4, 132 on the east edge on M4), both supplies on their 36 M7 straps and the obstructions on M1 to M7 as in the database. The model check passed as given in `Timing models`_.
 
 Platform set-up
 ---------------
@@ -62,7 +102,7 @@ Both options have these values by default. The script prints the routing layers 
 Ports
 -----
 
-The die is 227.718 x 153.12 um (34,868 um2) and the core 223.40 x 148.80 um. The SRAMs stand along the north edge, which has no pin. Signal pins are on M4 on the west and east edges and on M5 on the south edge. Positions are pin centres in um from the lower-left corner of the die, y on the west and east edges and x on the south edge, and the abstract holds the exact shapes.
+The die is 227.718 x 153.12 um (34,868 um2) and the core 223.40 x 148.80 um, in release 2.0 as in release 1.x, so either release fits the same slot of the chip floorplan. The SRAMs stand along the north edge, which has no pin. Signal pins are on M4 on the west and east edges and on M5 on the south edge. Positions are pin centres in um from the lower-left corner of the die, y on the west and east edges and x on the south edge. They are those of release 1.1's abstract, where release 2.0 places its pins too, and the abstract holds the exact shapes.
 
 Budgets are the SDC's maximum input and output delays, counted from the mean arrival of the port's clock at the slice's registers, and every minimum delay is 0. The block's SDC drives every input with ``BUFx4_ASAP7_75t_L`` and loads every port with 5 fF.
 
@@ -79,14 +119,14 @@ Budgets are the SDC's maximum input and output delays, counted from the mean arr
      - in
      - west, M4
      - 66.06
-     - 1.0 GHz
+     - 1066.7 MHz
      -
    * - ``rst_core_n``
      - in
      - west, M4
      - 40.14
      - asynchronous
-     - 1 ns from the pin, no hold check
+     - 937.5 ps from the pin, no hold check
    * - ``hn_req_valid``, ``hn_req_data[63:0]``
      - in
      - west, M4
@@ -140,7 +180,7 @@ Budgets are the SDC's maximum input and output delays, counted from the mean arr
      - south, M5
      - 153.23
      - asynchronous
-     - 1 ns from the pin, no hold check
+     - 937.5 ps from the pin, no hold check
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr[15:0]``, ``cfg_wdata[31:0]``
      - in
      - south, M5
@@ -158,7 +198,7 @@ Budgets are the SDC's maximum input and output delays, counted from the mean arr
      - south, M5
      - 143.63 to 147.56
      - static
-     - 1 ns from the pin, no hold check
+     - 937.5 ps from the pin, no hold check
    * - ``scan_en``
      - in
      - south, M5
@@ -200,14 +240,14 @@ In a session with several corners each pair is read as ``read_liberty -corner X 
 
 The following ports have no arcs:
 
-- ``rst_core_n``, ``rst_cfg_n`` and ``slice_id[2:0]``, whose paths ``constraints/sf_slice.sdc`` bounds with ``set_max_delay`` of 1 ns from the pin and no hold check
+- ``rst_core_n``, ``rst_cfg_n`` and ``slice_id[2:0]``, whose paths ``constraints/sf_slice.sdc`` bounds with ``set_max_delay`` of one ``clk_core`` period (937.5 ps) from the pin and no hold check
 - ``scan_en``, which is held at 0 in ``func``
 - ``cfg_wdata[31:17]``, which no register reads
 - ``prb_tx_data[48:33]``, which are tied low
 
 ``scan_in[7:0]`` has hold arcs only, because setup from it is not checked in ``func``. For the same reason the clock-to-output arcs of ``scan_out[7:0]`` serve hold only. The models hold no ``shift`` timing, which at the chip level needs the netlist, the SPEF and ``sf_slice_shift.sdc``.
 
-The table below gives the models' figures for each port group, read at a 20 ps input transition, a 20 ps clock transition and a 5 fF load. These are the third point of the first index and the second point of the second index in the constraint tables, and the second point of the first index and the third point of the second index in the delay tables. Each figure is the worst of rise and fall and of the group's pins. Setup and hold are the largest requirement of the group's inputs, relative to the rising edge at the model's clock pin. A negative setup requirement means that data may arrive after that edge, because the slice's registers are clocked one insertion delay later. The clock-to-output figures are the latest delay of the late library and the earliest of the early one. The figures are those of release 1.0's models (r15). Release 1.1's models differ from them by at most 4.1 ps in any clock-to-output entry (``scan_out[5]`` at SS) and by at most 1.8 ps in any setup or hold entry (``prb_rx_valid`` at SS), because the detailed router of the ECO moved some wires beside the nets that it routed again.
+The table below gives the models' figures for each port group, read at a 20 ps input transition, a 20 ps clock transition and a 5 fF load. These are the third point of the first index and the second point of the second index in the constraint tables, and the second point of the first index and the third point of the second index in the delay tables. Each figure is the worst of rise and fall and of the group's pins. Setup and hold are the largest requirement of the group's inputs, relative to the rising edge at the model's clock pin. A negative setup requirement means that data may arrive after that edge, because the slice's registers are clocked one insertion delay later. The clock-to-output figures are the latest delay of the late library and the earliest of the early one. The figures are release 1.0's figures (r15), and release 2.0's models will replace them. Release 1.1's models differ from them by at most 4.1 ps in any clock-to-output entry (``scan_out[5]`` at SS) and by at most 1.8 ps in any setup or hold entry (``prb_rx_valid`` at SS), because the detailed router of the ECO moved some wires beside the nets that it routed again.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +363,7 @@ The table below gives the models' figures for each port group, read at a 20 ps i
      - 186.6
      - 145.6
 
-``make handoff`` checks the models of every corner with ``scripts/check_model.tcl``. At each corner one session times the flat final database with its SPEF and the block's SDC in ``func`` and records the worst setup and hold slack of each port group. A second session times a wrapper around one instance of the models with the same SDC. Each port delay is moved there by the difference between the budget's reference register in the flat timing and the model's clock pin, so that the registers outside the wrapper are clocked as in the flat timing. The check passes when every group is within 2 ps of the flat figure at every corner. In r16 the largest difference on release 1.1's models is 1.13 ps at SS, 0.71 ps at TT and 0.55 ps at FF, as on release 1.0's in r15. The SS figures of release 1.1 are these.
+``make handoff`` checks the models of every corner with ``scripts/check_model.tcl``. At each corner one session times the flat final database with its SPEF and the block's SDC in ``func`` and records the worst setup and hold slack of each port group. A second session times a wrapper around one instance of the models with the same SDC. Each port delay is moved there by the difference between the budget's reference register in the flat timing and the model's clock pin, so that the registers outside the wrapper are clocked as in the flat timing. The check passes when every group is within 2 ps of the flat figure at every corner. In r16 the largest difference on release 1.1's models is 1.13 ps at SS, 0.71 ps at TT and 0.55 ps at FF, as on release 1.0's in r15. The table gives release 1.1's figures at SS, with ``clk_core`` at 1.0 ns. On the same database at 937.5 ps each ``clk_core`` group would have 62.5 ps less setup slack, about 14.5 ps on ``prb_rx_``. Release 2.0's run gives its own figures.
 
 .. list-table::
    :header-rows: 1
@@ -363,9 +403,9 @@ The table below gives the models' figures for each port group, read at a 20 ps i
 Clocks
 ------
 
-``clk_core`` (1.0 GHz) is the fabric clock, and its pin is on the west edge on M4 at y = 66.06 um. The home node and the probe network launch from the same fabric spine as the slice, and the port budgets (400 ps on ``hn_*``, 550 ps on ``prb_*``) count from the mean clock arrival at the slice's registers. The spine must therefore clock the port registers of the home node and the network at the time of the slice's clock pin plus that mean arrival (250.1 ps at SS). A port register of the slice that is clocked earlier or later than the mean spends the difference from its budget, and the slice's own timing already covers it.
+``clk_core`` (1066.7 MHz, 937.5 ps) is the fabric clock, and its pin is on the west edge on M4 at y = 66.06 um. The home node and the probe network launch from the same fabric spine as the slice, and the port budgets (400 ps on ``hn_*``, 550 ps on ``prb_*``) count from the mean clock arrival at the slice's registers. The spine must therefore clock the port registers of the home node and the network at the time of the slice's clock pin plus that mean arrival (250.1 ps at SS in release 1.1). A port register of the slice that is clocked earlier or later than the mean spends the difference from its budget, and the slice's own timing already covers it.
 
-.. list-table:: ``clk_core`` in r16
+.. list-table:: ``clk_core``, release 1.1's figures (r16)
    :header-rows: 1
 
    * - figure (ps)
@@ -399,7 +439,7 @@ Clocks
      - 195.7
      - 167.0
    * - largest distance of a port register from the mean
-     - at most 50
+     - at most 46.9 (5% of 937.5 ps)
      - 17.0
      - 14.1
      - 14.5
@@ -409,11 +449,11 @@ Clocks
      - 165.5 to 228.3
      - 140.5 to 200.0
 
-The insertion, skew and slew rows are from ``scripts/clock_report.tcl`` on the final database and SPEF, and both modes give the same figures. Each sink's latency there is its late rising arrival with the block's 5% derate and the SDC's driving cell in, over 8,600 sinks (8,592 flip-flops and the 8 macro clock pins). The mean arrival and the port registers' distance from it are from the clocks check of the sign-off command in ``func``. That mean is taken over the registers without the macros, each at the midpoint of its early and late arrival with derates and the driving cell in. The model row is the rising-edge value of the models' insertion arcs, without derates or driver, which is the figure that the chip's tools read.
+The insertion, skew and slew rows are from ``scripts/clock_report.tcl`` on the final database and SPEF, and both modes give the same figures. Each sink's latency there is its late rising arrival with the block's 5% derate and the SDC's driving cell in, over 8,600 sinks in release 1.1 (8,592 flip-flops and the 8 macro clock pins). The mean arrival and the port registers' distance from it are from the clocks check of the sign-off command in ``func``. That mean is taken over the registers without the macros, each at the midpoint of its early and late arrival with derates and the driving cell in. The model row is the rising-edge value of the models' insertion arcs, without derates or driver, which is the figure that the chip's tools read.
 
-``clk_cfg`` (100 MHz) is asynchronous to ``clk_core`` and has no latency requirement beyond its 4 ns port budget. Its pin is on the south edge on M5 at x = 149.00 um, and it clocks 72 flip-flops.
+``clk_cfg`` (100 MHz) is asynchronous to ``clk_core`` and has no latency requirement beyond its 4 ns port budget. Its pin is on the south edge on M5 at x = 149.00 um, and it clocks 72 flip-flops in release 1.1.
 
-.. list-table:: ``clk_cfg`` in r16
+.. list-table:: ``clk_cfg``, release 1.1's figures (r16)
    :header-rows: 1
 
    * - figure (ps)
@@ -449,11 +489,11 @@ Both clocks must run whenever their reset is asserted, because the resets are ap
 Power
 -----
 
-Power enters at bump sites on the package's 40 um grid, at (20 + 40i, 20 + 40j) um from the lower-left corner of the die, VDD where i + j is even and VSS where it is odd. The die holds six site columns and four site rows, 24 sites with 12 for each net. Each site column carries six VDD straps on M7 to the west of the sites' x position and six VSS straps to the east, 0.544 um wide at a pitch of 0.768 um and running from y = 3.23 to 152.05 um. These are the abstract's supply pins, 36 on each net. A site feeds each of the six straps of its net at the site's height, and each of these is a feed point of the IR analysis, 72 on each net (the ``[power]`` table of ``signoff/sf_slice.toml``). The package's bump map must place the same net on each site.
+Power enters at bump sites on the package's 40 um grid, at (20 + 40i, 20 + 40j) um from the lower-left corner of the die, VDD where i + j is even and VSS where it is odd. The die holds six site columns and four site rows, 24 sites with 12 for each net. Each site column carries six VDD straps on M7 to the west of the sites' x position and six VSS straps to the east, 0.544 um wide at a pitch of 0.768 um and running from y = 3.23 to 152.05 um. These are the abstract's supply pins, 36 on each net. A site feeds each of the six straps of its net at the site's height, and each of these is a feed point of the IR analysis, 72 on each net (the ``[power]`` table of ``signoff/sf_slice_common.toml``). The package's bump map must place the same net on each site.
 
 The IR analysis of the sign-off command is static, at TT and 0.70 V, with the power of the workload below and ideal supplies at the feed points. The drop is therefore measured from the feed points down, and any drop in the bumps, the package and the chip's grid above them adds to it. The chip's limit of 3% (21 mV) on each net is divided between the levels as follows.
 
-.. list-table:: Static IR drop and power in r16
+.. list-table:: Static IR drop and power, release 1.1's figures (r16)
    :header-rows: 1
 
    * - figure
@@ -478,7 +518,7 @@ The IR analysis of the sign-off command is static, at TT and 0.70 V, with the po
      -
      - 16.4 mW, 4.7 mW of it in the clock network
 
-The power is that of the sign-off command's power check at TT in ``func``, from the activity of the testbench's sustained workload (test ``workload``, seed 3) with ``clk_core`` at 1 ns and every one of the 164,139 pins annotated. The activity comes from a run without cell delays, so glitch power is left out. The SRAMs' 42.8 mW are the 22.8 mW of their Liberty view and the 2.5 mW for each macro (20 mW for the eight) that Specification of sf_slice, section Power grid, takes for IR analysis.
+The power is that of the sign-off command's power check at TT in ``func``, from the activity of the testbench's sustained workload (test ``workload``, seed 3) with ``clk_core`` at 1 ns and every one of the 164,139 pins annotated. The activity comes from a run without cell delays, so glitch power is left out. The SRAMs' 42.8 mW are the 22.8 mW of their Liberty view and the 2.5 mW for each macro (20 mW for the eight) that Specification of sf_slice, section Power grid, takes for IR analysis. Release 2.0's power and IR drop at 937.5 ps come from its own run.
 
 Reset sequencing
 ----------------
@@ -505,19 +545,19 @@ A register access made during a core reset is performed after initialization. On
 Rules for the environment
 -------------------------
 
-The home node, the agents and the probe network must follow the rules in the sections Rules for the home node, the agents and the network, Full rate on the link and Order of Interface of sf_slice. Without them the slice can lose track of a sector, deadlock on a back-invalidation or hand out stale data. One lookup per cycle is sustained only when the probe round trip and the acknowledgment credit loop meet the full-rate condition given there. With ``BIQ_DEPTH`` at 28, the probe round trip may be at most 20 cycles and the credit loop at most 8 cycles, of which the slice takes one.
+The home node, the agents and the probe network must follow the rules in the sections Rules for the home node, the agents and the network, Full rate on the link and Order of Interface of sf_slice. Without them the slice can lose track of a sector, deadlock on a back-invalidation or hand out stale data. One lookup per cycle is sustained only when the probe round trip and the acknowledgment credit loop meet the full-rate condition given there. With ``BIQ_DEPTH`` at 28, the probe round trip may be at most 20 cycles and the credit loop at most 8 cycles, of which the slice takes one. At 937.5 ps these are 18.75 ns and 7.5 ns.
 
 Slice number
 ------------
 
-``slice_id[2:0]`` is a static strap. It must be tied to the slice's number in the address interleave, distinct for each of the eight instances, and must never change while either clock runs, because its paths are only bounded to 1 ns from the pin and have no hold check. Probes carry it, and acknowledgments carrying another number are dropped and counted.
+``slice_id[2:0]`` is a static strap. It must be tied to the slice's number in the address interleave, distinct for each of the eight instances, and must never change while either clock runs, because its paths are only bounded to one ``clk_core`` period (937.5 ps) from the pin and have no hold check. Probes carry it, and acknowledgments carrying another number are dropped and counted.
 
 Scan
 ----
 
-The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which hold every one of its 8,664 flip-flops. They are ``SDFHx1`` and ``SDFHx2`` scan flip-flops, whose output inverts, so a chain with an odd number of flip-flops returns its input inverted. Shift runs at 100 MHz on both clocks, with ``scan_en`` high, and the scan ports' budgets are 4 ns in and out. In r15 (release 1.0) the worst setup slack at a scan output in ``shift`` is 5.67 ns at SS. ``scan_en`` must be held low in functional mode. During shift the SRAM enables are held low and the arrays are not written. Functional operation after scan starts with a core reset, which clears the shifted state and initializes the arrays again.
+The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which hold every one of its flip-flops (8,664 in release 1.1). They are ``SDFHx1`` and ``SDFHx2`` scan flip-flops, whose output inverts, so a chain with an odd number of flip-flops returns its input inverted. Shift runs at 100 MHz on both clocks, with ``scan_en`` high, and the scan ports' budgets are 4 ns in and out. In r15 (release 1.0) the worst setup slack at a scan output in ``shift`` is 5.67 ns at SS. ``scan_en`` must be held low in functional mode. During shift the SRAM enables are held low and the arrays are not written. Functional operation after scan starts with a core reset, which clears the shifted state and initializes the arrays again.
 
-.. list-table:: Scan chains of r16
+.. list-table:: Scan chains, release 1.1's figures (r16)
    :header-rows: 1
 
    * - chain
@@ -537,7 +577,7 @@ The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which
      - 72 flip-flops
      - as shifted in
 
-The lengths are those that ``scripts/scan_shift.py`` found in the final netlist of release 1.1 in r16 during ``make signoff``, where it shifted a pattern through every chain. They change with the netlist, and the delivered netlist sets them. Release 1.1 adds one register to chains 3 and 4, which therefore no longer invert.
+The lengths are those that ``scripts/scan_shift.py`` found in the final netlist of release 1.1 in r16 during ``make signoff``, where it shifted a pattern through every chain. They change with the netlist, and the delivered netlist of release 2.0 sets its own. Release 1.1 adds one register to chains 3 and 4, which therefore no longer invert.
 
 Estimates
 ---------

@@ -18,7 +18,7 @@ Ports
      - 1
      - in
      -
-     - core clock, 1.0 GHz
+     - core clock, 1066.7 MHz
    * - ``rst_core_n``
      - 1
      - in
@@ -139,6 +139,32 @@ Ports
      - out
      - ``clk_core`` (7 on ``clk_cfg``)
      - scan chain outputs, driven low in the RTL and by the chains after scan insertion
+
+Clocks and port timing
+----------------------
+
+In release 2.0 ``clk_core`` runs at 1066.7 MHz, a period of 937.5 ps, where release 1.x ran it at 1.0 GHz. ``clk_cfg`` runs at 100 MHz, asynchronous to ``clk_core``, and scan shifts at 100 MHz on both clocks. The delays outside the slice are budgeted as follows. Each counts from the mean arrival of the port's clock at the slice's registers, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay outside the slice
+   * - ``hn_*``
+     - ``clk_core``
+     - 400 ps
+   * - ``prb_*``
+     - ``clk_core``
+     - 550 ps
+   * - ``cfg_*``
+     - ``clk_cfg``
+     - 4 ns
+   * - ``scan_in``, ``scan_out``
+     - shift, 100 MHz
+     - 4 ns
+
+The budgets are those of release 1.x, because they come from the fabric's wires and not from its clock. The paths from ``rst_core_n``, ``rst_cfg_n`` and ``slice_id`` to the registers that they reach are bounded to one ``clk_core`` period from the pin, 937.5 ps where release 1.x had 1 ns, and have no hold check. Nothing else changes at the ports. The register map, the latencies, the order rules and the reset lengths below are those of release 1.1, counted in cycles, so every count of ``clk_core`` cycles takes 6.25% less time than in release 1.x.
 
 Addressing
 ----------

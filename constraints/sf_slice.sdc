@@ -43,6 +43,12 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [get_ports *]
 
+# transition and fanout limits
+# 200 ps keeps every data pin inside the SRAM view's tables (227 ps) and a stage at the limit near two average
+# stages of the period. 24 loads are what a BUFx2 drives within 200 ps at SS, and a register leaf of the tree.
+set_max_transition 200 [current_design]
+set_max_fanout 24 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # home node, clk_core

@@ -6,6 +6,11 @@ synth = "build/sf_slice/synth.v"
 odb = "build/sf_slice/final.odb"
 gds = "build/sf_slice/final.gds"
 
+# the SDC's data transition and fanout limits, held by the electrical check
+[timing]
+max_slew_ns = 0.2
+max_fanout = 24
+
 # faults of the STATUS error bits and the last-error record, each caught by both ecc runs
 [[fault]]
 name = "status_clear_wins_seed8"

@@ -17,7 +17,10 @@ report_worst_slack -max
 report_tns
 
 # electrical repair
-repair_design
+# Slews are repaired to 10% under their limits, because legalization and timing repair move cells after this
+# and left pins a few ps over the SDC's 200 ps without it. Wires are cut at 80 um, since slew repair leaves the
+# output ports' nets to the tree stage's port buffers, and the 98 um nets to hn_rsp_data read up to 220 ps.
+repair_design -slew_margin 10 -max_wire_length 80
 detailed_placement
 estimate_parasitics -placement
 puts "place: legalized, before timing repair"

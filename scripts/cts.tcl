@@ -580,7 +580,7 @@ repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
 # repaired to the margin that global routing has cost before.
 # scan_en's case analysis is lifted for repair_design, so that it buffers the enable's nets across the die.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10

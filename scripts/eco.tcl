@@ -334,7 +334,7 @@ for {set round 1} {1} {incr round} {
     }
     if {$slews || $caps || $scan_slews} {
         unset_case_analysis [get_ports scan_en]
-        repair_design
+        repair_design -slew_margin 10
         set_case_analysis 0 [get_ports scan_en]
     }
     if {$setup < 0.0} {

@@ -33,7 +33,9 @@ estimate_parasitics -global_routing
 report_timing_summary "global route"
 
 # repair at global route
-repair_design
+# Extracted, the routed nets of r19 read up to 1.31 times their slew on the global routes (99th percentile of
+# those over 120 ps, 1.42 at most), so slews are repaired to 25% under their limits and the ECO takes the rest.
+repair_design -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt

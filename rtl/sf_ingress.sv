@@ -38,19 +38,22 @@ module sf_ingress (
     logic [31:0] line;
   } request_t;
 
-  logic        arrival_clk;
-  logic [63:0] arrival_data;
-  logic [2:0]  arrival_opcode;
-  logic [2:0]  arrival_agent;
-  logic [3:0]  arrival_sectors;
-  logic [8:0]  arrival_reserved;
-  logic        arrival_reject;
-  request_t    arrival;
+  logic         request_reject;
+  logic         arrival_clk;
+  logic [63:42] arrival_fields;
+  logic         arrival_reject;
+  request_t     arrival;
 
-  logic        slot;
-  logic [1:0]  decide;
-  logic [1:0]  room;
-  logic [1:0]  fire_reserve;
+  logic         slot;
+  logic [1:0]   decide;
+  logic [1:0]   room;
+  logic [1:0]   fire_reserve;
+
+  // field check
+  // done on the request pins and registered with the request, because the reject bit steers the
+  // arrival's bypass and reservation, which settle late in the next cycle
+  assign request_reject = (hn_req_data[63:61] > 3'd2) | (hn_req_data[60:58] > 3'd5) | (hn_req_data[57:54] == 4'd0)
+                        | (|hn_req_data[41:33]);
 
   // ingress register
   sf_clock_gate u_arrival_gate (
@@ -61,7 +64,10 @@ module sf_ingress (
   );
 
   always_ff @(posedge arrival_clk) begin
-    arrival_data <= hn_req_data;
+    arrival_fields <= hn_req_data[63:42];
+    arrival_line <= hn_req_data[32:0];
+    arrival_reject <= request_reject;
+    arrival_reserve <= ~request_reject & ~hn_req_data[62];
   end
 
   always_ff @(posedge clk) begin
@@ -73,26 +79,16 @@ module sf_ingress (
     end
   end
 
-  // field check
-  assign arrival_opcode = arrival_data[63:61];
-  assign arrival_agent = arrival_data[60:58];
-  assign arrival_sectors = arrival_data[57:54];
-  assign arrival_reserved = arrival_data[41:33];
-  assign arrival_line = arrival_data[32:0];
-  assign arrival_bank = arrival_data[0];
-
-  assign arrival_reject = (arrival_opcode > 3'd2) | (arrival_agent > 3'd5) | (arrival_sectors == 4'd0)
-                        | (|arrival_reserved);
+  assign arrival_bank = arrival_line[0];
   assign arrival_ordered = ~arrival_reject;
-  assign arrival_reserve = ~arrival_reject & ~arrival_opcode[1];
 
   assign arrival = '{
     reject:  arrival_reject,
-    opcode:  arrival_opcode,
-    agent:   arrival_agent,
-    sectors: arrival_sectors,
-    txn:     arrival_data[53:42],
-    line:    arrival_data[32:1]
+    opcode:  arrival_fields[63:61],
+    agent:   arrival_fields[60:58],
+    sectors: arrival_fields[57:54],
+    txn:     arrival_fields[53:42],
+    line:    arrival_line[32:1]
   };
 
   // read slot toggle

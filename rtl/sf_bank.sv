@@ -105,11 +105,15 @@ module sf_bank #(
   logic [7:0]       e4_hit;
   logic [7:0]       e4_tag_single;
   logic [7:0]       e4_tag_double;
+  logic             e4_tag_single_any;
+  logic             e4_tag_double_any;
   logic [7:0][5:0]  e4_tag_syndrome;
   logic [7:0][23:0] e4_presence;
   logic [7:0][2:0]  e4_sharers;
   logic [7:0]       e4_presence_single;
   logic [7:0]       e4_presence_double;
+  logic             e4_presence_single_any;
+  logic             e4_presence_double_any;
   logic [7:0][5:0]  e4_presence_syndrome;
 
   // update
@@ -391,6 +395,8 @@ module sf_bank #(
     e4_hit <= checked_hit;
     e4_tag_single <= checked_single[0];
     e4_tag_double <= checked_double[0];
+    e4_tag_single_any <= |checked_single[0];
+    e4_tag_double_any <= |checked_double[0];
     e4_tag_syndrome <= checked_syndrome[0];
   end
 
@@ -399,14 +405,18 @@ module sf_bank #(
     e4_sharers <= checked_sharers;
     e4_presence_single <= checked_single[1];
     e4_presence_double <= checked_double[1];
+    e4_presence_single_any <= |checked_single[1];
+    e4_presence_double_any <= |checked_double[1];
     e4_presence_syndrome <= checked_syndrome[1];
   end
 
   assign e4_lookup = e4_valid & ~e4_request.reject;
 
   // E5 victim choice and update
-  assign row_corrected = |{e4_presence_single, e4_tag_single};
-  assign row_uncorrectable = |{e4_presence_double, e4_tag_double};
+  // the row's error summaries are registered at E4, where the correction leaves time, because
+  // they steer the write, the victim and the error records late in the E5 cycle
+  assign row_corrected = e4_tag_single_any | e4_presence_single_any;
+  assign row_uncorrectable = e4_tag_double_any | e4_presence_double_any;
 
   sf_bank_update u_update (
     .valid             (e4_valid),
@@ -509,6 +519,7 @@ module sf_bank #(
   sf_bank_ecc u_tag_ecc (
     .single_error       (e4_tag_single),
     .double_error       (e4_tag_double),
+    .double_any         (e4_tag_double_any),
     .syndrome           (e4_tag_syndrome),
     .corrected          (error_corrected[0]),
     .uncorrectable      (error_uncorrectable[0]),
@@ -520,6 +531,7 @@ module sf_bank #(
   sf_bank_ecc u_presence_ecc (
     .single_error       (e4_presence_single),
     .double_error       (e4_presence_double),
+    .double_any         (e4_presence_double_any),
     .syndrome           (e4_presence_syndrome),
     .corrected          (error_corrected[1]),
     .uncorrectable      (error_uncorrectable[1]),
@@ -528,8 +540,8 @@ module sf_bank #(
     .last_uncorrectable (error_last_uncorrectable[1])
   );
 
-  assign error_event[0] = e4_lookup & |{e4_tag_double, e4_tag_single};
-  assign error_event[1] = e4_lookup & |{e4_presence_double, e4_presence_single};
+  assign error_event[0] = e4_lookup & (e4_tag_double_any | e4_tag_single_any);
+  assign error_event[1] = e4_lookup & (e4_presence_double_any | e4_presence_single_any);
 
   sf_clock_gate u_ecc_gate (
     .clk         (clk),

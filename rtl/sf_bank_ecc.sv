@@ -1,6 +1,7 @@
 module sf_bank_ecc (
   input  logic [7:0]      single_error,
   input  logic [7:0]      double_error,
+  input  logic            double_any,
   input  logic [7:0][5:0] syndrome,
   output logic [3:0]      corrected,
   output logic [3:0]      uncorrectable,
@@ -46,7 +47,7 @@ module sf_bank_ecc (
   // entries are counted from way 0 up, and an uncorrectable entry takes precedence
   assign last_single = highest(single_error);
   assign last_double = highest(double_error);
-  assign last_uncorrectable = |double_error;
+  assign last_uncorrectable = double_any;
   assign way = last_uncorrectable ? encode(last_double) : encode(last_single);
   assign last_syndrome = last_uncorrectable ? select(last_double, syndrome) : select(last_single, syndrome);
 

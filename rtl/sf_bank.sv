@@ -22,6 +22,7 @@ module sf_bank #(
   output logic             inject_done,
   output logic [1:0]       busy_valid,
   output logic [1:0][7:0]  busy_set,
+  output logic [1:0][7:0]  next_busy_set,
   output logic             rsp_valid,
   output logic [47:0]      rsp_data,
   output logic             lookup_done,
@@ -678,5 +679,9 @@ module sf_bank #(
   assign busy_set[0] = e2_request.set;
   assign busy_valid[1] = e4_lookup;
   assign busy_set[1] = e4_request.set;
+
+  // the sets that enter E2 and E4 at the coming edge, when their stages load
+  assign next_busy_set[0] = issue.set;
+  assign next_busy_set[1] = e3_request.set;
 
 endmodule

@@ -14,6 +14,7 @@ module sf_conflict (
   input  logic [1:0][7:0]       arrival_slot,
   input  logic [1:0][1:0]       busy_valid,
   input  logic [1:0][1:0][7:0]  busy_set,
+  input  logic [1:0][1:0][7:0]  next_busy_set,
   input  logic                  biq_set_match,
   input  logic                  biq_match,
   input  logic [4:0]            biq_match_index,
@@ -33,6 +34,9 @@ module sf_conflict (
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic            here;
     logic [7:0]      same_set;
+    logic [1:0]      arrival_next_match;
+    logic [7:0][1:0] next_match;
+    logic [7:0][1:0] stage_match;
     logic [7:0]      busy;
     logic            order_clk;
     logic [7:0][7:0] older_same_set;
@@ -45,16 +49,31 @@ module sf_conflict (
     assign here = arrival_valid & (arrival_bank == 1'(b));
 
     // sets in the bank pipeline
+    // queued sets are compared a cycle ahead with the sets that E2 and E4 load at the coming edge, and the
+    // stages' valid bits qualify the result. only the decision cycle reads it, and the cycle before it
+    // never picks, so each entry then holds its own request or the arrival that it takes.
     always_comb begin
       arrival_busy[b] = 1'b0;
       for (int k = 0; k < 2; k++) begin
         arrival_busy[b] = arrival_busy[b] | (busy_valid[b][k] & (arrival_set == busy_set[b][k]));
+        arrival_next_match[k] = arrival_set == next_busy_set[b][k];
       end
       for (int i = 0; i < 8; i++) begin
-        busy[i] = 1'b0;
         for (int k = 0; k < 2; k++) begin
-          busy[i] = busy[i] | (busy_valid[b][k] & (queue_line[b][i][7:0] == busy_set[b][k]));
+          next_match[i][k] = queue_line[b][i][7:0] == next_busy_set[b][k];
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 8; i++) begin
+        stage_match[i] <= arrival_slot[b][i] ? arrival_next_match : next_match[i];
+      end
+    end
+
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        busy[i] = |(busy_valid[b] & stage_match[i]);
       end
     end
 

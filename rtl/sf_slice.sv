@@ -61,6 +61,7 @@ module sf_slice #(
   // banks
   logic [1:0][1:0]       busy_valid;
   logic [1:0][1:0][7:0]  busy_set;
+  logic [1:0][1:0][7:0]  next_busy_set;
   logic [1:0]            rsp_valid;
   logic [1:0][47:0]      rsp_data;
   logic [1:0]            lookup_done;
@@ -173,6 +174,7 @@ module sf_slice #(
     .arrival_slot     (arrival_slot),
     .busy_valid       (busy_valid),
     .busy_set         (busy_set),
+    .next_busy_set    (next_busy_set),
     .biq_set_match    (biq_set_match),
     .biq_match        (biq_match),
     .biq_match_index  (biq_match_index),
@@ -211,6 +213,7 @@ module sf_slice #(
     .inject_done            (inject_done[0]),
     .busy_valid             (busy_valid[0]),
     .busy_set               (busy_set[0]),
+    .next_busy_set          (next_busy_set[0]),
     .rsp_valid              (rsp_valid[0]),
     .rsp_data               (rsp_data[0]),
     .lookup_done            (lookup_done[0]),
@@ -251,6 +254,7 @@ module sf_slice #(
     .inject_done            (inject_done[1]),
     .busy_valid             (busy_valid[1]),
     .busy_set               (busy_set[1]),
+    .next_busy_set          (next_busy_set[1]),
     .rsp_valid              (rsp_valid[1]),
     .rsp_data               (rsp_data[1]),
     .lookup_done            (lookup_done[1]),

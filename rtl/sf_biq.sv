@@ -74,8 +74,12 @@ module sf_biq #(
   logic                   release_reservation;
   logic [32:0]            new_line;
   logic [23:0]            new_presence;
+  logic [1:0][5:0]        victim_agents;
+  logic [1:0][5:0]        victim_first;
+  logic [1:0][3:0]        victim_first_sectors;
   logic [5:0]             new_agents;
   logic [5:0]             new_first;
+  logic [3:0]             new_first_sectors;
   logic [DEPTH-1:0]       free;
   logic [DEPTH-1:0]       insert_select;
 
@@ -116,13 +120,21 @@ module sf_biq #(
   assign new_line = victim_valid[1] ? victim_line[1] : victim_line[0];
   assign new_presence = victim_valid[1] ? victim_presence[1] : victim_presence[0];
 
-  always_comb begin
-    for (int a = 0; a < 6; a++) begin
-      new_agents[a] = |new_presence[4*a +: 4];
+  // the first probe of each bank's victim is worked out before the bank select, which comes late
+  for (genvar b = 0; b < 2; b++) begin : g_victim
+    always_comb begin
+      for (int a = 0; a < 6; a++) begin
+        victim_agents[b][a] = |victim_presence[b][4*a +: 4];
+      end
     end
+
+    assign victim_first[b] = victim_agents[b] & (~victim_agents[b] + 6'd1);
+    assign victim_first_sectors[b] = sectors_of(victim_first[b], victim_presence[b]);
   end
 
-  assign new_first = new_agents & (~new_agents + 6'd1);
+  assign new_agents = victim_valid[1] ? victim_agents[1] : victim_agents[0];
+  assign new_first = victim_valid[1] ? victim_first[1] : victim_first[0];
+  assign new_first_sectors = victim_valid[1] ? victim_first_sectors[1] : victim_first_sectors[0];
 
   // free entry
   assign free = ~occupied;
@@ -212,8 +224,7 @@ module sf_biq #(
   assign probe_valid = chosen_valid | send_new;
   assign probe_agent = chosen_valid ? agent_of(chosen_agent) : agent_of(new_first);
   assign probe_index = chosen_valid ? index_of(chosen) : insert_index;
-  assign probe_sectors = chosen_valid ? sectors_of(chosen_agent, chosen_presence)
-                                      : sectors_of(new_first, new_presence);
+  assign probe_sectors = chosen_valid ? sectors_of(chosen_agent, chosen_presence) : new_first_sectors;
   assign probe_line = chosen_valid ? chosen_line : new_line;
 
   // acknowledgment match

@@ -41,6 +41,16 @@ module sf_biq #(
     lowest = bits & ~below;
   endfunction
 
+  // positions below the lowest set bit, all of them when no bit is set
+  function automatic logic [DEPTH-1:0] below_lowest(input logic [DEPTH-1:0] bits);
+    logic [DEPTH-1:0] seen;
+    seen = bits;
+    for (int span = 1; span < DEPTH; span = span * 2) begin
+      seen = seen | (seen << span);
+    end
+    below_lowest = ~seen;
+  endfunction
+
   function automatic logic [4:0] index_of(input logic [DEPTH-1:0] select);
     index_of = '0;
     for (int e = 0; e < DEPTH; e++) begin
@@ -80,7 +90,14 @@ module sf_biq #(
   logic [5:0]             new_agents;
   logic [5:0]             new_first;
   logic [3:0]             new_first_sectors;
-  logic [DEPTH-1:0]       free;
+  logic [DEPTH-1:0]       loaded;
+  logic [DEPTH-1:0]       held;
+  logic [DEPTH-1:0]       free_ahead;
+  logic [DEPTH-1:0]       pick_ahead;
+  logic [DEPTH-1:0]       lower_ahead;
+  logic [4:0]             index_ahead;
+  logic [DEPTH-1:0]       retired;
+  logic                   take_retired;
   logic [DEPTH-1:0]       insert_select;
 
   logic [DEPTH-1:0]       set_hit;
@@ -137,9 +154,30 @@ module sf_biq #(
   assign new_first_sectors = victim_valid[1] ? victim_first_sectors[1] : victim_first_sectors[0];
 
   // free entry
-  assign free = ~occupied;
-  assign insert_select = lowest(free);
-  assign insert_index = index_of(insert_select);
+  // picked a cycle ahead among the entries that the coming edge leaves free, not counting a retirement at
+  // that edge. the retired entry is taken instead when it lies below the pick.
+  assign loaded = {DEPTH{insert}} & insert_select;
+  assign held = occupied | loaded;
+  assign free_ahead = lowest(~held);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_ahead <= DEPTH'(1);
+      lower_ahead <= '0;
+      index_ahead <= '0;
+      retired <= '0;
+    end
+    else begin
+      pick_ahead <= free_ahead;
+      lower_ahead <= below_lowest(~held);
+      index_ahead <= index_of(free_ahead);
+      retired <= retire;
+    end
+  end
+
+  assign take_retired = |(retired & lower_ahead);
+  assign insert_select = take_retired ? retired : pick_ahead;
+  assign insert_index = take_retired ? retire_index : index_ahead;
 
   // address match for the conflict tracker
   // the set match leaves out the tag compare and the victim of this cycle, which belongs to the bank
@@ -243,7 +281,9 @@ module sf_biq #(
   assign retire_any = |retire;
 
   // entries
-  // an entry is occupied while a probe or an acknowledgment is owed, because every victim has a sharer
+  // an entry is occupied while a probe or an acknowledgment is owed, because every victim has a sharer.
+  // the occupied bit has a flop of its own, set on loading and cleared with the last acknowledgment,
+  // because the free-entry pick and the set match read it early in the cycle.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic        load;
     logic        data_clk;
@@ -253,10 +293,10 @@ module sf_biq #(
     logic [23:0] stored_presence;
     logic [5:0]  stored_due;
     logic [5:0]  stored_pending;
+    logic        stored_occupied;
 
-    assign load = insert & insert_select[e];
+    assign load = loaded[e];
     assign sent = {6{choose & grant[e]}} & first_due[e];
-    assign occupied[e] = has_due[e] | (|pending[e]);
 
     sf_clock_gate u_data_gate (
       .clk         (clk),
@@ -284,19 +324,23 @@ module sf_biq #(
       if (reset) begin
         stored_due <= '0;
         stored_pending <= '0;
+        stored_occupied <= 1'b0;
       end
       else if (load) begin
         stored_due <= new_agents & ~({6{send_new}} & new_first);
         stored_pending <= {6{send_new}} & new_first;
+        stored_occupied <= 1'b1;
       end
       else begin
         stored_due <= stored_due & ~sent;
         stored_pending <= (stored_pending | sent) & ~({6{ack_match[e]}} & ack_agent_select);
+        stored_occupied <= stored_occupied & ~retire[e];
       end
     end
 
     assign due[e] = stored_due;
     assign pending[e] = stored_pending;
+    assign occupied[e] = stored_occupied;
   end
 
   // reservations and occupancy

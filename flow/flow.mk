@@ -41,7 +41,7 @@ define run_logged
 	fi
 endef
 
-.PHONY: platform synth floorplan place place-global early check-floorplan \
+.PHONY: platform synth floorplan place place-global place-spares early check-floorplan \
 	test-platform test-check-floorplan test-flow-checks ci-flow stage-inputs
 
 stage-inputs:
@@ -103,6 +103,7 @@ $(SLICE_BUILD)/power_grid.odb: $(STAMPS)/power_grid
 # placement with scan
 place: $(SLICE_BUILD)/placed.odb
 place-global: $(SLICE_BUILD)/global_place.odb
+place-spares: $(SLICE_BUILD)/spares.odb
 
 $(STAMPS)/scan_swap: $(SLICE_BUILD)/power_grid.odb stage-inputs
 	$(call refresh_stamp,$< scripts/scan_swap.tcl $(STAGE_SETTINGS),)
@@ -116,7 +117,14 @@ $(STAMPS)/global_place: $(SLICE_BUILD)/scan_swap.odb stage-inputs
 $(SLICE_BUILD)/global_place.odb: $(STAMPS)/global_place
 	$(call run_logged,global_place,$(OPENROAD_RUN) scripts/global_place.tcl)
 
-$(STAMPS)/place: $(SLICE_BUILD)/global_place.odb stage-inputs
+$(STAMPS)/spares: $(SLICE_BUILD)/global_place.odb stage-inputs
+	$(call refresh_stamp,$< scripts/spare_cells.tcl scripts/spare_units.tcl $(STAGE_SETTINGS),)
+
+$(SLICE_BUILD)/spares.odb: $(STAMPS)/spares
+	$(call run_logged,spares,$(OPENROAD_RUN) scripts/spare_cells.tcl)
+	@grep "^spare_cells:" $(FLOW_LOGS)/spares.log
+
+$(STAMPS)/place: $(SLICE_BUILD)/spares.odb stage-inputs
 	$(call refresh_stamp,$< constraints/sf_slice.sdc scripts/place.tcl $(STAGE_SETTINGS),)
 
 $(SLICE_BUILD)/placed.odb: $(STAMPS)/place

@@ -5,7 +5,7 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_db build/sf_slice/global_place.odb
+read_db build/sf_slice/spares.odb
 read_checked_sdc $constraints
 source $rc_settings
 set_dont_use $dont_use_cells

@@ -64,7 +64,7 @@ picture-%:
 # does. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/sf_slice_8533
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := clock-report scan-shift reset-xcheck slvt check-floorplan upper-metal
+OWN_CHECKS := clock-report scan-shift reset-xcheck slvt check-floorplan upper-metal check-spares
 
 slvt: build/sf_slice/final.odb
 	DB=build/sf_slice/final.odb openroad -no_init -exit scripts/check_slvt.tcl

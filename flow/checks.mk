@@ -50,3 +50,38 @@ endef
 test-reset-xcheck:
 	$(call expect_unknown,sf_egress,reset_xcheck_lost_reset,prb_rx_credit)
 	$(call expect_unknown,sf_biq,reset_xcheck_gate_without_reset,prb_tx_valid)
+
+# spare cells
+SPARE_DATABASE ?= build/sf_slice/final.odb
+
+.PHONY: check-spares test-check-spares
+
+check-spares: $(SPARE_DATABASE)
+	DB=$(SPARE_DATABASE) $(OPENROAD_RUN) scripts/check_spares.tcl
+
+# A copy of the placed database must fail without one of u_regs's OA22x2 spares, with a spare input open and with
+# a spare output connected. The placed database itself must fail against a rule of eleven OA22x2 in every unit.
+test-check-spares: $(SLICE_BUILD)/placed.odb
+	@mkdir -p $(CHECK_LOGS)
+	@$(OPENROAD_RUN) tests/cases/spare_removed.tcl > $(CHECK_LOGS)/spare_removed_db.log 2>&1 \
+	    || { cat $(CHECK_LOGS)/spare_removed_db.log; exit 1; }
+	@if DB=$(CHECK_LOGS)/spare_removed.odb $(OPENROAD_RUN) scripts/check_spares.tcl \
+	        > $(CHECK_LOGS)/spare_removed.log 2>&1; then \
+	    cat $(CHECK_LOGS)/spare_removed.log; echo "test-check-spares: the damaged spares passed"; exit 1; \
+	fi
+	@grep "^FAIL" $(CHECK_LOGS)/spare_removed.log
+	@grep -q "^FAIL spares: spare_u_regs_3 (OA22x2_ASAP7_75t_L, u_regs change group 0) was removed$$" \
+	    $(CHECK_LOGS)/spare_removed.log
+	@grep -q "^FAIL spares: u_regs holds 1 OA22x2 too few in its region$$" $(CHECK_LOGS)/spare_removed.log
+	@grep -q "^FAIL spares: spare_u_regs_4 is not dont_touch$$" $(CHECK_LOGS)/spare_removed.log
+	@grep -q "^FAIL spares: spare_u_regs_4/A1 is open$$" $(CHECK_LOGS)/spare_removed.log
+	@grep -q "^FAIL spares: spare_u_regs_5/Y is connected$$" $(CHECK_LOGS)/spare_removed.log
+	@grep -q "^FAIL spares: spare_u_regs_6/A1 is not tied low$$" $(CHECK_LOGS)/spare_removed.log
+	@if DB=$(SLICE_BUILD)/placed.odb SPARE_RULE=tests/cases/spare_rule_more.tcl $(OPENROAD_RUN) \
+	        scripts/check_spares.tcl > $(CHECK_LOGS)/spare_rule_more.log 2>&1; then \
+	    cat $(CHECK_LOGS)/spare_rule_more.log; echo "test-check-spares: a rule of 11 OA22x2 passed"; exit 1; \
+	fi
+	@grep "^FAIL" $(CHECK_LOGS)/spare_rule_more.log
+	@test $$(grep -c "^FAIL spares: u_[a-z0-9_]* holds 1 OA22x2 too few in its region$$" \
+	    $(CHECK_LOGS)/spare_rule_more.log) -eq 9
+	@echo "test-check-spares: the damaged spares and the larger rule failed as expected"

@@ -1,0 +1,1 @@
+dict set change_group OA22x2 11

@@ -25,6 +25,10 @@ proc cell_type {inst} {
     return $type
 }
 
+proc value_or {dictionary key default} {
+    return [expr {[dict exists $dictionary $key] ? [dict get $dictionary $key] : $default}]
+}
+
 proc inst_area {inst} {
     global dbu
     set master [$inst getMaster]
@@ -64,8 +68,16 @@ set tie_count 0
 set tie_loads 0
 set gate_count 0
 set spare_area 0.0
+set unit_area [dict create]
+set unit_ties [dict create]
 dict for {name inst} $spares {
     set spare_area [expr {$spare_area + [inst_area $inst]}]
+    if {[regexp {^spare_(u_[a-z0-9_]+?)_(tie_)?[0-9]+$} $name -> unit]} {
+        dict set unit_area $unit [expr {[value_or $unit_area $unit 0.0] + [inst_area $inst]}]
+        if {[string match TIE* [cell_type $inst]]} {
+            dict incr unit_ties $unit
+        }
+    }
     set type [cell_type $inst]
     if {[string match TIE* $type]} {
         incr tie_count
@@ -177,14 +189,16 @@ set further_total 0
 foreach unit $grouped {
     incr further_total [expr {max(0, [count $unit all in] + [count $unit all out] - $change_size)}]
 }
-puts [format "check_spares: %-14s %7s %6s %5s %7s %7s %6s" unit cells share bins spares further share]
+puts [format "check_spares: %-14s %7s %6s %5s %7s %7s %6s %5s %9s" unit cells share bins spares further share ties \
+    "area um2"]
 foreach unit $grouped {
     set cells [llength [dict get $units $unit]]
     set unit_spares [expr {[count $unit all in] + [count $unit all out]}]
     set further [expr {max(0, $unit_spares - $change_size)}]
-    puts [format "check_spares: %-14s %7d %5.1f%% %5d %7d %7d %5.1f%%" $unit $cells [expr {100.0 * $cells / $design_cells}] \
-        [llength [lindex [dict get $regions $unit] 1]] $unit_spares $further \
-        [expr {100.0 * $further / max(1, $further_total)}]]
+    puts [format "check_spares: %-14s %7d %5.1f%% %5d %7d %7d %5.1f%% %5d %9.2f" $unit $cells \
+        [expr {100.0 * $cells / $design_cells}] [llength [lindex [dict get $regions $unit] 1]] $unit_spares $further \
+        [expr {100.0 * $further / max(1, $further_total)}] [value_or $unit_ties $unit 0] \
+        [value_or $unit_area $unit 0.0]]
 }
 
 # area

@@ -201,12 +201,14 @@ foreach unit $grouped {
         [value_or $unit_area $unit 0.0]]
 }
 
-# area
+# area, fill aside
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set total_area 0.0
 foreach inst [$block getInsts] {
-    set total_area [expr {$total_area + [inst_area $inst]}]
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        set total_area [expr {$total_area + [inst_area $inst]}]
+    }
 }
 puts [format "check_spares: %d spares and %d ties, at most %d loads on a tie, %.1f um2 (%.2f%% of the core)" \
     $gate_count $tie_count $tie_loads $spare_area [expr {100.0 * $spare_area / $core_area}]]

@@ -12,6 +12,27 @@ proc check_constrained {} {
     utl::teeStringBegin
     check_setup -verbose
     set text [string trim [utl::teeStringEnd]]
+    # Spare flip-flops have their clock pins tied low, so they are the only registers allowed to be unclocked.
+    set kept {}
+    set unclocked {}
+    foreach line [split $text \n] {
+        if {[regexp {unclocked register/latch pins} $line]} {
+            set section unclocked
+        } elseif {![regexp {^\s} $line]} {
+            set section other
+            lappend kept $line
+        } elseif {$section eq "unclocked"} {
+            if {![regexp {^\s+spare_\S+/CLK$} $line]} {
+                lappend unclocked $line
+            }
+        } else {
+            lappend kept $line
+        }
+    }
+    if {[llength $unclocked]} {
+        lappend kept "Warning: There are [llength $unclocked] unclocked register/latch pins." {*}$unclocked
+    }
+    set text [string trim [join $kept \n]]
     if {$text ne ""} {
         utl::error FLW 2 "check_setup is not clean:\n$text"
     }

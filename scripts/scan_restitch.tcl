@@ -49,7 +49,7 @@ proc scan_wire_length {} {
     set half_perimeter 0.0
     set driver_length 0.0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         set net [[$inst findITerm SI] getNet]
@@ -77,7 +77,8 @@ set wire_before [scan_wire_length]
 # earliest and latest among its flip-flops. A tree cell's late minus early arrival is the pessimism removed
 # from a hold check whose launch and capture clocks part below that cell.
 set leaf_of {}
-foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+# spare flip-flops have no clock
+foreach cell [get_cells -filter "ref_name =~ SDFH* && name !~ spare_*"] {
     set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
     set leaf [get_full_name [get_nets -of_objects $clock_pin]]
     dict set leaf_of [sta::sta_to_db_inst $cell] $leaf

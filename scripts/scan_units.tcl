@@ -29,7 +29,8 @@ proc scan_units {} {
     set synchronizers {}
     set synchronizer_clock {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
+        # spare flip-flops have their clock tied low and stay off the chains
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         set clock [clock_port [[$inst findITerm CLK] getNet]]

@@ -33,14 +33,17 @@ test-upper-metal:
 	@echo "test-upper-metal: shapes on V7 and M8 failed as expected"
 
 # continuous integration
-CI_STEPS := bench test-platform test-upper-metal test-flow-checks test-check-floorplan \
-	reset-xcheck test-reset-xcheck ci-flow scan-shift-placed test-scan-shift-placed
+CI_STEPS := bench test-platform test-upper-metal test-flow-checks test-check-floorplan test-check-spares \
+	reset-xcheck test-reset-xcheck ci-flow scan-shift-placed test-scan-shift-placed check-spares-placed
 
 scan-shift-placed:
 	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=build/sf_slice/placed.odb
 
 test-scan-shift-placed:
 	$(MAKE) --no-print-directory test-scan-shift CHECK_NETLIST=build/sf_slice/placed.odb
+
+check-spares-placed:
+	$(MAKE) --no-print-directory check-spares SPARE_DATABASE=build/sf_slice/placed.odb
 
 ci:
 	@passed=0; failed=0; \

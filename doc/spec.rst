@@ -256,7 +256,19 @@ from, to                             before repair  after repair
 
 Before repair the worst path is the unbuffered fan-out of the synchronized core reset into the banks, which ``repair_design`` buffers. After repair the tightest paths start at the ingress register (``u_ingress.arrival_data``) and end in the valid bits of the bank queues and in the back-invalidation queue's count of used entries (``u_biq.used``).
 
-The RTL changes of release 2.0 for timing are not yet part of this specification.
+The paths that repair had to rebuild at 937.5 ps were then changed in the RTL, each against the report that called for it. No change moves a stage of the lookup, adds a cycle or widens the conflict window, and the queue's cycle budget is unchanged (`Back-invalidation queue sizing`_). The slacks are those of the legalized placement before timing repair, in each commit's own build.
+
+===========  ============================================================================  ======================  ==================================================================================================
+commit       path                                                                          slack before, after     change
+===========  ============================================================================  ======================  ==================================================================================================
+5d8ed86      ``u_ingress.arrival_data`` into the bank queues' valid bits and ``u_biq``      -108.6 ps, none left    the reject and reservation bits are computed from ``hn_req_data`` and registered with the request
+be4f18d      ``u_bank0.e4_tag_double`` into ``ecc_syndrome``                                -12.9 ps, +253.6 ps     the E4 registers hold the OR of each array's single and double error bits
+10f2331      ``u_bank1.e4_valid`` into the issue registers of ``u_ingress``                  -21.0 ps, +66.9 ps      the queued sets are compared with the sets that E2 and E4 load a cycle ahead, and registered
+801e9b6      ``u_bank1.victim_valid`` into ``u_egress.flit_sectors``                         +21.8 ps, +272.4 ps     each bank's victim register keeps its own first agent and sectors, selected after the bank
+c08475d      ``u_biq`` entries into ``u_egress.flit_index``                                  -134.5 ps, +99.2 ps     the lowest free entry is picked a cycle ahead, with an entry that retires at that edge as bypass
+===========  ============================================================================  ======================  ==================================================================================================
+
+The free-entry pick keeps the lowest free entry of every cycle: an entry that retires at the edge is free at the next one, as before, and it is taken instead of the registered pick where it lies below it. A victim queued at E5 is therefore selectable at the next edge. With these changes and the SDC's limits, the main line at commit 90a8ba9 placed with a WNS of +22.9 ps on the legalized placement before timing repair and +26.7 ps after it, TNS 0.
 
 Flip-flops, clock buffers and most logic use LVT. SLVT is held to 32% of cells. At placement it was 22.9% of cells in r02 and 22.2% in r03, and 21.1% (8,654 of 40,948 cells) at 937.5 ps in r20. RVT may be used where speed is not needed.
 
@@ -293,7 +305,13 @@ Every clock period stands once, in a table by mode at the head of the file, in p
 
 Each bound of one core period takes the ``func`` core period from this table, in ``shift`` too, and the synthesis delay target (``flow/config.mk``) reads it as well. No other period or bound is written in the file. For a study of another clock grade, ``CORE_PERIOD_PS`` in the environment, or on the ``make`` command line, replaces the ``func`` core period and enters the stage stamps, so that ``make place CORE_PERIOD_PS=1000`` builds every stage at release 1.x's period. Run r18 placed the main line at 937.5 ps in this way, before the table took that period. The port budgets of `Timing`_ are fixed in time and do not follow the period.
 
-Release 2.0's SDC also sets a data transition limit and a fanout limit, which are derived here when they are set.
+The SDC limits every transition to 200 ps and every fanout to 24 on the whole design, in both modes. ``signoff/sf_slice_8533.toml`` gives the same values as ``max_slew_ns`` and ``max_fanout``, so that the sign-off sdc check holds the SDC to them and the electrical check holds the extracted layout to them. The clock tree keeps its own target of 60 ps at SS, so the design-wide slew limit binds the data nets. Release 1.0 had neither limit, and its worst data slew at SS was 317 ps against the library's 320 ps.
+
+The slew limit follows from the library at SS and from the period. The SRAM's view has slews up to 227 ps in its tables, so a quarter of the period (234 ps) would take its data pins beyond them. In the SS tables a stage whose load takes it to 200 ps costs 127 to 146 ps with what it adds to the next stage, about two average stages of the worst placed path (61 ps each), the next stage pays 26 ps more than after a 40 ps edge, and an ``SDFHx1`` needs 16 ps more setup. The limit is therefore 200 ps, 21% of the period. It catches the stage that failed in r18's placement at 937.5 ps (an ``AND3x1`` at 238 ps).
+
+The fanout limit follows from the repair's smallest buffer and from the clock tree. Extracted in r19, data nets of 16 to 23 loads carried 1.06 fF a load (1.27 fF at the 90th percentile), so 24 loads are 25 to 31 fF, which a ``BUFx2`` drives within 200 ps at SS. A register leaf of the tree takes up to 24 flip-flops and repair does not buffer clock nets, so the limit cannot be lower.
+
+``repair_design`` judges slews on an estimate, and sign-off on the extracted layout. On r19's databases the extracted slew of data nets over 120 ps was at most 1.45 times the placement estimate and 1.42 times the global-route estimate, 1.38 and 1.28 at the 99th percentile. Slews are therefore repaired 10% under the limit at placement (with wires cut at 80 um, because the output ports' nets wait for the tree stage's port buffers), 10% after the tree, 25% at global route and 10% in the ECO, which reads the extraction.
 
 The file holds the following exceptions. The endpoints are those of the final database of run r11, and they are the same in both modes wherever an exception applies to both.
 
@@ -396,9 +414,26 @@ The resets and the register port are the crossings of `Clocks and resets`_. The 
 Floorplan
 ---------
 
-Release 2.0 has the die of release 1.x, 227.718 x 153.12 um with a core of 223.40 x 148.80 um, and its pins and macros stand at release 1.x's places. The way in which the floorplan of release 2.0 holds them is described here with the run that builds it.
+Release 2.0 keeps the slot of release 1.x, so that the chip floorplan can take either release. The die is given as 227.718 x 153.12 um in ``flow/settings.tcl`` instead of being derived from the synthesized area. The margins are 2.16 um on the west and east, 1.08 um on the north and 3.24 um (twelve rows) on the south, where release 1.x's search for a macro row with its pins on M4 tracks left the core. The core is therefore again 223.398 x 148.80 um with a logic band of 240 rows, and ``scripts/floorplan.tcl`` stops with an error where the settings would put the macro row off a row boundary or the macro pins off the M4 tracks.
 
-In release 1.x the outline was derived from the netlist. It is a rectangle of about 3:2, wider than tall, whose area follows from a utilization of 52% (cells, taps and macros over the core area). ``scripts/floorplan.tcl`` computes it from the synthesized netlist. It rounds the core to whole rows and raises the macro row by up to seven rows until the macro pins fall on M4 tracks. The figures below are those of run r02. The outline became final at RTL freeze (r04), with the core given above. Derived in the same way from the main line's netlist, which adds the ``STATUS`` bits, the die came out 228.096 um wide in r19, which is outside the slot.
+The macros stand in release 1.x's order, orientation and x positions, which the placement formula below gives again on the same core width. Every signal pin is placed from ``constraints/sf_slice_slot.tcl`` on its layer, at its position and with its size, FIRM at the floorplan, and no later stage moves it. The table is generated by ``scripts/slot_table.tcl`` from release 1.1's LEF abstract and the macro places of its final DEF (``make handoff`` of commit dd53dcf). ``scripts/check_floorplan.tcl`` holds the die, every pin and every macro place to the table exactly.
+
+Utilization is a result. Spare cells are counted apart, and fillers are left out.
+
+==============  =============  ===========================
+figure          floorplan      placed
+==============  =============  ===========================
+cells           6,117.8 um2    6,931.5 um2
+spare cells                    104.7 um2
+taps            115.0 um2      115.0 um2
+macros          11,235.8 um2   11,235.8 um2
+core            33,241.6 um2   33,241.6 um2
+utilization     52.6%          55.0%, 55.3% with the spares
+==============  =============  ===========================
+
+The figures are those of ``make place`` and ``make check-floorplan`` at commit 90a8ba9. The die area is 34,868 um2.
+
+In release 1.x the outline was derived from the netlist, and that derivation still explains the slot. It is a rectangle of about 3:2, wider than tall, whose area follows from a utilization of 52% (cells, taps and macros over the core area). ``scripts/floorplan.tcl`` computes it from the synthesized netlist. It rounds the core to whole rows and raises the macro row by up to seven rows until the macro pins fall on M4 tracks. The figures below are those of run r02. The outline became final at RTL freeze (r04), with the core given above. Derived in the same way from the main line's netlist, which adds the ``STATUS`` bits, the die came out 228.096 um wide in r19, which is outside the slot.
 
 ============  ===================  =====================================================================
 item          value                derivation
@@ -430,7 +465,48 @@ Each facing pair shares a channel of about 15 um that holds its capture register
 
 The logic band below the macros runs the full width. The ingress, the conflict tracker and the response selector are placed at its west end next to the home-node pins. Each bank's issue registers, victim choice and merge are placed under its channels. The back-invalidation queue is placed in the middle between the banks. The probe transmitter and acknowledgment receiver are placed at the east end, and the registers and the ``clk_cfg`` logic at the south middle next to the register port.
 
-Release 2.0 adds spare cells to the region of every unit, and their types and counts by unit are given here when they are placed.
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 is the base that later releases change by metal-only ECOs, so its layout carries spare cells. Release 1.1's change was 44 cells in ``sf_regs``: 2 scan flip-flops and 42 gates, 33 of them AND, OR, AO and OA types. Built from inverting gates alone the same change needs about 77 cells. Every unit's region therefore holds at least one change group, which repeats release 1.1's change cell for cell, and further groups of 13 general cells make up another 1% of the unit's cells.
+
+===============================================================================================  ============  ===============
+cell                                                                                             change group  further group
+===============================================================================================  ============  ===============
+``SDFHx1``                                                                                       2             1
+``OA22x2``                                                                                       10
+``OA222x2``, ``OA211x2``                                                                         4 each
+``AND4x1``                                                                                       8
+``AND5x1``, ``AO21x1``, ``AOI21x1``, ``OR2x2``                                                   2 each        1 (``OR2x2``)
+``AND3x1``, ``NAND2x1``                                                                          1 each        1 (``NAND2x1``)
+``INVx1``                                                                                        6             2
+``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AND2x2``, ``AO22x1``, ``OA21x2``, ``BUFx2``                1 each
+cells and ``TIELOx1`` ties                                                                       44 and 11     13 and 2
+area with the ties                                                                               5.90 um2      1.66 um2
+===============================================================================================  ============  ===============
+
+Every spare is LVT, as the flip-flops are. A metal-only change cannot change a spare's threshold, so a spare that joins a path must already be fast enough. At SS an LVT ``OA22x2`` is about 22% faster than the RVT cell and leaks a sixth of the SLVT cell, and LVT spares add nothing to the SLVT share.
+
+The units are the top-level instances of ``sf_slice``. Synthesis is flat, so only flip-flops, clock gates and macros keep their unit's name, and every other cell takes the unit of the nearest named cell that it feeds (``scripts/spare_units.tcl``). A unit's region is found on the global placement, because there are no fences: the core is cut into bins of 10 x 10 um, and the region is every bin that holds at least half as many of the unit's cells as its densest bin. The change group goes to the densest bin, and each further group to another bin of the region. ``u_reset_sync`` has a group of its own, because its first stage stands alone by the ``rst_core_n`` pin, in no other unit's region.
+
+=================  ======  ===========  ==========================  ======  ====  ===========
+unit               cells   region bins  groups (change + further)   spares  ties  area (um2)
+=================  ======  ===========  ==========================  ======  ====  ===========
+``u_bank0``        12,336  25           1 + 9                       161     29    20.86
+``u_bank1``        12,485  24           1 + 10                      174     31    22.53
+``u_biq``          5,650   9            1 + 4                       96      19    12.55
+``u_ingress``      3,359   14           1 + 3                       83      17    10.89
+``u_conflict``     3,397   4            1 + 3                       83      17    10.89
+``u_egress``       1,692   11           1 + 1                       57      13    7.57
+``u_regs``         1,641   5            1 + 1                       57      13    7.57
+``u_cfg_port``     122     2            1 + 0                       44      11    5.90
+``u_reset_sync``   3       2            1 + 0                       44      11    5.90
+total              40,685               9 + 31                      799     161   104.7
+=================  ======  ===========  ==========================  ======  ====  ===========
+
+The table is that of the spare stage's development build on the main line at 937.5 ps. The spares of a given netlist follow from its global placement, and ``make check-spares`` prints the table of each build. ``u_regs``, where release 1.1's change was made, holds 57 spares, against about 32 if the same number were spread by cell count alone.
+
+The spares are created by ``scripts/spare_cells.tcl`` in a stage between global placement and placement, after the scan chains are stitched, and are legalized with the design. A ``TIELOx1`` holds up to 16 spare inputs low, the clock pins of the spare flip-flops among them, and outputs have no net. Spare gates, ties and tie nets are ``dont_touch``, so that no repair resizes or removes them. The spare flip-flops stay free, because a ``dont_touch`` flip-flop stops the tree builder (ODB-0370), and their tied clock pins keep them out of the tree and off the chains. A spare is named ``spare_<unit>_<index>``, and every figure of the project's own scripts counts the spares apart: ``scripts/check_slvt.tcl`` gives the SLVT share without them, ``scripts/check_floorplan.tcl`` the utilization with and without them, and ``scripts/check_spares.tcl`` checks the groups of every unit against release 1.1's change, the ties, the open outputs and ``dont_touch`` on the final database. The sign-off command's own figures, such as cell area and power, include them, and it needs no listing for them.
 
 ===========================  ===============================================================  =====  ======================
 side                         pins                                                             count  pitch

@@ -298,3 +298,42 @@ The testbench of release 1.1 was run at a 937.5 ps core clock before it is locke
      - low
      - Open, found by reading only.
      - not run
+
+Review of release 2.0's plan
+----------------------------
+
+The plan of release 2.0 and its draft limits were reviewed against the requirements and the records of release 1.x before the work started, looking for faults against the budgets. T1 above is the testbench's finding at the new clock. D1 to D5 are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - D1
+     - The queue's lifetime budget (4 cycles from the issue register to E5, 4 cycles out and in, a 20-cycle round trip) fills all 28 entries. A probe selection computed a cycle ahead, or a credit returned a cycle later, makes the lifetime 29 cycles and the workload 28/29 = 0.966 lookups per cycle.
+     - high
+     - Issue to E5 stays 4 cycles. The free-entry pick of ``sf_biq`` computed a cycle ahead takes an entry that retires at that edge as a bypass, so a victim queued at E5 is selectable at the next edge. The way out and in and the credit's return are unchanged (c08475d).
+     - ``workload`` at a round trip of 20 cycles, ``lookups_per_cycle`` 1.0 against the goal of 0.99 (r21)
+   * - D2
+     - The die-area goal passes any width from 227.08 to 228.38 um at 153.12 um, and the floorplan derived the outline from 52% of the netlist, which gave 228.096 um on the main line (r19).
+     - high
+     - The floorplan takes the slot's outline from its settings, and the pins and macros from a table generated from release 1.1's abstract and final DEF (31c87f7). The lock adds die width and height goals.
+     - ``signoff`` goals ``die_width_um`` and ``die_height_um``, and ``make check-floorplan`` against the table, which ``make test-check-floorplan`` shows failing on a moved pin and a wrong die (r21)
+   * - D3
+     - Spares spread only by the units' cell counts give the control unit about 25 cells, while release 1.1's change in ``sf_regs`` needed 2 flip-flops and 42 gates, about 77 cells with inverting types alone.
+     - high
+     - Every unit's region holds a group that repeats release 1.1's change, and further groups of general cells follow the units' cell counts (3422efe).
+     - ``make check-spares`` on the final database, the table of spares by unit in the specification, and ``make test-check-spares`` (r21)
+   * - D4
+     - A placement margin of +30 ps does not survive routing. The tree spent it on skew, and routing cost 34 ps after a 20 ps global-route repair margin in r15, so the routed database would again read about -14 ps.
+     - medium
+     - The tree's and global route's setup repair margins are the largest losses measured over the next step in release 1.x, 20 ps and 35 ps (2bba953). Placement repairs on the legalized placement to 25 ps.
+     - The routed database read +17.5 ps before the ECO in r20 at 937.5 ps, against -13.3 ps in r15 and +6.7 ps in r19 at 1.0 ns; r21's figure is in its record.
+   * - D5
+     - The limits carry no data transition or fanout limit, so nothing makes the SDC set the values that the specification derives.
+     - medium
+     - Not locked, because the requirements fix no value. The specification derives 200 ps and 24, the SDC sets them and ``signoff/sf_slice_8533.toml`` names them, so that the sdc and electrical checks hold them (4d22738).
+     - ``signoff`` sdc and electrical (r21)

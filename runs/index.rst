@@ -206,3 +206,13 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - 0 (route and ECO)
      - 7,289.5 (sign-off, standard cells)
      - 45,681 placed cells (sign-off's count)
+   * - `r20 <r20_flow_at_937ps.rst>`_
+     - 2bba953, main checkout for placement, clone from the tree stage on
+     - main line at 937.5 ps with repair on the legalized placement and the new margins, to the ECO's extraction (stopped there by the out-of-memory killer)
+     - +29.3 placed, +17.5 routed, +17.3 after the ECO's repair
+     - 0
+     - -8.4 routed, +5.3 after the ECO's repair
+     - none
+     - 0 (route)
+     - 6,721.8 (placement, standard cells)
+     - 40,957 placed cells

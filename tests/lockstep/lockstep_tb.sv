@@ -42,7 +42,7 @@ module lockstep_tb;
   logic        clk_cfg = 1'b0;
   logic        rst_core_n = 1'b0;
   logic        rst_cfg_n = 1'b0;
-  logic [2:0]  slice_id = 3'd5;
+  logic [2:0]  slice_id = 3'd0;
   logic        hn_req_valid = 1'b0;
   logic [63:0] hn_req_data = '0;
   logic        prb_tx_credit = 1'b0;
@@ -517,11 +517,12 @@ module lockstep_tb;
     cfg_period_ns = 10.0 * (1.0 + real'(below(2001) - 1000) * 5.0e-6);
     void'($value$plusargs("cfg_period_ns=%f", cfg_period_ns));
     cfg_phase_ns = cfg_period_ns * real'(below(1000)) / 1000.0;
+    slice_id = 3'(below(8));
     probe_slots = 4 + below(13);
     fabric_reset();
     new_phase();
-    $display("lockstep: seed %0d, %0d clk_core cycles of %0.4f ns, clk_cfg %0.4f ns from %0.3f ns, %0d probe slots",
-             seed, cycles, core_period_ns, cfg_period_ns, cfg_phase_ns, probe_slots);
+    $display("lockstep: seed %0d, %0d clk_core cycles of %0.4f ns, clk_cfg %0.4f ns from %0.3f ns, slice %0d, %0d probe slots",
+             seed, cycles, core_period_ns, cfg_period_ns, cfg_phase_ns, slice_id, probe_slots);
 
     // clocks
     fork

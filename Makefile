@@ -10,6 +10,7 @@ all: bench
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/lockstep.mk
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench -j 6

@@ -337,3 +337,60 @@ The plan of release 2.0 and its draft limits were reviewed against the requireme
      - medium
      - Not locked, because the requirements fix no value. The specification derives 200 ps and 24, the SDC sets them and ``signoff/sf_slice_8533.toml`` names them, so that the sdc and electrical checks hold them (4d22738).
      - ``signoff`` sdc and electrical (r21)
+
+Review of the RTL changes for 937.5 ps
+--------------------------------------
+
+The RTL changes that restructure the control paths for a 937.5 ps ``clk_core`` were read against the interface specification by a reviewer who did not write them. Each change claims to keep the cycle behaviour of every port. The review worked each value that a change computes a cycle ahead, or registers earlier, through the cycle in which its inputs can still change: a reset at either edge, a closed clock gate, a retirement and a load at one edge, both banks, a full queue, a dropped or foreign acknowledgment, a way disable or error injection write, and scan mode. No case was found in which a changed design behaves differently at its ports from the RTL of 7350c4e, and no row is added.
+
+The changes read are those of the main line after 7350c4e (5d8ed86 ``sf_ingress`` field check, be4f18d ``sf_bank`` row error summaries, 10f2331 ``sf_conflict`` busy sets, 801e9b6 ``sf_biq`` first probe, c08475d ``sf_biq`` free entry) and four later changes of the same work (the arrival set match, the acknowledgment decode, the ``prb_rx_credit`` select and the bank-local write clear, read at a62050f). The reasons that each change holds are as follows.
+
+* The field check and the reservation bit on the request pins load under the arrival register's own gate, so they always match the stored fields.
+* The E4 error summaries load with the vectors that they summarize, under the same gates.
+* A bank's queued sets are compared with the sets that its issue register and E3 hold in the cycle before its decision, and the stages' valid bits qualify the result. In that cycle the bank never picks, its issue register does not load, and an entry changes only by taking the arrival, whose own compare is registered for that slot.
+* Each bank's first probe is worked out from its own victim register, and the two banks never queue a victim in the same cycle.
+* The free entry of cycle t+1 is the lowest entry free after the edge ending cycle t, with the one entry that retired at that edge taken when it lies lower. One acknowledgment arrives per cycle, so at most one entry retires at an edge. The occupied flop equals the old occupancy (a due or pending probe) because every queued victim has a sharer. A valid way always has a presence bit, because an eviction clears the valid bit with the last one, a single-bit error is corrected and a double-bit error makes the row untracked.
+* The arrival's bypass reservation is split into the ingress's part and the queue's set match, whose product is the old term.
+* The decoded agent vector is zero for agents 6 and 7, which gives the old well-formed check, and an entry index of 28 or more selects no entry, as before.
+* The credit pulse and the counter of owed credits compute the same functions with ``prb_rx_valid`` moved last.
+* The write register is cleared one edge later than before, by a copy of the reset. The write flag is still cleared by the reset itself, and initialization writes only after the reset ends, so a synchronized reset of two cycles or more clears the register before the first initialization write. This relies on the minimum reset length of 8 cycles. With a synchronized reset of one cycle, which the interface excludes, the first initialization write of a bank writes the row that was in E5 into set 0 (run below).
+
+The lockstep test ``make lockstep`` (``tests/lockstep/``) simulates the slice of 7350c4e, generated from git with its modules renamed, beside the checkout's slice on the same clocks, resets and inputs, and compares every output port at every ``clk_core`` and ``clk_cfg`` edge from the end of the first reset. The stimulus follows the interface and the rules for the home node, the agents and the network, including probe credits after the first ``prb_rx_credit`` pulse and acknowledgments only against credits. It runs resets of both domains at their minimum lengths alone, together, during a register transfer and after a scan-shift episode, and draws the ``clk_cfg`` period up to 0.5% off 100 MHz and the slice number for each seed. Two of the eight runs start every register and macro bit of both copies at random. ``make test-lockstep`` runs two faulty copies and expects a mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - ``clk_core`` cycles
+     - result
+   * - ``make lockstep``, 8 seeds
+     - main line at c08475d
+     - 2,400,000
+     - no mismatch. 1,014,815 requests (8,727 rejected, 44,688 untracked), 228,399 victims, 233,697 probes, 16,830 dropped acknowledgments, 19,169 register accesses (2,307 of ``ERR_INJECT``), 128 core resets (75 of 8 cycles), 267 ``cfg`` resets (178 in a transfer), 27 after scan shift. ``BIQ_LEVEL`` reached 28 in every run. Inside the 7350c4e copy, 32,009 victims went into the entry that retired at the edge before, and 403,053 decisions had a queued set busy in E2 or E4.
+   * - ``tests/lockstep/lockstep.py``, 8 seeds, in a copy of that tree
+     - the later changes at a62050f
+     - 2,400,000
+     - no mismatch
+   * - ``make test-lockstep``
+     - ``sf_biq`` without the retired-entry bypass
+     - 8,947
+     - mismatch at edge 8,927, ``prb_tx_data`` carries entry index 6 instead of 1
+   * - ``make test-lockstep``
+     - ``sf_egress`` taking ``prb_tx_credit`` a cycle late
+     - 105,834
+     - mismatch at edge 105,814, ``prb_tx_valid`` 0 instead of 1
+   * - lockstep with synchronized core resets of one cycle (outside the interface), 3 seeds, in a copy of the testbench
+     - main line at c08475d
+     - 900,000
+     - no mismatch. The runs fail their coverage of a full queue, because a reset comes every few thousand cycles.
+   * - the same
+     - the later changes at a62050f
+     - 4,303 (seed 2)
+     - mismatch at edge 4,283, a miss allocates way 2 instead of way 1. Seeds 1 and 3 mismatch as well.
+   * - ``scripts/reset_xcheck.py`` on the RTL
+     - c08475d and a62050f
+     - 557 after reset
+     - every control output known, pass
+
+The lockstep test runs on Verilator with two-state values and a behavioural clock gate, so unknown values are left to the four-state reset check. No gate-level or timing simulation was run, and the locked testbench was not run again for this review. The delayed-credit copy fails only after 105,814 edges of seed 1, because the transmitter's credit timing shows at the port only while probe credits are scarce.

@@ -4,7 +4,8 @@ module sf_biq #(
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
-  input  logic             reserve,
+  input  logic             reserve_queued,
+  input  logic             reserve_arrival,
   input  logic [1:0]       lookup_done,
   input  logic [1:0]       victim_valid,
   input  logic [1:0][32:0] victim_line,
@@ -124,6 +125,7 @@ module sf_biq #(
   logic [DEPTH-1:0]       retire;
   logic                   retire_any;
 
+  logic                   reserve;
   logic [4:0]             used;
   logic [4:0]             used_base;
   logic [4:0]             used_up;
@@ -344,7 +346,10 @@ module sf_biq #(
   end
 
   // reservations and occupancy
-  // reserve and retire settle late in the cycle, so they only select among precomputed counts
+  // reserve and retire settle late in the cycle, so they only select among precomputed counts. a
+  // reserving arrival that bypasses its bank queue needs the set match of this queue, which is applied here.
+  assign reserve = reserve_queued | (reserve_arrival & ~set_match);
+
   assign used_base = used - 5'(release_reservation);
   assign used_up = used_base + 5'd1;
   assign used_down = used_base - 5'd1;

@@ -25,6 +25,7 @@ module sf_conflict (
   input  logic [4:0]            retire_index,
   input  logic                  reserve_ok,
   output logic [1:0][7:0]       eligible,
+  output logic                  arrival_free,
   output logic                  arrival_eligible
 );
 
@@ -149,8 +150,8 @@ module sf_conflict (
     end
   end
 
-  assign arrival_eligible = ~arrival_ordered
-                          | (~arrival_busy[arrival_bank] & ~arrival_behind[arrival_bank] & ~biq_set_match
-                             & (~arrival_reserve | reserve_ok));
+  // the queue's set match comes last, and the queue applies it to a reservation on its own side
+  assign arrival_free = ~arrival_busy[arrival_bank] & ~arrival_behind[arrival_bank] & (~arrival_reserve | reserve_ok);
+  assign arrival_eligible = ~arrival_ordered | (arrival_free & ~biq_set_match);
 
 endmodule

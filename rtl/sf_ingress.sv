@@ -9,7 +9,8 @@ module sf_ingress (
   output logic [1:0]            read_slot,
   output logic                  arrival_valid,
   output logic                  arrival_bank,
-  output logic [32:0]           arrival_line,
+  output logic [7:0]            arrival_set,
+  output logic [32:0]           match_line,
   output logic                  arrival_ordered,
   output logic                  arrival_reserve,
   output logic [1:0][7:0]       queue_valid,
@@ -18,8 +19,10 @@ module sf_ingress (
   output logic [1:0][7:0]       queue_reserve,
   output logic [1:0][7:0]       arrival_slot,
   input  logic [1:0][7:0]       eligible,
+  input  logic                  arrival_free,
   input  logic                  arrival_eligible,
-  output logic                  reserve,
+  output logic                  reserve_queued,
+  output logic                  reserve_arrival,
   output logic [1:0]            issue_valid,
   output logic [1:0][2:0]       issue_opcode,
   output logic [1:0][2:0]       issue_agent,
@@ -40,14 +43,18 @@ module sf_ingress (
 
   logic         request_reject;
   logic         arrival_clk;
+  logic         compare_clk;
+  logic         match_clk;
   logic [63:42] arrival_fields;
+  logic [32:0]  arrival_line;
   logic         arrival_reject;
   request_t     arrival;
 
   logic         slot;
   logic [1:0]   decide;
   logic [1:0]   room;
-  logic [1:0]   fire_reserve;
+  logic [1:0]   queued_reserve;
+  logic [1:0]   arrival_may_reserve;
 
   // field check
   // done on the request pins and registered with the request, because the reject bit steers the
@@ -68,6 +75,31 @@ module sf_ingress (
     arrival_line <= hn_req_data[32:0];
     arrival_reject <= request_reject;
     arrival_reserve <= ~request_reject & ~hn_req_data[62];
+  end
+
+  // copies of the line for the set compares of the conflict tracker and for the queue's address match
+  // each copy has a clock gate of its own, so that synthesis keeps it apart from the stored line and
+  // placement puts it beside its compares
+  sf_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (hn_req_ready | reset),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    arrival_set <= hn_req_data[8:1];
+  end
+
+  sf_clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (hn_req_ready | reset),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    match_line <= hn_req_data[32:0];
   end
 
   always_ff @(posedge clk) begin
@@ -225,7 +257,9 @@ module sf_ingress (
     assign issue_line[b] = {issue.line, 1'(b)};
     assign issue_reject[b] = issue.reject;
 
-    assign fire_reserve[b] = queue_fire ? |(pick & queue_reserve[b]) : (bypass & arrival_reserve);
+    // a bypass that reserves needs the queue's set match too, which the queue applies itself
+    assign queued_reserve[b] = |(pick & queue_reserve[b]);
+    assign arrival_may_reserve[b] = decide[b] & here & ~(|eligible[b]) & arrival_reserve & arrival_free;
 
     // room for the next request
     // the arrival register always empties at the next edge, so a request is taken only while its
@@ -241,7 +275,8 @@ module sf_ingress (
     assign room[b] = (5'(count) + 5'(here) + 5'(hn_req_ready)) <= (5'd7 + 5'(queue_fire));
   end
 
-  assign reserve = |fire_reserve;
+  assign reserve_queued = |queued_reserve;
+  assign reserve_arrival = |arrival_may_reserve;
 
   // request ready
   always_ff @(posedge clk) begin

@@ -39,7 +39,8 @@ module sf_slice #(
   logic [1:0]            read_slot;
   logic                  arrival_valid;
   logic                  arrival_bank;
-  logic [32:0]           arrival_line;
+  logic [7:0]            arrival_set;
+  logic [32:0]           match_line;
   logic                  arrival_ordered;
   logic                  arrival_reserve;
   logic                  arrival_eligible;
@@ -49,7 +50,9 @@ module sf_slice #(
   logic [1:0][7:0]       queue_reserve;
   logic [1:0][7:0]       arrival_slot;
   logic [1:0][7:0]       eligible;
-  logic                  reserve;
+  logic                  arrival_free;
+  logic                  reserve_queued;
+  logic                  reserve_arrival;
   logic [1:0]            issue_valid;
   logic [1:0][2:0]       issue_opcode;
   logic [1:0][2:0]       issue_agent;
@@ -137,7 +140,8 @@ module sf_slice #(
     .read_slot        (read_slot),
     .arrival_valid    (arrival_valid),
     .arrival_bank     (arrival_bank),
-    .arrival_line     (arrival_line),
+    .arrival_set      (arrival_set),
+    .match_line       (match_line),
     .arrival_ordered  (arrival_ordered),
     .arrival_reserve  (arrival_reserve),
     .queue_valid      (queue_valid),
@@ -147,7 +151,9 @@ module sf_slice #(
     .arrival_slot     (arrival_slot),
     .eligible         (eligible),
     .arrival_eligible (arrival_eligible),
-    .reserve          (reserve),
+    .arrival_free     (arrival_free),
+    .reserve_queued   (reserve_queued),
+    .reserve_arrival  (reserve_arrival),
     .issue_valid      (issue_valid),
     .issue_opcode     (issue_opcode),
     .issue_agent      (issue_agent),
@@ -164,7 +170,7 @@ module sf_slice #(
     .scan_en          (scan_en),
     .arrival_valid    (arrival_valid),
     .arrival_bank     (arrival_bank),
-    .arrival_set      (arrival_line[8:1]),
+    .arrival_set      (arrival_set),
     .arrival_ordered  (arrival_ordered),
     .arrival_reserve  (arrival_reserve),
     .queue_valid      (queue_valid),
@@ -185,6 +191,7 @@ module sf_slice #(
     .retire_index     (retire_index),
     .reserve_ok       (reserve_ok),
     .eligible         (eligible),
+    .arrival_free     (arrival_free),
     .arrival_eligible (arrival_eligible)
   );
 
@@ -278,12 +285,13 @@ module sf_slice #(
     .clk             (clk_core),
     .reset           (reset),
     .scan_en         (scan_en),
-    .reserve         (reserve),
+    .reserve_queued  (reserve_queued),
+    .reserve_arrival (reserve_arrival),
     .lookup_done     (lookup_done),
     .victim_valid    (victim_valid),
     .victim_line     (victim_line),
     .victim_presence (victim_presence),
-    .arrival_line    (arrival_line),
+    .arrival_line    (match_line),
     .set_match       (biq_set_match),
     .match           (biq_match),
     .match_index     (biq_match_index),

@@ -26,7 +26,8 @@ module sf_biq #(
   output logic [32:0]      probe_line,
   input  logic             probe_ready,
   input  logic             ack_valid,
-  input  logic [2:0]       ack_agent,
+  input  logic [5:0]       ack_agent_select,
+  input  logic [DEPTH-1:0] ack_entry_select,
   input  logic [4:0]       ack_index,
   output logic             ack_hit,
   output logic [7:0]       occupancy
@@ -119,7 +120,6 @@ module sf_biq #(
   logic [32:0]            chosen_line;
   logic [23:0]            chosen_presence;
 
-  logic [5:0]             ack_agent_select;
   logic [DEPTH-1:0]       ack_select;
   logic [DEPTH-1:0]       ack_match;
   logic [DEPTH-1:0]       retire;
@@ -269,11 +269,9 @@ module sf_biq #(
 
   // acknowledgment match
   // an acknowledgment counts only while the probe to that agent is outstanding
-  assign ack_agent_select = 6'd1 << ack_agent;
-
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      ack_select[e] = ack_valid & (ack_index == 5'(e));
+      ack_select[e] = ack_valid & ack_entry_select[e];
       ack_match[e] = ack_select[e] & |(pending[e] & ack_agent_select);
       retire[e] = ack_match[e] & ~has_due[e] & ~|(pending[e] & ~ack_agent_select);
     end

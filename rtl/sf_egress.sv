@@ -1,4 +1,6 @@
-module sf_egress (
+module sf_egress #(
+  parameter int DEPTH = 24
+) (
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
@@ -22,7 +24,8 @@ module sf_egress (
   input  logic [63:0]      prb_rx_data,
   output logic             prb_rx_credit,
   output logic             ack_valid,
-  output logic [2:0]       ack_agent,
+  output logic [5:0]       ack_agent_select,
+  output logic [DEPTH-1:0] ack_entry_select,
   output logic [4:0]       ack_index,
   input  logic             ack_hit,
   output logic             ack_dropped
@@ -39,7 +42,9 @@ module sf_egress (
 
   logic        rx_valid;
   logic        rx_clk;
-  logic [63:0] rx_data;
+  logic [60:0] rx_data;
+  logic [5:0]  rx_agent_select;
+  logic [DEPTH-1:0] rx_entry_select;
   logic        well_formed;
   logic [3:0]  credits_owed;
 
@@ -111,14 +116,21 @@ module sf_egress (
     .gated_clk   (rx_clk)
   );
 
+  // the agent and the entry are decoded on the way in, because every queue entry compares them early
+  // in the next cycle
   always_ff @(posedge rx_clk) begin
-    rx_data <= prb_rx_data;
+    rx_data <= prb_rx_data[60:0];
+    rx_agent_select <= 6'd1 << prb_rx_data[63:61];
+    for (int e = 0; e < DEPTH; e++) begin
+      rx_entry_select[e] <= prb_rx_data[57:53] == 5'(e);
+    end
   end
 
   // acknowledgment check
-  assign well_formed = (rx_data[60:58] == slice_id) & ~&rx_data[63:62] & ~|rx_data[52:0];
+  assign well_formed = (rx_data[60:58] == slice_id) & (|rx_agent_select) & ~|rx_data[52:0];
   assign ack_valid = rx_valid & well_formed;
-  assign ack_agent = rx_data[63:61];
+  assign ack_agent_select = rx_agent_select;
+  assign ack_entry_select = rx_entry_select;
   assign ack_index = rx_data[57:53];
 
   always_ff @(posedge clk) begin

@@ -97,7 +97,8 @@ module sf_slice #(
   logic [32:0]           probe_line;
   logic                  probe_ready;
   logic                  ack_valid;
-  logic [2:0]            ack_agent;
+  logic [5:0]            ack_agent_select;
+  logic [BIQ_DEPTH-1:0]  ack_entry_select;
   logic [4:0]            ack_index;
   logic                  ack_hit;
   logic                  ack_dropped;
@@ -307,14 +308,17 @@ module sf_slice #(
     .probe_line      (probe_line),
     .probe_ready     (probe_ready),
     .ack_valid       (ack_valid),
-    .ack_agent       (ack_agent),
+    .ack_agent_select (ack_agent_select),
+    .ack_entry_select (ack_entry_select),
     .ack_index       (ack_index),
     .ack_hit         (ack_hit),
     .occupancy       (biq_occupancy)
   );
 
   // egress
-  sf_egress u_egress (
+  sf_egress #(
+    .DEPTH (BIQ_DEPTH)
+  ) u_egress (
     .clk           (clk_core),
     .reset         (reset),
     .scan_en       (scan_en),
@@ -338,7 +342,8 @@ module sf_slice #(
     .prb_rx_data   (prb_rx_data),
     .prb_rx_credit (prb_rx_credit),
     .ack_valid     (ack_valid),
-    .ack_agent     (ack_agent),
+    .ack_agent_select (ack_agent_select),
+    .ack_entry_select (ack_entry_select),
     .ack_index     (ack_index),
     .ack_hit       (ack_hit),
     .ack_dropped   (ack_dropped)

@@ -47,6 +47,7 @@ module sf_egress #(
   logic [DEPTH-1:0] rx_entry_select;
   logic        well_formed;
   logic [3:0]  credits_owed;
+  logic        owed_credit;
 
   // response selector
   // the banks load their response registers on edges of opposite parity
@@ -144,15 +145,18 @@ module sf_egress #(
 
   // acknowledgment credits
   // the back-invalidation queue takes the registered acknowledgment in the next cycle without fail,
-  // so its credit is pulsed in that cycle; credits still owed from initialization fill the gaps
+  // so its credit is pulsed in that cycle; credits still owed from initialization fill the gaps.
+  // prb_rx_valid arrives late from the probe network, so it only selects between prepared values.
+  assign owed_credit = init_done & (|credits_owed);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       credits_owed <= 4'd8;
       prb_rx_credit <= 1'b0;
     end
     else begin
-      prb_rx_credit <= init_done & (prb_rx_valid | (|credits_owed));
-      if (init_done & ~prb_rx_valid & (|credits_owed)) begin
+      prb_rx_credit <= prb_rx_valid ? init_done : owed_credit;
+      if (~prb_rx_valid & owed_credit) begin
         credits_owed <= credits_owed - 4'd1;
       end
     end

@@ -53,6 +53,7 @@ module sf_bank #(
   logic       init_clk;
   logic [7:0] init_row;
   logic       init_write;
+  logic       write_clear;
 
   // macro port
   request_t     issue;
@@ -215,6 +216,9 @@ module sf_bank #(
     .gated_clk   (init_clk)
   );
 
+  // write_clear repeats the reset a cycle later for the write register, so that the register is cleared
+  // from a flop beside the macros rather than from the far end of the reset tree. the reset lasts at
+  // least two cycles and initialization writes only after it ends, so the register is clear by then.
   always_ff @(posedge init_clk) begin
     if (reset) begin
       init_row <= 8'd0;
@@ -224,6 +228,7 @@ module sf_bank #(
       init_row <= init_row + 8'd1;
       init_done <= init_row == 8'd255;
     end
+    write_clear <= reset;
   end
 
   assign init_write = ~init_done & ~reset;
@@ -605,36 +610,36 @@ module sf_bank #(
 
   sf_clock_gate u_tag_lo_write_gate (
     .clk         (clk),
-    .enable      (e5_write | reset),
+    .enable      (e5_write | write_clear),
     .test_enable (scan_en),
     .gated_clk   (tag_lo_write_clk)
   );
 
   sf_clock_gate u_tag_hi_write_gate (
     .clk         (clk),
-    .enable      (e5_write | reset),
+    .enable      (e5_write | write_clear),
     .test_enable (scan_en),
     .gated_clk   (tag_hi_write_clk)
   );
 
   sf_clock_gate u_pres_lo_write_gate (
     .clk         (clk),
-    .enable      (e5_write | reset),
+    .enable      (e5_write | write_clear),
     .test_enable (scan_en),
     .gated_clk   (pres_lo_write_clk)
   );
 
   sf_clock_gate u_pres_hi_write_gate (
     .clk         (clk),
-    .enable      (e5_write | reset),
+    .enable      (e5_write | write_clear),
     .test_enable (scan_en),
     .gated_clk   (pres_hi_write_clk)
   );
 
-  // reset clears the write register, and initialization writes its zero rows, which hold
+  // write_clear clears the write register, and initialization writes its zero rows, which hold
   // invalid entries with correct check bits
   always_ff @(posedge tag_lo_write_clk) begin
-    if (reset) begin
+    if (write_clear) begin
       e6_set <= 8'd0;
       e6_tag_lo <= '0;
     end
@@ -645,7 +650,7 @@ module sf_bank #(
   end
 
   always_ff @(posedge tag_hi_write_clk) begin
-    if (reset) begin
+    if (write_clear) begin
       e6_tag_hi <= '0;
     end
     else begin
@@ -654,7 +659,7 @@ module sf_bank #(
   end
 
   always_ff @(posedge pres_lo_write_clk) begin
-    if (reset) begin
+    if (write_clear) begin
       e6_pres_lo <= '0;
     end
     else begin
@@ -663,7 +668,7 @@ module sf_bank #(
   end
 
   always_ff @(posedge pres_hi_write_clk) begin
-    if (reset) begin
+    if (write_clear) begin
       e6_pres_hi <= '0;
     end
     else begin

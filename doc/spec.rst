@@ -86,8 +86,8 @@ Edge E0 is the rising edge of ``clk_core`` at which the home node transfers the 
 ====  =========================================================================================================
 edge  action
 ====  =========================================================================================================
-E0    request enters the ingress register
-E1    field check and conflict check, and the bank's issue register is loaded from the ingress register or the bank queue
+E0    request enters the ingress register with its field check
+E1    conflict check, and the bank's issue register is loaded from the ingress register or the bank queue
 E2    the bank's four macros sample the read address (bank read slot)
 E3    512 raw bits are captured beside the macros
 E4    entries corrected, eight tag compares with the valid bits give the hit way
@@ -169,7 +169,7 @@ The slice has two clock domains. ``clk_core`` clocks everything but the ``clk_cf
 
 Both resets are active low, asynchronous at the pins, synchronized in their own domain by ``sf_sync`` and applied synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. Every clock gate's enable includes the synchronized reset, so that the clearing edge reaches gated registers (R11). Both clocks must run while their reset is asserted.
 
-The minimum lengths of the interface specification are derived from the synchronizer and the clearing edge. After the pin falls, the synchronizer presents the reset within three edges (two stages, and one more when the first stage resolves late), and one edge with the synchronized reset asserted clears every register. A reset is therefore complete after four edges of its clock. ``rst_core_n`` is held for 8 ``clk_core`` cycles, twice that. ``rst_cfg_n`` is held for 4 ``clk_cfg`` cycles, which covers the same four edges with the late resolution included. The register handshake does not lengthen the core reset, because ``core_ack_level`` stays low from the clearing edge through the 256 cycles of initialization, far longer than the two ``clk_cfg`` cycles that the port side needs to see it low.
+The minimum lengths of the interface specification are derived from the synchronizer and the clearing edge. After the pin falls, the synchronizer presents the reset within three edges (two stages, and one more when the first stage resolves late), and one edge with the synchronized reset asserted clears every register. A reset is therefore complete after four edges of its clock, except for each bank's write register. That register and its four clock gates take ``write_clear``, a copy of the synchronized reset registered beside the macros, so they clear one edge later, because the reset's fan-out from the synchronizer at the west edge to the 496 flip-flops of both write registers did not fit the period. The write flag itself is cleared by the reset, and initialization writes only after the reset ends, so a synchronized reset of two cycles or more clears the write register before the first initialization write. ``rst_core_n`` is held for 8 ``clk_core`` cycles, which covers the five edges with room. ``rst_cfg_n`` is held for 4 ``clk_cfg`` cycles, which covers the same four edges with the late resolution included. The register handshake does not lengthen the core reset, because ``core_ack_level`` stays low from the clearing edge through the 256 cycles of initialization, far longer than the two ``clk_cfg`` cycles that the port side needs to see it low.
 
 The core reset does not clear the read data register of ``sf_regs``. The port side can still capture an acknowledgment that the reset cuts short, and a read cut short in this way returns the value read. A register access in flight when the core reset starts is performed either before the reset, when a write is then cleared by it, or after initialization, as the Order table of the interface specification gives (R21).
 

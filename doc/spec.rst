@@ -266,6 +266,10 @@ be4f18d      ``u_bank0.e4_tag_double`` into ``ecc_syndrome``                    
 10f2331      ``u_bank1.e4_valid`` into the issue registers of ``u_ingress``                  -21.0 ps, +66.9 ps      the queued sets are compared with the sets that E2 and E4 load a cycle ahead, and registered
 801e9b6      ``u_bank1.victim_valid`` into ``u_egress.flit_sectors``                         +21.8 ps, +272.4 ps     each bank's victim register keeps its own first agent and sectors, selected after the bank
 c08475d      ``u_biq`` entries into ``u_egress.flit_index``                                  -134.5 ps, +99.2 ps     the lowest free entry is picked a cycle ahead, with an entry that retires at that edge as bypass
+a0c5fa8      the arrival line into ``u_biq.used``, ``reserve_ok`` and ``blocked``          +0.9 ps, +147.2 ps      two copies of the arrival line behind their own gates, and the queue applies its own set match to the reservation
+714df48      ``u_egress.rx_valid`` into ``u_biq.used``                                     -27.4 ps, +15.9 ps      the acknowledgment's agent and entry are decoded to one-hot on the way in
+7a87f5f      ``prb_rx_valid`` into ``u_egress.credits_owed``                               +56.8 ps, +126.6 ps     the port only selects between credit values prepared from registers
+c69c8c8      the synchronized reset into the banks' write registers                        -2.6 ps, +76.5 ps       the write register is cleared by a copy of the reset registered beside the macros (`Clocks and resets`_)
 ===========  ============================================================================  ======================  ==================================================================================================
 
 The free-entry pick keeps the lowest free entry of every cycle: an entry that retires at the edge is free at the next one, as before, and it is taken instead of the registered pick where it lies below it. A victim queued at E5 is therefore selectable at the next edge. With these changes and the SDC's limits, the main line at commit 90a8ba9 placed with a WNS of +22.9 ps on the legalized placement before timing repair and +26.7 ps after it, TNS 0.

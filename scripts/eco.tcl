@@ -13,9 +13,10 @@ file mkdir $report_dir
 
 # ECO detailed route
 # The router can stop with DRT-1231, a pin without an access point, on a net that the round did not touch
-# (r13: the SE pin of a flip-flop on an untouched scan_en leaf). Routing again in the same session left 541
-# violations that no iteration removed, so the ECO starts again in a new session, in which the nets of such
-# pins lose their wires with the round's own. It starts again at most twice.
+# (r13: the SE pin of a flip-flop on an untouched scan_en leaf). The rounds below reroute the nets that cause
+# it before the router starts. Should it stop all the same, the ECO starts again in a new session, in which
+# the nets of such pins lose their wires with the round's own, because routing again in the same session
+# left 541 violations that no iteration removed. It starts again at most twice.
 set access_file build/sf_slice/eco_access_nets.txt
 set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 if {$attempt == 1} {
@@ -249,6 +250,93 @@ proc split_driver {cell max_count max_hpwl placement} {
     return [format "%d loads in %d groups, %d kept" [llength $loads] [llength $groups] [llength $kept]]
 }
 
+# Finds the nets whose wire meets a pin only just beyond an edge of the router's first workers. Those workers
+# are squares of 7 gcells from the grid's origin, and a worker that routes such a net again takes the pin in
+# while every access point of the pin lies in the next worker, which stops the router with DRT-1231. In r16
+# and r19 the wire met the M2 bar of an SE or D pin 5 to 10 nm beyond the edge, too little for an access
+# point. Returns the nets, each with one such pin.
+proc worker_edge_nets {sliver} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set origins [list [lindex [$grid getGridX] 0] [lindex [$grid getGridY] 0]]
+    set sizes [list [expr {7 * ([lindex [$grid getGridX] 1] - [lindex $origins 0])}] \
+        [expr {7 * ([lindex [$grid getGridY] 1] - [lindex $origins 1])}]]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+
+        # pins across an edge, with the side of their access point
+        set cuts {}
+        foreach iterm [$net getITerms] {
+            set access [lindex [$iterm getPrefAccessPoints] 0]
+            if {$access eq ""} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set point [lmap offset [$access getPoint] corner [[$iterm getInst] getLocation] { expr {$offset + $corner} }]
+            foreach axis {0 1} low [list [$box xMin] [$box yMin]] high [list [$box xMax] [$box yMax]] \
+                origin $origins size $sizes {
+                set edge [expr {$origin + (($high - 1 - $origin) / $size) * $size}]
+                set side [expr {[lindex $point $axis] - $edge}]
+                if {$edge > $low && $side != 0} {
+                    lappend cuts [list $iterm $axis $edge $side]
+                }
+            }
+        }
+        if {![llength $cuts]} {
+            continue
+        }
+
+        # wire shapes with their layers
+        set shapes {}
+        set path_iterator [odb::dbWirePathItr]
+        $path_iterator begin [$net getWire]
+        set path [odb::dbWirePath]
+        while {[$path_iterator getNextPath $path]} {
+            set path_shape [odb::dbWirePathShape]
+            while {[$path_iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape getType] == 2} {
+                    set layers [list [$path_shape cget -layer]]
+                } elseif {[set via [$shape getTechVia]] ne "NULL"} {
+                    set layers [list [$via getBottomLayer] [$via getTopLayer]]
+                } else {
+                    continue
+                }
+                lappend shapes [list $layers [list [$shape xMin] [$shape yMin]] [list [$shape xMax] [$shape yMax]]]
+            }
+        }
+
+        # a pin shape that crosses the edge by less than the sliver, met by the wire only beyond it
+        foreach cut $cuts {
+            lassign $cut iterm axis edge side
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer rect
+                set pin_low [list [$rect xMin] [$rect yMin]]
+                set pin_high [list [$rect xMax] [$rect yMax]]
+                if {[lindex $pin_low $axis] >= $edge || [lindex $pin_high $axis] <= $edge
+                    || ($side > 0 ? $edge - [lindex $pin_low $axis] : [lindex $pin_high $axis] - $edge) >= $sliver} {
+                    continue
+                }
+                foreach shape $shapes {
+                    lassign $shape layers low high
+                    if {$layer ni $layers || [lindex $high 0] < [lindex $pin_low 0] || [lindex $low 0] > [lindex $pin_high 0]
+                        || [lindex $high 1] < [lindex $pin_low 1] || [lindex $low 1] > [lindex $pin_high 1]} {
+                        continue
+                    }
+                    if {$side > 0 ? min([lindex $high $axis], [lindex $pin_high $axis]) <= $edge
+                        : max([lindex $low $axis], [lindex $pin_low $axis]) >= $edge} {
+                        dict set nets [$net getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
 proc upsize_driver {cell} {
     global tree_buffer_sizes
     set master [get_property $cell ref_name]
@@ -363,7 +451,9 @@ for {set round 1} {1} {incr round} {
     }
 
     # rewiring
-    # Every net on a new, resized or moved cell loses its wires and is routed again.
+    # Every net on a new, resized or moved cell loses its wires and is routed again, and so does every net
+    # whose wire meets a pin within 20 nm beyond a worker edge.
+    set worker_edge_sliver [expr {round(0.02 * [$block getDbUnitsPerMicron])}]
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -379,6 +469,12 @@ for {set round 1} {1} {incr round} {
     }
     foreach name [concat $rewired_nets [expr {[dict exists $access_nets $round] ? [dict get $access_nets $round] : {}}]] {
         dict set touched $name [$block findNet $name]
+    }
+    dict for {name pin} [worker_edge_nets $worker_edge_sliver] {
+        if {![dict exists $touched $name]} {
+            puts "eco: round $round, $name routed again, its wire meets $pin only beyond a router worker edge"
+            dict set touched $name [$block findNet $name]
+        }
     }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {

@@ -75,9 +75,14 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 
+# Hold under 3 ps counts as a violation too, because sign-off read up to 0.8 ps less hold slack than the
+# ECO's own extraction (r19, and a build with the SDC's limits that left +0.9 ps unrepaired and signed off
+# at +0.1 ps).
+set hold_floor 3.0
 proc violations {} {
+    global hold_floor
     set setup [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
-    set hold [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+    set hold [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd min]] - $hold_floor)}]
     return [list $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 

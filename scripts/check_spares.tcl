@@ -127,7 +127,17 @@ dict for {name inst} $spares {
 }
 
 # units and regions of this database
-set units [design_units]
+# Buffers carry a unit's wires and hold delays, not its logic, so they are left out of the regions. In r21 the
+# hold buffers of the probe inputs (162 in one bin at the east edge) made that bin u_egress's densest on the
+# final database and left the bins of its probe selection, where its spares stand, under half of it.
+set units [dict create]
+dict for {unit cells} [design_units] {
+    foreach cell $cells {
+        if {![string match BUF* [[[lindex $cell 0] getMaster] getName]]} {
+            dict lappend units $unit $cell
+        }
+    }
+}
 set regions [unit_regions $units $spare_bin_size $spare_region_share]
 set by_unit [dict create]
 dict for {name inst} $spares {

@@ -27,8 +27,10 @@ $(STAMPS)/route: $(SLICE_BUILD)/cts.odb stage-inputs
 	$(call refresh_stamp,$< scripts/route.tcl $(BACKEND_SETTINGS),)
 
 $(SLICE_BUILD)/routed.odb: $(STAMPS)/route
+	$(call run_logged,route_trunk,ROUTE_PASS=trunk $(BACKEND_RUN) scripts/route.tcl)
+	@grep -E "^trunk:" $(FLOW_LOGS)/route_trunk.log
 	$(call run_logged,route,$(BACKEND_RUN) scripts/route.tcl)
-	@grep -E "detailed route:|GRT-0018" $(FLOW_LOGS)/route.log
+	@grep -E "detailed route:|GRT-0018|^trunk:" $(FLOW_LOGS)/route.log
 
 # ECO
 eco: $(SLICE_BUILD)/final.odb
@@ -38,7 +40,7 @@ $(STAMPS)/eco: $(SLICE_BUILD)/routed.odb stage-inputs
 
 $(SLICE_BUILD)/final.odb: $(STAMPS)/eco
 	$(call run_logged,eco,$(BACKEND_RUN) scripts/eco.tcl)
-	@grep -E "^eco|^routed:" $(FLOW_LOGS)/eco.log
+	@grep -E "^eco|^routed:|^trunk:" $(FLOW_LOGS)/eco.log
 
 # finishing: checks, DEF, parasitics and GDS
 finish: $(SLICE_BUILD)/final.gds

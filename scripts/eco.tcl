@@ -440,19 +440,30 @@ for {set round 1} {1} {incr round} {
     report_violations "eco: repaired in round $round"
 
     # legal placement
-    # Cells that the repair left alone are locked, so that only new and resized cells move.
+    # Cells that the repair left alone are locked, so that only new and resized cells move. The routing stage
+    # locks the trunk's cells, so a resized one is freed here and locked again after.
     set unchanged {}
+    set resized_trunk {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+        if {![dict exists $before $name]} {
+            continue
+        }
+        set same_master [expr {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]}]
+        if {$same_master && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend unchanged $inst
+        } elseif {!$same_master && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+            lappend resized_trunk $inst
         }
     }
     detailed_placement
     foreach inst $unchanged {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $resized_trunk {
+        $inst setPlacementStatus LOCKED
     }
 
     # rewiring
@@ -504,6 +515,48 @@ for {set round 1} {1} {incr round} {
         read_spef -corner $corner build/sf_slice/eco.spef
     }
 }
+
+# trunk against its own pass
+# Each trunk net's wire is compared shape by shape with the one that the routing stage's first session
+# routed.
+proc wire_shapes {net} {
+    set shapes {}
+    if {[$net getWire] eq "NULL"} {
+        return $shapes
+    }
+    set path_iterator [odb::dbWirePathItr]
+    $path_iterator begin [$net getWire]
+    set path [odb::dbWirePath]
+    while {[$path_iterator getNextPath $path]} {
+        set path_shape [odb::dbWirePathShape]
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            lappend shapes [list [$shape getType] [[$path_shape cget -layer] getName] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+set trunk_stage [odb::dbDatabase_create]
+odb::read_db $trunk_stage build/sf_slice/route_trunk.odb
+set trunk_block [[$trunk_stage getChip] getBlock]
+set trunk_count 0
+set changed {}
+foreach net [$block getNets] {
+    if {![string match clk_core_trunk_* [$net getName]]} {
+        continue
+    }
+    incr trunk_count
+    if {[wire_shapes $net] ne [wire_shapes [$trunk_block findNet [$net getName]]]} {
+        lappend changed [$net getName]
+    }
+}
+puts "trunk: $trunk_count nets, [expr {$trunk_count - [llength $changed]}] with the trunk pass's wires unchanged"
+if {[llength $changed]} {
+    puts "trunk: changed [lsort -dictionary $changed]"
+}
+odb::dbDatabase_destroy $trunk_stage
 
 # fill
 filler_placement [filler_masters]

@@ -4,7 +4,11 @@ source scripts/libraries.tcl
 
 read_stage_corners
 
-read_db build/sf_slice/cts.odb
+# The stage runs in two sessions: the first, with ROUTE_PASS set to trunk, routes the clock trunk alone, and
+# the second routes every other net around it. They are apart because the global router keeps the nets given
+# to set_nets_to_route for the rest of its session.
+set trunk_pass [expr {[info exists ::env(ROUTE_PASS)] && $::env(ROUTE_PASS) eq "trunk"}]
+read_db build/sf_slice/[expr {$trunk_pass ? "cts.odb" : "route_trunk.odb"}]
 set ::clock_tree_built 1
 read_checked_sdc $constraints
 source $rc_settings
@@ -25,6 +29,32 @@ proc report_timing_summary {label} {
 # reduction stays on every layer.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# clock trunk first
+# The trunk nets are routed alone, globally and in detail, on a die that holds no other wire, so that they
+# take the tracks that the tree stage planned: M6 along the gap rows of their cells and M5 between rows.
+# The second session's routers keep these wires and route the signal nets around them. Every cell on a trunk
+# net is locked, so that no legalization moves a pin off its wire.
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match clk_core_trunk_* [$net getName]]} {
+        lappend trunk_nets [$net getName]
+    }
+}
+set trunk_nets [lsort -dictionary $trunk_nets]
+if {$trunk_pass} {
+    set_nets_to_route $trunk_nets
+    global_route
+    detailed_route -output_drc $report_dir/trunk_drc.rpt -verbose 1
+    puts "trunk: [llength $trunk_nets] nets routed alone, [detailed_route_num_drvs] violations"
+    foreach name $trunk_nets {
+        foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+            [$iterm getInst] setPlacementStatus LOCKED
+        }
+    }
+    write_db build/sf_slice/route_trunk.odb
+    exit
+}
 
 # global route
 pin_access
@@ -78,6 +108,77 @@ if {![design_is_routed]} {
     utl::error FLW 40 "the design has unrouted nets"
 }
 write_db build/sf_slice/route_detailed.odb
+
+# trunk against its own pass
+# Each trunk net's wire is compared shape by shape with the one that the first session routed.
+proc wire_shapes {net} {
+    set shapes {}
+    if {[$net getWire] eq "NULL"} {
+        return $shapes
+    }
+    set path_iterator [odb::dbWirePathItr]
+    $path_iterator begin [$net getWire]
+    set path [odb::dbWirePath]
+    while {[$path_iterator getNextPath $path]} {
+        set path_shape [odb::dbWirePathShape]
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            lappend shapes [list [$shape getType] [[$path_shape cget -layer] getName] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+set trunk_stage [odb::dbDatabase_create]
+odb::read_db $trunk_stage build/sf_slice/route_trunk.odb
+set trunk_block [[$trunk_stage getChip] getBlock]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set lengths {}
+set same 0
+set pass_length 0
+set kept_length 0
+foreach name $trunk_nets {
+    set shapes [wire_shapes [[ord::get_db_block] findNet $name]]
+    set alone [wire_shapes [$trunk_block findNet $name]]
+    if {$alone eq $shapes} {
+        incr same
+    }
+    foreach shape $alone {
+        lassign $shape type layer x0 y0 x1 y1
+        if {$type != 2} {
+            continue
+        }
+        set along [expr {$x1 - $x0 >= $y1 - $y0 ? {0 2} : {1 3}}]
+        set across [expr {$x1 - $x0 >= $y1 - $y0 ? {1 3} : {0 2}}]
+        set box [lrange $shape 2 end]
+        set length [expr {[lindex $box [lindex $along 1]] - [lindex $box [lindex $along 0]]}]
+        incr pass_length $length
+        set covered 0
+        foreach other $shapes {
+            set other_box [lrange $other 2 end]
+            if {[lindex $other 0] != 2 || [lindex $other 1] ne $layer
+                || [lmap index $across { lindex $other_box $index }] ne [lmap index $across { lindex $box $index }]} {
+                continue
+            }
+            set overlap [expr {min([lindex $box [lindex $along 1]], [lindex $other_box [lindex $along 1]])
+                - max([lindex $box [lindex $along 0]], [lindex $other_box [lindex $along 0]])}]
+            incr covered [expr {max(0, $overlap)}]
+        }
+        incr kept_length [expr {min($covered, $length)}]
+    }
+    foreach shape $shapes {
+        lassign $shape type layer x0 y0 x1 y1
+        if {$type == 2} {
+            dict incr lengths $layer [expr {max($x1 - $x0, $y1 - $y0)}]
+        }
+    }
+}
+puts [format "trunk: %d nets, %d with the trunk pass's wires unchanged, %.1f of its %.1f um on the same tracks" \
+    [llength $trunk_nets] $same [expr {double($kept_length) / $dbu}] [expr {double($pass_length) / $dbu}]]
+puts "trunk: wire by layer (um)\
+    [join [lmap {layer length} [lsort -stride 2 $lengths] { format "%s %.1f" $layer [expr {double($length) / $dbu}] }] {, }]"
+odb::dbDatabase_destroy $trunk_stage
 
 # fill
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires. Each threshold

@@ -178,7 +178,7 @@ A review of runs r07 to r11 found eight weaknesses in the closure of the block. 
      - r13, r14
    * - C3
      - Global route dropped the trunk's rule from five nets (GRT-0273) after 250 extra iterations, which took about 27 minutes of the route stage.
-     - The trunk's pins stood under M6 strap pairs and in M7 strap columns, where the router read the rule's double spacing on M7 as about 200 tracks of demand. Trunk cells now stand in the gaps between the pairs and clear of the columns, the middle drivers 4 um apart, the trunk row at least 4 um below the macro row, and M5 is open to the trunk's vertical runs. Global route keeps the rule on every trunk net with no overflow after one extra iteration, and the route stage takes 3,000 s against 5,021 s in r08. The trunk's tracks are not reserved ahead of signal routing, because global route kept the rule without it.
+     - The trunk's pins stood under M6 strap pairs and in M7 strap columns, where the router read the rule's double spacing on M7 as about 200 tracks of demand. Trunk cells now stand in the gaps between the pairs and clear of the columns, the middle drivers 4 um apart, the trunk row at least 4 um below the macro row, and M5 is open to the trunk's vertical runs. Global route keeps the rule on every trunk net with no overflow after one extra iteration, and the route stage takes 3,000 s against 5,021 s in r08. Release 1.x did not reserve the trunk's tracks ahead of signal routing, because global route kept the rule without it. Release 2.0 routes the trunk alone in a first session, and the signal nets around its wires (r21).
      - r13, r14
    * - C4
      - The tree stage of r07 added 5,289 hold buffers, about 11% of the standard cells.

@@ -272,7 +272,7 @@ a0c5fa8      the arrival line into ``u_biq.used``, ``reserve_ok`` and ``blocked`
 c69c8c8      the synchronized reset into the banks' write registers                        -2.6 ps, +76.5 ps       the write register is cleared by a copy of the reset registered beside the macros (`Clocks and resets`_)
 ===========  ============================================================================  ======================  ==================================================================================================
 
-The free-entry pick keeps the lowest free entry of every cycle: an entry that retires at the edge is free at the next one, as before, and it is taken instead of the registered pick where it lies below it. A victim queued at E5 is therefore selectable at the next edge. With these changes and the SDC's limits, the main line at commit 90a8ba9 placed with a WNS of +22.9 ps on the legalized placement before timing repair and +26.7 ps after it, TNS 0.
+The free-entry pick keeps the lowest free entry of every cycle: an entry that retires at the edge is free at the next one, as before, and it is taken instead of the registered pick where it lies below it. A victim queued at E5 is therefore selectable at the next edge. With these changes and the SDC's limits, the main line at commit 90a8ba9 placed with a WNS of +22.9 ps on the legalized placement before timing repair and +26.7 ps after it, TNS 0. With the four later changes, release 2.0 (r21, commit 866e9c0) placed with +54.6 ps on the legalized placement before timing repair, which then found nothing to repair. Its worst group is ``u_egress`` into ``u_biq`` (8 endpoints).
 
 Flip-flops, clock buffers and most logic use LVT. SLVT is held to 32% of cells. At placement it was 22.9% of cells in r02 and 22.2% in r03, and 21.1% (8,654 of 40,948 cells) at 937.5 ps in r20. RVT may be used where speed is not needed.
 
@@ -424,18 +424,19 @@ The macros stand in release 1.x's order, orientation and x positions, which the 
 
 Utilization is a result. Spare cells are counted apart, and fillers are left out.
 
-==============  =============  ===========================
-figure          floorplan      placed
-==============  =============  ===========================
-cells           6,117.8 um2    6,931.5 um2
-spare cells                    104.7 um2
+==============  =============  =============  ==============
+figure          floorplan      placed         final
+==============  =============  =============  ==============
+cells           6,114.9 um2    6,913.5 um2
+spare cells                    104.7 um2      104.7 um2
 taps            115.0 um2      115.0 um2
-macros          11,235.8 um2   11,235.8 um2
-core            33,241.6 um2   33,241.6 um2
-utilization     52.6%          55.0%, 55.3% with the spares
-==============  =============  ===========================
+macros          11,235.8 um2   11,235.8 um2   11,235.8 um2
+core            33,241.6 um2   33,241.6 um2   33,241.6 um2
+utilization     52.5%          54.9%          56.96%
+with spares                    55.3%          57.28%
+==============  =============  =============  ==============
 
-The figures are those of ``make place`` and ``make check-floorplan`` at commit 90a8ba9. The die area is 34,868 um2.
+The figures are those of release 2.0 (r21), from ``make check-floorplan`` on the floorplan and the placed database and from ``make check-spares`` on the final database, whose cells include the tree and the hold buffers. The die area is 34,868 um2.
 
 In release 1.x the outline was derived from the netlist, and that derivation still explains the slot. It is a rectangle of about 3:2, wider than tall, whose area follows from a utilization of 52% (cells, taps and macros over the core area). ``scripts/floorplan.tcl`` computes it from the synthesized netlist. It rounds the core to whole rows and raises the macro row by up to seven rows until the macro pins fall on M4 tracks. The figures below are those of run r02. The outline became final at RTL freeze (r04), with the core given above. Derived in the same way from the main line's netlist, which adds the ``STATUS`` bits, the die came out 228.096 um wide in r19, which is outside the slot.
 
@@ -496,19 +497,19 @@ The units are the top-level instances of ``sf_slice``. Synthesis is flat, so onl
 =================  ======  ===========  ==========================  ======  ====  ===========
 unit               cells   region bins  groups (change + further)   spares  ties  area (um2)
 =================  ======  ===========  ==========================  ======  ====  ===========
-``u_bank0``        12,336  25           1 + 9                       161     29    20.86
-``u_bank1``        12,485  24           1 + 10                      174     31    22.53
-``u_biq``          5,650   9            1 + 4                       96      19    12.55
-``u_ingress``      3,359   14           1 + 3                       83      17    10.89
-``u_conflict``     3,397   4            1 + 3                       83      17    10.89
-``u_egress``       1,692   11           1 + 1                       57      13    7.57
-``u_regs``         1,641   5            1 + 1                       57      13    7.57
+``u_bank0``        12,171  23           1 + 9                       161     29    20.86
+``u_bank1``        12,372  24           1 + 10                      174     31    22.53
+``u_biq``          5,989   10           1 + 5                       109     21    14.22
+``u_ingress``      2,917   16           1 + 2                       70      15    9.23
+``u_conflict``     3,830   9            1 + 3                       83      17    10.89
+``u_egress``       1,667   12           1 + 1                       57      13    7.57
+``u_regs``         1,622   5            1 + 1                       57      13    7.57
 ``u_cfg_port``     122     2            1 + 0                       44      11    5.90
-``u_reset_sync``   3       2            1 + 0                       44      11    5.90
-total              40,685               9 + 31                      799     161   104.7
+``u_reset_sync``   3       1            1 + 0                       44      11    5.90
+total              40,693               9 + 31                      799     161   104.7
 =================  ======  ===========  ==========================  ======  ====  ===========
 
-The table is that of the spare stage's development build on the main line at 937.5 ps. The spares of a given netlist follow from its global placement, and ``make check-spares`` prints the table of each build. ``u_regs``, where release 1.1's change was made, holds 57 spares, against about 32 if the same number were spread by cell count alone.
+The table is release 2.0's (r21). Cells and region bins are those of the spare stage on the global placement, and the areas those of ``make check-spares`` on the final database, which found all 799 spares in their units' regions, at most 16 loads on a tie and 0.31% of the core in spares. The spares of a given netlist follow from its global placement, and ``make check-spares`` prints the table of each build. ``u_regs``, where release 1.1's change was made, holds 57 spares, against about 32 if the same number were spread by cell count alone.
 
 The spares are created by ``scripts/spare_cells.tcl`` in a stage between global placement and placement, after the scan chains are stitched, and are legalized with the design. A ``TIELOx1`` holds up to 16 spare inputs low, the clock pins of the spare flip-flops among them, and outputs have no net. Spare gates, ties and tie nets are ``dont_touch``, so that no repair resizes or removes them. The spare flip-flops stay free, because a ``dont_touch`` flip-flop stops the tree builder (ODB-0370), and their tied clock pins keep them out of the tree and off the chains. A spare is named ``spare_<unit>_<index>``, and every figure of the project's own scripts counts the spares apart: ``scripts/check_slvt.tcl`` gives the SLVT share without them, ``scripts/check_floorplan.tcl`` the utilization with and without them, and ``scripts/check_spares.tcl`` checks the groups of every unit against release 1.1's change, the ties, the open outputs and ``dont_touch`` on the final database. The sign-off command's own figures, such as cell area and power, include them, and it needs no listing for them.
 
@@ -581,7 +582,9 @@ All leaves are at the same depth, which keeps the skew well inside 80 ps. The bu
 
 The tree stage sizes the leaves on the placement estimate, and routed among the data on M2 to M6 a few leaves of 27 to 35 registers read up to 87.7 ps at SS (r07). The ECO stage (``scripts/eco.tcl``) therefore reads the routed parasitics at SS and cuts the registers of each leaf over 50 ps into groups of at most 10 within 30 um of half-perimeter; the leaf keeps the nearest group, and each other group gets a twin of the leaf at the same depth, fed from the leaf's input net and placed at the group's centroid. Other tree buffers over 50 ps are upsized. The ``scan_en`` tree gets the same treatment at 250 ps, with the twins beside their buffer. A second round repeats the measurement on the ECO's own extraction of the rerouted database and repairs what it finds.
 
-The trunk is marked as clock nets by the tree stage, so the clock layer range keeps it on M5 to M7, but the routing stage routes it with every other net at once. Its tracks are not reserved ahead of the signal nets in release 2.0, and the detailed router may move its wires from the places that the tree stage planned.
+The trunk is marked as clock nets by the tree stage, so the clock layer range keeps it on M5 to M7. Its tracks are taken before any signal net is routed. The routing stage runs in two sessions (``scripts/route.tcl``). The first routes the trunk nets alone, globally and in detail, on a die with no other wire, locks every cell on them and writes ``route_trunk.odb``. The second reads it and routes every other net, and the global router counts the trunk's wires as used. The two sessions are apart because the global router keeps the nets given to ``set_nets_to_route`` for the rest of its session. The second session and the ECO compare each trunk net's wire with the first session's, shape by shape.
+
+In r21 the first session routed the 26 trunk nets with 0 violations in 757 s. After the second session 19 nets had the first session's wires unchanged, and 997.5 um of the first session's 1,006.0 um of trunk wire lay on the same tracks. The detailed router moved 8.5 um near the pins of the other 7 nets. The trunk's wire lies on M5 (364.4 um) and M6 (595.9 um), with 47.3 um on M2 to M4 and M7 at its pins. On the tree database of an earlier development build, the same two sessions gave 41.8 ps of skew at SS against 49.2 ps with every net routed at once, for 793 s more of routing at four threads.
 
 Verification
 ------------

@@ -3,9 +3,36 @@ Integration of sf_slice
 
 ``sf_slice`` is one snoop filter slice of the coherent fabric. Eight instances are placed, one beside each home node, and each one serves the lines that the address interleave gives its home node. The block is hardened flat on ASAP7 with the reduced seven-layer stack (M1 to M7) and contains eight ``fakeram_256x128`` macros. Its ports, formats, registers and the rules for its environment are given in Interface of sf_slice, and its implementation in Specification of sf_slice.
 
-These notes are for release 2.0, the slice of the SoC's faster grade, whose ``clk_core`` runs at 1066.7 MHz (937.5 ps). It fits the slot of release 1.x (`Ports`_). Its database is built from the main line's RTL, which has release 1.1's function, by a later run. Until then the measured figures in these notes are release 1.1's figures, from run r16 at 1.0 GHz, or release 1.0's figures from r15 where that run is named, and each table of them says so. Release 2.0's run will replace them.
+These notes are for release 2.0, the slice of the SoC's faster grade, whose ``clk_core`` runs at 1066.7 MHz (937.5 ps). It fits the slot of release 1.x (`Ports`_). Its database is built from the main line's RTL, which has release 1.1's function. The measured figures in these notes are release 2.0's figures from run r21 at 937.5 ps. Where a figure of release 1.1 (r16, at 1.0 GHz) or release 1.0 (r15) is kept for comparison, its run is named beside it.
 
-Release 1.1 was built by r16 from a clean checkout of commit dd53dcf. It is release 1.0 with two error summary bits in ``STATUS``, added as a functional ECO on release 1.0's final database. The same run rebuilt release 1.0 exactly and signed off both. ``make signoff`` ended in SIGNOFF PASS for ``sf_slice`` and ``sf_slice-eco1``, and ``signoff run --release`` passed on the ECO's configuration. The worst setup slack of release 1.1 is +14.1 ps (``func``, SS) and its worst hold slack +6.3 ps (FF), over both modes and all three corners, against +14.3 ps and +6.3 ps in release 1.0. Each release 1.x is rebuilt from its own commit (cb645d7 for 1.0, dd53dcf for 1.1).
+Release 2.0 was built by r21 from a clean clone of commit 866e9c0 with ``make signoff SIGNOFF_FLAGS=--record``, ``make handoff`` and ``signoff run signoff/sf_slice_8533.toml --release``. ``make signoff`` ended in SIGNOFF PASS for ``sf_slice_8533``, with 29 checks passed and ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``record`` not applicable, and the project's own checks passed. ``make handoff`` built the set, and both of its checks passed. ``signoff run --release`` then ended in SIGNOFF PASS on the same build, with 30 checks passed and ``frozen``, ``antenna``, ``rebuilt`` and ``levels`` not applicable. Its ``record`` check compared 18 figures with those that ``make signoff`` had written to ``runs/signoff.csv``, and each agreed.
+
+The worst setup slack of release 2.0 is +20.8 ps (``func``, SS) and its worst hold slack +2.4 ps (FF, in both modes), over both modes and all three corners of the sign-off command's slack check. Release 1.1 had +14.1 ps and +6.3 ps at 1.0 GHz (r16). Release 1.1 is release 1.0 with two error summary bits in ``STATUS``, added as a functional ECO, and each release 1.x is rebuilt from its own commit (cb645d7 for 1.0, dd53dcf for 1.1).
+
+.. list-table:: Worst slack by mode and corner (r21)
+   :header-rows: 1
+
+   * - mode
+     - setup, SS (ps)
+     - setup, TT (ps)
+     - setup, FF (ps)
+     - hold, SS (ps)
+     - hold, TT (ps)
+     - hold, FF (ps)
+   * - ``func``
+     - +20.8
+     - +134.5
+     - +191.9
+     - +29.1
+     - +16.6
+     - +2.4
+   * - ``shift``
+     - +36.5
+     - +270.1
+     - +397.0
+     - +29.1
+     - +16.6
+     - +2.4
 
 Release 2.0
 -----------
@@ -48,14 +75,14 @@ Release 2.0 is a new database built through the whole flow, not an ECO on releas
 Release 1.1
 -----------
 
-``STATUS`` gains bit 1, set by every corrected error that the four ``ECC_COUNT`` registers count, and bit 2, set by every uncorrectable one (Interface of sf_slice, section Register port). Software that wrote 1 to bits 1 and 2 of ``STATUS`` on release 1.0 now clears them, and software that reads ``STATUS`` must mask the bits that it does not handle. Nothing else changes at the ports. The two releases have the same outline, pins and supply straps, the new registers hang on an existing leaf of the clock tree, and their timing models differ by at most 4.1 ps in any table entry (`Timing models`_).
+``STATUS`` gains bit 1, set by every corrected error that the four ``ECC_COUNT`` registers count, and bit 2, set by every uncorrectable one (Interface of sf_slice, section Register port). Software that wrote 1 to bits 1 and 2 of ``STATUS`` on release 1.0 now clears them, and software that reads ``STATUS`` must mask the bits that it does not handle. Nothing else changes at the ports. The two releases have the same outline, pins and supply straps, the new registers hang on an existing leaf of the clock tree, and their timing models differ by at most 4.1 ps in any table entry (``scan_out[5]`` at SS, r16 against r15).
 
-The change is an all-layer ECO, because release 1.0 has no spare cells. It adds 44 cells (5.42 um2): the two new registers (``SDFHx1``), clocked from the leaf of their unit's ``status_refused`` register and stitched into scan chains 3 and 4, and 42 gates of their logic and of the read data of bits 1 and 2. It removes 19 gates of release 1.0's read data that drive nothing after the change. No cell of release 1.0 moved or changed size. The ECO routed 145 nets again, and the sign-off command counts 210 nets whose wires changed, with the neighbours that the detailed router moved. The new registers are ``u_regs.status_corrected`` and ``u_regs.status_uncorrectable``, both on ``clock_leaf_net955``. The layers that change are the base layers Active, GCut, LIG, LISD, SDT, SLVT and LVT, the contacts V0, and every metal and via from M1 to M7 (``make eco-layers``, a KLayout XOR of the two GDS). Well, fin, gate, Nselect, Pselect and the boundary are unchanged. The pin and label layers of M1, M2 and the wells change with the cells, and those of M4, M5 and M7 do not.
+The change is an all-layer ECO, because release 1.0 has no spare cells. As built in r16, it adds 44 cells (5.42 um2): the two new registers (``SDFHx1``), clocked from the leaf of their unit's ``status_refused`` register and stitched into scan chains 3 and 4, and 42 gates of their logic and of the read data of bits 1 and 2. It removes 19 gates of release 1.0's read data that drive nothing after the change. No cell of release 1.0 moved or changed size. The ECO routed 145 nets again, and the sign-off command counts 210 nets whose wires changed, with the neighbours that the detailed router moved. The new registers are ``u_regs.status_corrected`` and ``u_regs.status_uncorrectable``, both on ``clock_leaf_net955``. The layers that change are the base layers Active, GCut, LIG, LISD, SDT, SLVT and LVT, the contacts V0, and every metal and via from M1 to M7 (``make eco-layers``, a KLayout XOR of the two GDS). Well, fin, gate, Nselect, Pselect and the boundary are unchanged. The pin and label layers of M1, M2 and the wells change with the cells, and those of M4, M5 and M7 do not.
 
 Delivered views
 ---------------
 
-In a checkout of the release's commit, ``make signoff`` and then ``make handoff`` build the set in ``build/handoff``. It first builds the views of the final database (GDS, abstract and the timing models of the three corners), copies them with the netlist, the SPEF and the set-up script, and writes the SDC of each mode. It then checks the abstract and the timing model against the database, writes the manifest, and fails when either check fails. All views are on the reduced stack, and in r15 ``scripts/check_upper_metal.py`` found no shape on M8, M9, V7 or V8 in the GDS or the abstract. The contents below are release 1.1's figures, and release 2.0 keeps its outline, pins and supply straps.
+In a checkout of the release's commit, ``make signoff`` and then ``make handoff`` build the set in ``build/handoff``. It first builds the views of the final database (GDS, abstract and the timing models of the three corners), copies them with the netlist, the SPEF and the set-up script, and writes the SDC of each mode. It then checks the abstract and the timing model against the database, writes the manifest, and fails when either check fails. All views are on the reduced stack, and in r21 ``scripts/check_upper_metal.py`` found no shape on M8, M9, V7 or V8 in the GDS or the abstract. The contents below are those of r21's set.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +107,7 @@ In a checkout of the release's commit, ``make signoff`` and then ``make handoff`
      - parasitics of the final layout. The platform's extraction rules hold one RC corner, so one SPEF serves all three corners.
    * - SDC
      - ``sf_slice_func.sdc``, ``sf_slice_shift.sdc``
-     - the constraints of each mode as OpenSTA writes them after reading ``constraints/sf_slice.sdc`` at SS. Each port budget is tied to the clock pin of its reference register, which the database sets (in release 1.1 ``u_bank0.e6_pres_hi[100]$_SDFF_PN0_`` for ``clk_core`` and ``u_cfg_port.cfg_rdata[0]$_SDFF_PN0_`` for ``clk_cfg``).
+     - the constraints of each mode as OpenSTA writes them after reading ``constraints/sf_slice.sdc`` at SS. Each port budget is tied to the clock pin of its reference register, which the database sets. In r21 these are ``u_bank1.e6_pres_lo[10]$_SDFF_PP0_`` for ``clk_core`` and ``u_cfg_port.cfg_rdata[0]$_SDFF_PN0_`` for ``clk_cfg`` in ``func``, and ``u_bank1.ecc_event[0]$_SDFF_PN0_`` and ``u_cfg_port.cfg_ack$_SDFFE_PN0P_`` in ``shift``.
    * - set-up script
      - ``setup_platform.tcl``
      - the repository's ``scripts/setup_platform.tcl``, which builds the seven-layer platform
@@ -88,7 +115,44 @@ In a checkout of the release's commit, ``make signoff`` and then ``make handoff`
      - ``MANIFEST``
      - the release (2.0 unless ``RELEASE`` names another), the commit, whether the tree was clean, the results of the two checks, and the SHA-256 of every other file
 
-In r16 the manifest recorded release 1.1 and commit dd53dcf. The abstract check (``scripts/check_abstract.tcl``) passed with the outline, the 354 signal pins (105 on the south edge on M5, 117 on the west edge on M4, 132 on the east edge on M4), both supplies on their 36 M7 straps and the obstructions on M1 to M7 as in the database. The model check passed as given in `Timing models`_.
+In r21 the manifest records release 2.0 and commit 866e9c0. The tree was dirty only in ``runs/signoff.csv``, which ``SIGNOFF_FLAGS=--record`` had just written, as in r16. Both checks passed, and the manifest records their results:
+
+.. code-block:: text
+
+   release 2.0
+   commit 866e9c02d91f8532435faceb6375ba93f9653827
+   tree dirty:
+        M runs/signoff.csv
+   check_abstract: build/handoff/sf_slice.lef agrees with the database
+   check_model: SS: every group within 2.0 ps of the flat timing
+   check_model: TT: every group within 2.0 ps of the flat timing
+   check_model: FF: every group within 2.0 ps of the flat timing
+
+The abstract check (``scripts/check_abstract.tcl``) passed with the outline of 227.718 x 153.12 um, the 354 signal pins as placed, both supplies on their 36 M7 straps and the obstructions on M1 to M7 as in the database. Its signal pins have the layers and shapes of release 1.1's abstract (`Ports`_), and the centres of its straps are the x positions of the feed points in the ``[power]`` table of ``signoff/sf_slice_common.toml``.
+
+.. list-table:: Pins of the abstract (r21)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - 117 signal pins
+   * - east
+     - M4
+     - 132 signal pins
+   * - south
+     - M5
+     - 105 signal pins
+   * - north
+     -
+     - none
+   * - six columns across the die
+     - M7
+     - 36 VDD straps and 36 VSS straps, 0.544 um wide, from y = 3.231 to 152.049 um
+
+The model check passed at every corner as given in `Timing models`_.
 
 Platform set-up
 ---------------
@@ -102,7 +166,7 @@ Both options have these values by default. The script prints the routing layers 
 Ports
 -----
 
-The die is 227.718 x 153.12 um (34,868 um2) and the core 223.40 x 148.80 um, in release 2.0 as in release 1.x, so either release fits the same slot of the chip floorplan. The SRAMs stand along the north edge, which has no pin. Signal pins are on M4 on the west and east edges and on M5 on the south edge. Positions are pin centres in um from the lower-left corner of the die, y on the west and east edges and x on the south edge. They are those of release 1.1's abstract, where release 2.0 places its pins too, and the abstract holds the exact shapes.
+The die is 227.718 x 153.12 um (34,868 um2) and the core 223.40 x 148.80 um, in release 2.0 as in release 1.x, so either release fits the same slot of the chip floorplan. The SRAMs stand along the north edge, which has no pin. Signal pins are on M4 on the west and east edges and on M5 on the south edge. Positions are pin centres in um from the lower-left corner of the die, y on the west and east edges and x on the south edge. The abstract holds the exact shapes. Release 2.0 places every pin where release 1.1's abstract has it, and in r21 all 354 signal pins of the delivered abstract were compared with the shapes of release 1.1's abstract that ``constraints/sf_slice_slot.tcl`` records. Every pin has the same layer and shape, so the table holds for both releases.
 
 Budgets are the SDC's maximum input and output delays, counted from the mean arrival of the port's clock at the slice's registers, and every minimum delay is 0. The block's SDC drives every input with ``BUFx4_ASAP7_75t_L`` and loads every port with 5 fF.
 
@@ -229,7 +293,7 @@ Timing models
 - clock-to-output arcs on each output, from the latest arrival in the late library and the earliest in the early one, without derates. The tables, with the output transition, are indexed by the clock pin's transition (10, 20 and 40 ps) and the output load (1, 2.5, 5, 10, 20 and 40 fF).
 - ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core`` and ``clk_cfg``, the earliest and latest arrival at the registers' clock pins without derates, indexed by the clock pin's transition.
 
-Checks are not derated at the chip level, so the setup and hold arcs carry the block's derates (5% early and late, 10% on the SRAM's cell delays). Delays are derated at the chip level, so the clock-to-output and insertion arcs leave the block's derates out and take the chip's own OCV. The SDC's driving cell is left out of the models, and each input's capacitance is that of its own net and pins (at SS 0.68 to 2.23 fF on the data inputs that are read, 2.82 fF on ``clk_core`` and 2.50 fF on ``clk_cfg``). The clock transition is characterized from 10 to 40 ps, and a clock outside that range is timed by extrapolation.
+Checks are not derated at the chip level, so the setup and hold arcs carry the block's derates (5% early and late, 10% on the SRAM's cell delays). Delays are derated at the chip level, so the clock-to-output and insertion arcs leave the block's derates out and take the chip's own OCV. The SDC's driving cell is left out of the models, and each input's capacitance is that of its own net and pins. In r21's SS model it is 0.73 to 6.12 fF on the inputs with setup or hold arcs (the largest on ``hn_req_data``), 2.82 fF on ``clk_core`` and 2.50 fF on ``clk_cfg``. The clock transition is characterized from 10 to 40 ps, and a clock outside that range is timed by extrapolation.
 
 OpenSTA keeps only one of two like arcs between the same pins, so the late library must be read for max and the early one for min::
 
@@ -247,9 +311,9 @@ The following ports have no arcs:
 
 ``scan_in[7:0]`` has hold arcs only, because setup from it is not checked in ``func``. For the same reason the clock-to-output arcs of ``scan_out[7:0]`` serve hold only. The models hold no ``shift`` timing, which at the chip level needs the netlist, the SPEF and ``sf_slice_shift.sdc``.
 
-The table below gives the models' figures for each port group, read at a 20 ps input transition, a 20 ps clock transition and a 5 fF load. These are the third point of the first index and the second point of the second index in the constraint tables, and the second point of the first index and the third point of the second index in the delay tables. Each figure is the worst of rise and fall and of the group's pins. Setup and hold are the largest requirement of the group's inputs, relative to the rising edge at the model's clock pin. A negative setup requirement means that data may arrive after that edge, because the slice's registers are clocked one insertion delay later. The clock-to-output figures are the latest delay of the late library and the earliest of the early one. The figures are release 1.0's figures (r15), and release 2.0's models will replace them. Release 1.1's models differ from them by at most 4.1 ps in any clock-to-output entry (``scan_out[5]`` at SS) and by at most 1.8 ps in any setup or hold entry (``prb_rx_valid`` at SS), because the detailed router of the ECO moved some wires beside the nets that it routed again.
+The table below gives the models' figures for each port group, read at a 20 ps input transition, a 20 ps clock transition and a 5 fF load. These are the third point of the first index and the second point of the second index in the constraint tables, and the second point of the first index and the third point of the second index in the delay tables. Each figure is the worst of rise and fall and of the group's pins. Setup and hold are the largest requirement of the group's inputs, relative to the rising edge at the model's clock pin. A negative setup requirement means that data may arrive after that edge, because the slice's registers are clocked one insertion delay later. The clock-to-output figures are the latest delay of the late library and the earliest of the early one. The figures are those of r21's models in ``build/handoff``. The last column gives release 1.0's figure at SS (r15, 1.0 GHz) for comparison. The largest change from r15 is in the setup of the ``hn_req_`` inputs, which now need 131.2 ps more at SS.
 
-.. list-table::
+.. list-table:: Timing models by port group (r21)
    :header-rows: 1
 
    * - ports
@@ -257,115 +321,137 @@ The table below gives the models' figures for each port group, read at a 20 ps i
      - SS
      - TT
      - FF
+     - SS in r15
    * - ``hn_req_valid``, ``hn_req_data``
      - setup
+     - 101.4
+     - 46.3
+     - 14.5
      - -29.8
-     - -45.5
-     - -55.9
    * -
      - hold
+     - 181.4
+     - 146.8
+     - 134.4
      - 174.1
-     - 141.1
-     - 128.0
    * - ``hn_req_ready``
      - clock to output, latest
+     - 502.5
+     - 372.4
+     - 300.0
      - 488.5
-     - 364.9
-     - 296.5
    * -
      - clock to output, earliest
+     - 465.9
+     - 349.9
+     - 283.9
      - 461.6
-     - 347.9
-     - 283.0
    * - ``hn_rsp_valid``, ``hn_rsp_data``
      - clock to output, latest
+     - 567.1
+     - 418.2
+     - 335.5
      - 626.9
-     - 459.1
-     - 365.2
    * -
      - clock to output, earliest
+     - 365.4
+     - 278.1
+     - 229.3
      - 367.7
-     - 277.4
-     - 226.7
    * - ``prb_tx_credit``
      - setup
+     - -99.6
+     - -89.5
+     - -85.4
      - -76.1
-     - -73.8
-     - -73.8
    * -
      - hold
+     - 171.3
+     - 141.2
+     - 130.0
      - 155.5
-     - 128.4
-     - 119.4
    * - ``prb_tx_valid``, ``prb_tx_data``
      - clock to output, latest
+     - 397.8
+     - 296.9
+     - 242.8
      - 421.7
-     - 308.1
-     - 245.4
    * -
      - clock to output, earliest
+     - 319.2
+     - 243.6
+     - 201.4
      - 320.3
-     - 245.2
-     - 203.4
    * - ``prb_rx_valid``, ``prb_rx_data``
      - setup
+     - 52.8
+     - 11.0
+     - -13.6
      - 81.0
-     - 41.5
-     - 14.0
    * -
      - hold
+     - 163.3
+     - 139.5
+     - 128.5
      - 146.5
-     - 124.9
-     - 119.3
    * - ``prb_rx_credit``
      - clock to output, latest
+     - 390.8
+     - 293.9
+     - 240.6
      - 438.7
-     - 319.8
-     - 252.5
    * -
      - clock to output, earliest
+     - 373.6
+     - 282.6
+     - 231.7
      - 418.4
-     - 308.3
-     - 244.2
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - setup
+     - 104.4
+     - 69.6
+     - 54.0
      - 109.0
-     - 72.4
-     - 55.1
    * -
      - hold
+     - 26.7
+     - 24.0
+     - 24.2
      - 25.9
-     - 23.7
-     - 24.6
    * - ``cfg_ack``, ``cfg_rdata``
      - clock to output, latest
+     - 233.3
+     - 163.6
+     - 124.2
      - 232.7
-     - 163.3
-     - 124.4
    * -
      - clock to output, earliest
+     - 165.2
+     - 117.8
+     - 89.9
      - 172.6
-     - 123.0
-     - 93.6
    * - ``scan_in``
      - hold
+     - 175.1
+     - 143.7
+     - 131.2
      - 194.1
-     - 150.5
-     - 131.0
    * - ``scan_out``
      - clock to output, latest
+     - 514.6
+     - 386.7
+     - 315.3
      - 536.1
-     - 394.3
-     - 314.6
    * -
      - clock to output, earliest (``scan_out[7]``, ``clk_cfg``)
+     - 230.2
+     - 169.0
+     - 133.0
      - 257.4
-     - 186.6
-     - 145.6
 
-``make handoff`` checks the models of every corner with ``scripts/check_model.tcl``. At each corner one session times the flat final database with its SPEF and the block's SDC in ``func`` and records the worst setup and hold slack of each port group. A second session times a wrapper around one instance of the models with the same SDC. Each port delay is moved there by the difference between the budget's reference register in the flat timing and the model's clock pin, so that the registers outside the wrapper are clocked as in the flat timing. The check passes when every group is within 2 ps of the flat figure at every corner. In r16 the largest difference on release 1.1's models is 1.13 ps at SS, 0.71 ps at TT and 0.55 ps at FF, as on release 1.0's in r15. The table gives release 1.1's figures at SS, with ``clk_core`` at 1.0 ns. On the same database at 937.5 ps each ``clk_core`` group would have 62.5 ps less setup slack, about 14.5 ps on ``prb_rx_``. Release 2.0's run gives its own figures.
+``make handoff`` checks the models of every corner with ``scripts/check_model.tcl``. At each corner one session times the flat final database with its SPEF and the block's SDC in ``func`` and records the worst setup and hold slack of each port group. A second session times a wrapper around one instance of the models with the same SDC. Each port delay is moved there by the difference between the budget's reference register in the flat timing and the model's clock pin, so that the registers outside the wrapper are clocked as in the flat timing. The check passes when every group is within 2 ps of the flat figure at every corner. In r21 every group is within 2 ps at every corner, and the largest difference is 1.11 ps at SS, 0.71 ps at TT and 0.55 ps at FF, each on the hold of ``hn_rsp_`` (``build/sf_slice/reports/check_model.log``). The table gives r21's figures at SS, with release 1.1's flat setup slack at 1.0 ns (r16) beside them. At 937.5 ps the smallest setup slack of a port group is still that of ``prb_rx_``, 37.53 ps. That is more than the 14.5 ps that release 1.1's database would have kept at the shorter period.
 
-.. list-table::
+.. list-table:: Model check at SS (r21)
    :header-rows: 1
 
    * - port group
@@ -373,39 +459,45 @@ The table below gives the models' figures for each port group, read at a 20 ps i
      - setup, model (ps)
      - hold, flat (ps)
      - hold, model (ps)
+     - setup, flat, r16 at 1.0 ns (ps)
    * - ``hn_req_``
+     - 144.84
+     - 145.80
+     - 37.87
+     - 38.47
      - 306.74
-     - 306.71
-     - 37.49
-     - 37.84
    * - ``hn_rsp_``
+     - 160.48
+     - 160.44
+     - 125.07
+     - 126.18
      - 161.41
-     - 161.38
-     - 127.85
-     - 128.98
    * - ``prb_tx_``
+     - 188.20
+     - 188.17
+     - 41.90
+     - 42.23
      - 226.85
-     - 226.82
-     - 57.22
-     - 57.55
    * - ``prb_rx_``
+     - 37.53
+     - 38.28
+     - 51.05
+     - 51.45
      - 77.03
-     - 78.09
-     - 63.92
-     - 64.24
    * - ``cfg_``
+     - 5758.98
+     - 5759.97
+     - 50.15
+     - 50.53
      - 5755.99
-     - 5756.97
-     - 49.26
-     - 49.64
 
 
 Clocks
 ------
 
-``clk_core`` (1066.7 MHz, 937.5 ps) is the fabric clock, and its pin is on the west edge on M4 at y = 66.06 um. The home node and the probe network launch from the same fabric spine as the slice, and the port budgets (400 ps on ``hn_*``, 550 ps on ``prb_*``) count from the mean clock arrival at the slice's registers. The spine must therefore clock the port registers of the home node and the network at the time of the slice's clock pin plus that mean arrival (250.1 ps at SS in release 1.1). A port register of the slice that is clocked earlier or later than the mean spends the difference from its budget, and the slice's own timing already covers it.
+``clk_core`` (1066.7 MHz, 937.5 ps) is the fabric clock, and its pin is on the west edge on M4 at y = 66.06 um. The home node and the probe network launch from the same fabric spine as the slice, and the port budgets (400 ps on ``hn_*``, 550 ps on ``prb_*``) count from the mean clock arrival at the slice's registers. The spine must therefore clock the port registers of the home node and the network at the time of the slice's clock pin plus that mean arrival (250.7 ps at SS in r21). A port register of the slice that is clocked earlier or later than the mean spends the difference from its budget, and the slice's own timing already covers it.
 
-.. list-table:: ``clk_core``, release 1.1's figures (r16)
+.. list-table:: ``clk_core`` (r21)
    :header-rows: 1
 
    * - figure (ps)
@@ -413,47 +505,55 @@ Clocks
      - SS
      - TT
      - FF
+     - SS in r16 (release 1.1, 1.0 GHz)
    * - insertion delay, earliest to latest sink
      - at most 350
+     - 246.2 to 311.4
+     - 187.3 to 246.5
+     - 155.5 to 213.1
      - 247.0 to 313.7
-     - 191.6 to 248.7
-     - 160.2 to 215.9
    * - insertion delay at the macro clock pins
      -
+     - 255.6 to 272.3
+     - 195.1 to 214.1
+     - 162.4 to 183.6
      - 258.1 to 267.5
-     - 201.1 to 209.5
-     - 168.3 to 179.1
    * - skew, macro clock pins included
      - at most 80
+     - 65.3
+     - 59.2
+     - 57.6
      - 66.7
-     - 57.2
-     - 55.7
    * - worst clock slew over the tree pins of both clocks
      - at most 60
+     - 43.2
+     - 41.0
+     - 41.4
      - 46.8
-     - 43.8
-     - 43.5
    * - mean arrival at the registers
      -
-     - 250.1
+     - 250.7
      - 195.7
-     - 167.0
+     - 166.7
+     - 250.1
    * - largest distance of a port register from the mean
      - at most 46.9 (5% of 937.5 ps)
+     - 20.4
+     - 19.0
+     - 19.0
      - 17.0
-     - 14.1
-     - 14.5
    * - model, ``min_clock_tree_path`` to ``max_clock_tree_path`` at a 20 ps clock transition
      -
+     - 208.8 to 282.3
+     - 161.8 to 226.1
+     - 136.4 to 197.4
      - 211.2 to 284.4
-     - 165.5 to 228.3
-     - 140.5 to 200.0
 
-The insertion, skew and slew rows are from ``scripts/clock_report.tcl`` on the final database and SPEF, and both modes give the same figures. Each sink's latency there is its late rising arrival with the block's 5% derate and the SDC's driving cell in, over 8,600 sinks in release 1.1 (8,592 flip-flops and the 8 macro clock pins). The mean arrival and the port registers' distance from it are from the clocks check of the sign-off command in ``func``. That mean is taken over the registers without the macros, each at the midpoint of its early and late arrival with derates and the driving cell in. The model row is the rising-edge value of the models' insertion arcs, without derates or driver, which is the figure that the chip's tools read.
+The insertion, skew and slew rows are from ``scripts/clock_report.tcl`` on the final database and SPEF, and both modes give the same figures. Each sink's latency there is its late rising arrival with the block's 5% derate and the SDC's driving cell in, over 8,824 sinks in r21 (8,816 flip-flops and the 8 macro clock pins). The slew row covers the 10,792 tree pins of ``clk_core`` and the 92 of ``clk_cfg``. The mean arrival and the port registers' distance from it are from the clocks check of the sign-off command in ``func``, over 349 port registers of ``clk_core`` in r21. That mean is taken over the registers without the macros, each at the midpoint of its early and late arrival with derates and the driving cell in. The model row is the rising-edge value of the models' insertion arcs, without derates or driver, which is the figure that the chip's tools read.
 
-``clk_cfg`` (100 MHz) is asynchronous to ``clk_core`` and has no latency requirement beyond its 4 ns port budget. Its pin is on the south edge on M5 at x = 149.00 um, and it clocks 72 flip-flops in release 1.1.
+``clk_cfg`` (100 MHz) is asynchronous to ``clk_core`` and has no latency requirement beyond its 4 ns port budget. Its pin is on the south edge on M5 at x = 149.00 um, and it clocks 72 flip-flops in r21.
 
-.. list-table:: ``clk_cfg``, release 1.1's figures (r16)
+.. list-table:: ``clk_cfg`` (r21)
    :header-rows: 1
 
    * - figure (ps)
@@ -461,28 +561,33 @@ The insertion, skew and slew rows are from ``scripts/clock_report.tcl`` on the f
      - SS
      - TT
      - FF
+     - SS in r16 (release 1.1, 1.0 GHz)
    * - model, ``min_clock_tree_path`` to ``max_clock_tree_path`` at a 20 ps clock transition
      -
+     - 40.6 to 89.1
+     - 31.6 to 66.9
+     - 25.9 to 54.0
      - 40.6 to 89.4
-     - 31.6 to 67.3
-     - 26.0 to 54.5
    * - spread of the two arcs
      -
+     - 48.5
+     - 35.3
+     - 28.1
      - 48.8
-     - 35.7
-     - 28.6
    * - mean arrival at the registers
      -
+     - 95.0
+     - 69.4
+     - 54.8
      - 94.5
-     - 69.1
-     - 54.6
    * - largest distance of a port register from the mean
      - at most 500
+     - 39.8
+     - 29.2
+     - 23.4
      - 39.2
-     - 28.8
-     - 23.0
 
-The clock report measures the slew of the 92 ``clk_cfg`` tree pins but not the insertion or skew of ``clk_cfg``. The spread of the two model arcs, from the earliest early arrival to the latest late one, is an upper bound on its skew without derates.
+The clock report measures the slew of the 92 ``clk_cfg`` tree pins but not the insertion or skew of ``clk_cfg``, so these were not measured in r21. The port register row is over the 68 port registers of ``clk_cfg`` in ``func``. The spread of the two model arcs, from the earliest early arrival to the latest late one, is an upper bound on its skew without derates.
 
 Both clocks must run whenever their reset is asserted, because the resets are applied synchronously.
 
@@ -493,32 +598,39 @@ Power enters at bump sites on the package's 40 um grid, at (20 + 40i, 20 + 40j) 
 
 The IR analysis of the sign-off command is static, at TT and 0.70 V, with the power of the workload below and ideal supplies at the feed points. The drop is therefore measured from the feed points down, and any drop in the bumps, the package and the chip's grid above them adds to it. The chip's limit of 3% (21 mV) on each net is divided between the levels as follows.
 
-.. list-table:: Static IR drop and power, release 1.1's figures (r16)
+.. list-table:: Static IR drop and power (r21)
    :header-rows: 1
 
    * - figure
      - limit
-     - measured
+     - r21 at 937.5 ps
+     - r16 (release 1.1) at 1.0 ns
    * - static IR drop, VDD
      - 21 mV
-     - 11.4 mV (1.62%), at (183.60, 133.11) um, 54% of the limit
+     - 11.5 mV (1.64%), at (82.59, 78.57) um, 55% of the limit
+     - 11.4 mV (1.62%)
    * - static IR drop, VSS
      - 21 mV
-     - 9.7 mV (1.39%), at (94.26, 95.58) um, 46% of the limit
+     - 11.2 mV (1.60%), at (82.84, 84.24) um, 53% of the limit
+     - 9.7 mV (1.39%)
    * - left for the levels above the feed points
      -
+     - 9.5 mV on VDD, 9.8 mV on VSS
      - 9.6 mV on VDD, 11.3 mV on VSS
    * - power at the workload, TT
      -
+     - 62.0 mW
      - 59.2 mW
    * - of which the eight SRAMs
      -
+     - 44.3 mW
      - 42.8 mW
    * - of which the standard cells
      -
+     - 17.8 mW, 5.0 mW of it in the clock network
      - 16.4 mW, 4.7 mW of it in the clock network
 
-The power is that of the sign-off command's power check at TT in ``func``, from the activity of the testbench's sustained workload (test ``workload``, seed 3) with ``clk_core`` at 1 ns and every one of the 164,139 pins annotated. The activity comes from a run without cell delays, so glitch power is left out. The SRAMs' 42.8 mW are the 22.8 mW of their Liberty view and the 2.5 mW for each macro (20 mW for the eight) that Specification of sf_slice, section Power grid, takes for IR analysis. Release 2.0's power and IR drop at 937.5 ps come from its own run.
+The power is that of the sign-off command's power check at TT in ``func``, from the activity of the testbench's sustained workload (test ``workload``, seed 3) with ``clk_core`` at 937.5 ps and every one of the 173,419 pins annotated in r21. The activity comes from a run without cell delays, so glitch power is left out. The standard cells include the 799 spare cells and their 161 ties. The SRAMs' 44.3 mW are the 24.3 mW of their Liberty view and the 2.5 mW for each macro (20 mW for the eight) that Specification of sf_slice, section Power grid, takes for IR analysis.
 
 Reset sequencing
 ----------------
@@ -555,29 +667,29 @@ Slice number
 Scan
 ----
 
-The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which hold every one of its flip-flops (8,664 in release 1.1). They are ``SDFHx1`` and ``SDFHx2`` scan flip-flops, whose output inverts, so a chain with an odd number of flip-flops returns its input inverted. Shift runs at 100 MHz on both clocks, with ``scan_en`` high, and the scan ports' budgets are 4 ns in and out. In r15 (release 1.0) the worst setup slack at a scan output in ``shift`` is 5.67 ns at SS. ``scan_en`` must be held low in functional mode. During shift the SRAM enables are held low and the arrays are not written. Functional operation after scan starts with a core reset, which clears the shifted state and initializes the arrays again.
+The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which hold every flip-flop of the design (8,888 in r21). The 49 spare flip-flops have their clock pins tied low and are on no chain. They are ``SDFHx1`` and ``SDFHx2`` scan flip-flops, whose output inverts, so a chain with an odd number of flip-flops returns its input inverted. Shift runs at 100 MHz on both clocks, with ``scan_en`` high, and the scan ports' budgets are 4 ns in and out. In r21 the worst setup slack at a scan output in ``shift`` is 5.69 ns at SS (``scan_out[5]``). ``scan_en`` must be held low in functional mode. During shift the SRAM enables are held low and the arrays are not written. Functional operation after scan starts with a core reset, which clears the shifted state and initializes the arrays again.
 
-.. list-table:: Scan chains, release 1.1's figures (r16)
+.. list-table:: Scan chains (r21)
    :header-rows: 1
 
    * - chain
      - clock
      - length
      - output
-   * - 0, 3 and 4
+   * - 0, 2 and 4
      - ``clk_core``
-     - 1,228 flip-flops each
+     - 1,260 flip-flops each
      - as shifted in
-   * - 1, 2, 5 and 6
+   * - 1, 3, 5 and 6
      - ``clk_core``
-     - 1,227 flip-flops each
+     - 1,259 flip-flops each
      - inverted
    * - 7
      - ``clk_cfg``
      - 72 flip-flops
      - as shifted in
 
-The lengths are those that ``scripts/scan_shift.py`` found in the final netlist of release 1.1 in r16 during ``make signoff``, where it shifted a pattern through every chain. They change with the netlist, and the delivered netlist of release 2.0 sets its own. Release 1.1 adds one register to chains 3 and 4, which therefore no longer invert.
+The lengths are those that ``scripts/scan_shift.py`` found in the final netlist of r21 during ``make signoff``, where it shifted a pattern through every chain and each chain returned it. They change with the netlist. In release 1.1 (r16) chains 0, 3 and 4 held 1,228 flip-flops and chains 1, 2, 5 and 6 held 1,227, so the chip's scan patterns must be made from release 2.0's netlist.
 
 Estimates
 ---------
@@ -585,6 +697,6 @@ Estimates
 The following figures are not fully measured:
 
 - The kit's ``fakeram_256x128`` has only a typical Liberty view. At SS and FF the macro's delays and checks are therefore the typical ones with the SDC's 10% derate, and the timing of every path that starts or ends at a macro is an estimate, in the sign-off figures and in the timing models alike. The SRAMs' power, and with it the IR drop, rests on the same view and on the 2.5 mW taken for each macro.
-- The drc check of the sign-off command runs the platform's KLayout deck on a sample of windows. On a die of more than 36 windows of 10 um it checks 36 windows or a fifth of them, whichever is more. In r15 it checked 74 of the 368 windows and found no violation outside the 15 rules that stock blocks also break (53,655 markers in those rules are not judged). Elsewhere the layout rests on the router's own check, which ended with 0 violations in the ECO's detailed route. The sample can miss violations, and in r13 it passed a database on which the router had reported 541.
+- The drc check of the sign-off command runs the platform's KLayout deck on a sample of windows. On a die of more than 36 windows of 10 um it checks 36 windows or a fifth of them, whichever is more. In r21 it checked 74 of the 368 windows and found no violation outside the 16 rules that stock blocks also break (52,835 markers in those rules are not judged). Elsewhere the layout rests on the router's own check, which ended with 0 violations in the ECO's detailed route. The sample can miss violations, and in r13 it passed a database on which the router had reported 541.
 - The eight SRAM instances have no layout, so DRC and LVS take them as their LEF pins.
 - One RC corner is extracted, and the same parasitics serve SS, TT and FF.

@@ -331,7 +331,7 @@ The plan of release 2.0 and its draft limits were reviewed against the requireme
      - A placement margin of +30 ps does not survive routing. The tree spent it on skew, and routing cost 34 ps after a 20 ps global-route repair margin in r15, so the routed database would again read about -14 ps.
      - medium
      - The tree's and global route's setup repair margins are the largest losses measured over the next step in release 1.x, 20 ps and 35 ps (2bba953). Placement repairs on the legalized placement to 25 ps.
-     - The routed database read +17.5 ps before the ECO in r20 at 937.5 ps, against -13.3 ps in r15 and +6.7 ps in r19 at 1.0 ns; r21's figure is in its record.
+     - The routed database read +17.5 ps before the ECO in r20 and +7.5 ps in r21 at 937.5 ps, against -13.3 ps in r15 and +6.7 ps in r19 at 1.0 ns. Sign-off read +20.8 ps in r21. There the hold buffers after the global-route repair took its +35.6 ps to +5.0 ps.
    * - D5
      - The limits carry no data transition or fanout limit, so nothing makes the SDC set the values that the specification derives.
      - medium

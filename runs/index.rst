@@ -216,3 +216,13 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - 0 (route)
      - 6,721.8 (placement, standard cells)
      - 40,957 placed cells
+   * - `r21 <r21_release_2_0.rst>`_
+     - 866e9c0, clean checkout, empty build folder and HOME
+     - release 2.0 at 937.5 ps, ``make signoff``, ``make handoff`` and ``--release``, SIGNOFF PASS
+     - +54.6 placed, +7.5 routed, +20.8 at sign-off
+     - 0 at sign-off
+     - -1.8 routed, +2.4 at sign-off
+     - none (1 extra iteration)
+     - 0 (trunk, route and ECO)
+     - 7,689.3 (sign-off, standard cells with the spares)
+     - 48,777 placed cells (sign-off's count)

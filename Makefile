@@ -12,8 +12,10 @@ all: bench
 -include flow/handoff.mk
 -include flow/lockstep.mk
 
+BENCH_JOBS ?= 12
+
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench -j 6
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench -j $(BENCH_JOBS)
 
 model:
 	bash model/run.sh

@@ -1,9 +1,9 @@
 r21: release 2.0
 ================
 
-``make signoff SIGNOFF_FLAGS=--record``, then ``make handoff``, then ``signoff run signoff/sf_slice_8533.toml --release --out build/signoff-release -j 6``, from a clean checkout of commit 866e9c0 beside the lock folder, with an empty build folder and an empty HOME, at ``FLOW_THREADS`` 8. Nothing else that needed much memory ran on the machine beside it. CI ran beside its first hour (`Checks and tests`_).
+``make signoff SIGNOFF_FLAGS=--record``, then ``make handoff``, then ``signoff run signoff/sf_slice_8533.toml --release --out build/signoff-release -j 6``, from a clean checkout of commit 866e9c0 beside the lock folder, with an empty build folder and an empty HOME, at ``FLOW_THREADS`` 8. Nothing else that needed much memory ran on the machine beside it. CI ran beside its first 23 minutes (`Checks and tests`_).
 
-Two earlier attempts at the release did not finish. The first, at 90a8ba9, was stopped by the kernel's out-of-memory killer in its detailed route while a development build shared the machine. The second, at ecc3f01, reached the final database and was cut off while the sign-off command ran, when the machine was replaced. Its final database made ``make check-spares`` fail on ``u_egress``, because the hold buffers of the probe inputs (162 ``BUFx2`` in one bin at the east edge) made that bin the unit's densest, and the check's region lost the bins of the unit's own logic where its change group stood. The check now finds a unit's regions from its logic cells without buffers (8087b7e), and passed on that database with all 799 spares in their regions. The same commit's ``make test-check-spares`` still fails on its damaged spares and larger rule. Commit 866e9c0 adds the trunk pass of the routing stage. The second attempt and r21 built the same databases up to the tree, with the same figures.
+Two earlier attempts at the release did not finish. The first, at 90a8ba9, was stopped by the kernel's out-of-memory killer in its detailed route while a development build shared the machine. The second, at ecc3f01, reached the final database and was cut off while the sign-off command ran, when the machine was replaced. Its final database made ``make check-spares`` fail on ``u_egress``, because the hold buffers of the probe inputs (162 ``BUFx2`` in one bin at the east edge) made that bin the unit's densest, and the check's region lost the bins of the unit's own logic where its change group stood. The check now finds a unit's regions from its logic cells without buffers (8087b7e), and passed on that database with all 799 spares in their regions. The same commit's ``make test-check-spares`` still fails on its damaged spares and larger rule. Commit 866e9c0 adds the trunk pass of the routing stage. The second attempt and r21 gave the same figures up to the tree.
 
 Placement
 ---------
@@ -92,7 +92,7 @@ Through the stages
      - not reached
      - +6.1 ps
 
-The tree's repair inserted 897 hold buffers and stopped at +16.1 ps, short of its 20 ps margin. At global route the setup repair reached +35.6 ps on its own estimate, and hold repair then put 357 buffers on 339 endpoints (-13.2 ps at FF before it), one of them on the ``prb_rx_valid`` input. After the incremental global route the worst path was that input into ``u_egress.prb_rx_credit`` through the new ``BUFx2`` (49.4 ps of its delay), at +5.0 ps. Detailed routing and extraction then gained 2.5 ps, so the routed database met setup before the ECO (+7.5 ps) and missed hold by 1.8 ps.
+The tree's repair inserted 897 hold buffers and stopped at +16.1 ps, short of its 20 ps margin. At global route the setup repair reached +35.6 ps on its own estimate, and hold repair then put 357 buffers on 339 endpoints (-13.2 ps before it), one of them on the ``prb_rx_valid`` input. After the incremental global route the worst path was that input into ``u_egress.prb_rx_credit`` through the new ``BUFx2`` (49.4 ps of its delay), at +5.0 ps. Detailed routing and extraction then gained 2.5 ps, so the routed database met setup before the ECO (+7.5 ps) and missed hold by 1.8 ps.
 
 Routing and ECO
 ---------------
@@ -114,7 +114,7 @@ Routing and ECO
    eco: extracted after round 1: worst setup slack 7.5 ps, worst hold slack 3.0 ps, 0 slew and 0 capacitance violations
    eco: done in 1531 s
 
-The trunk took 757 s alone, for 26 nets, most of it in the detailed router's passes over the whole die. The second session routed every other net with 0 violations, and its detailed router moved 8.5 um of the trunk near the pins of 7 nets (``clk_core_trunk_2``, 6, 9, 14, 18, 19 and 23). The ECO ran in one session. Before its detailed route it routed again 9 nets whose wire met a pin only beyond an edge of the router's workers, and no DRT-1231 stop occurred. Its extraction read +3.0 ps of hold, the floor under which it repairs again, so it ended after one round.
+The trunk's 26 nets took 757 s alone. The second session routed every other net with 0 violations, and its detailed router moved 8.5 um of the trunk near the pins of 7 nets (``clk_core_trunk_2``, 6, 9, 14, 18, 19 and 23). The ECO ran in one session. Before its detailed route it routed again 9 nets whose wire met a pin only beyond an edge of the router's workers, and no DRT-1231 stop occurred. Its extraction read +3.0 ps of hold, the floor under which it repairs again, so it ended after one round.
 
 Sign-off
 --------
@@ -195,7 +195,9 @@ The release check ran every check again on the same build and compared the 18 re
 Checks and tests
 ----------------
 
-A clone of 866e9c0 without the lock folder beside it passed ``.ci/run`` with an empty HOME, 12 passed and 0 failed, in 22.8 minutes while r21's placement, tree and routing shared the machine. A clone of a9ce156, which differs from 866e9c0 in the specification alone, passed it again in @@CIMIN minutes on an otherwise idle machine. In both, the bench passed 16 of 16 at 0.9375 ns, with coverage 100% of lines and branches, mutants 30 of 30 and 18 of 20 and faults 6 of 6, and ``test-platform``, ``test-check-spares``, ``test-check-floorplan``, ``test-upper-metal``, ``test-flow-checks``, ``test-reset-xcheck`` and ``test-scan-shift-placed`` each failed on their bad input as expected.
+A clone of 866e9c0 without the lock folder beside it passed ``.ci/run`` with an empty HOME, 12 passed and 0 failed, in 22.8 minutes while r21's placement, tree and routing shared the machine. A clone of afc1fba, which differs from 866e9c0 in the documents and records alone, passed it in 21.6 minutes on an otherwise idle machine, 10.8 minutes of it in ``make bench`` at 6 jobs. Commit 1e5f7e6 runs the bench at 12 jobs, and a clone of it passed in 19.5 minutes on the idle machine, 7.9 minutes of it in the bench. In each run the bench passed 16 of 16 at 0.9375 ns, with coverage 100% of lines and branches, mutants 30 of 30 and 18 of 20 and faults 6 of 6, and ``test-platform``, ``test-check-spares``, ``test-check-floorplan``, ``test-upper-metal``, ``test-flow-checks``, ``test-reset-xcheck`` and ``test-scan-shift-placed`` each failed on their bad input as expected.
+
+A clean checkout of release 1.0's commit cb645d7 was built on the same machine through the clock tree (``make cts``), and its floorplan, power grid, scan swap, global placement, placement and tree databases have the SHA-256 that ``runs/release_1.0.sha256`` gives for r15.
 
 Not checked
 -----------

@@ -818,14 +818,14 @@ routing ECO                                               5 ps
 
 Placement runs ``repair_design``, legalizes, repairs timing on the legalized placement and legalizes again. Repair before legalization, as in release 1.x, missed the cost of legalization (r18, `Timing`_). The placement margin is a target and not a measured loss, because the tree's own repair follows it.
 
-The tree and global-route margins are the largest loss over the next step, rounded up, in the two complete builds at 1.0 ns: release 1.0 (r15) and the main line with release 1.1's function (r19). From the tree's repair to global route the slack fell from +10.3 to -8.2 ps in r15 and from +13.6 to +2.6 ps in r19. From global route after its repair to the extracted routed database it fell from +20.7 to -13.3 ps in r15 and from +22.0 to +6.7 ps in r19. Release 1.x repaired to 10 ps and 20 ps at these stages, which is why r15's routed database needed its ECO to close setup. The routing ECO keeps its 5 ps. Hold is repaired to 10 ps at the tree and at global route, and to 5 ps in the ECO. The ECO also repairs hold that its own extraction reads under 3 ps, because sign-off read up to 0.8 ps less hold slack than that extraction (r19, and a development build with the SDC's limits that the ECO left at +0.9 ps and sign-off read at +0.1 ps).
+The tree and global-route margins are the largest loss over the next step, rounded up, in the two complete builds at 1.0 ns: release 1.0 (r15) and the main line with release 1.1's function (r19). From the tree's repair to global route the slack fell from +10.3 to -8.2 ps in r15 and from +13.6 to +2.6 ps in r19. From global route after its repair to the extracted routed database it fell from +20.7 to -13.3 ps in r15 and from +22.0 to +6.7 ps in r19. Release 1.x repaired to 10 ps and 20 ps at these stages, which is why r15's routed database needed its ECO to close setup. The routing ECO keeps its 5 ps. Hold is repaired to 10 ps at the tree and at global route, and to 5 ps in the ECO. The ECO also repairs hold that its own extraction reads under 3 ps, because sign-off read up to 0.8 ps less hold slack than that extraction (r19, and a development build with the SDC's limits that the ECO left at +0.9 ps and sign-off read at +0.1 ps). In release 2.0 (r21) the tree's repair stopped at +16.1 ps, and the global-route repair reached +35.6 ps before its hold buffers, one of them on the ``prb_rx_valid`` input, left +5.0 ps. The routed database read +7.5 ps before the ECO and +20.8 ps at sign-off, and hold +3.0 ps on the ECO's extraction and +2.4 ps at sign-off.
 
 Routing ECO and DRT-1231
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO's detailed route starts from a routed database. Its first iteration cuts the die into workers of 7 by 7 gcells (3.99 um) from the grid origin, and a worker routes again every net that it takes up, untouched nets included. When the wire of such a net meets a pin only in a sliver of the pin beyond the worker's edge, while the pin's access points lie in the next worker, the router stops with DRT-1231 ("Pin ... does not have access point"). This stopped release 1.x's ECO on untouched nets: twice on ``SE`` pins in r16 and once on a ``D`` pin in r19, each a scan flip-flop pin whose M2 bar an edge of the workers crossed 5 to 10 nm from its end, with no cell changed within 15 um. In r19 the existing wire reached the pin's bar from the west and ended at x = 127.680 um, 224 gcells of 570 nm from the origin, while the pin's access point lay at x = 127.701 um. The cause therefore lies in the router, which takes a pin into a worker by its existing wire but looks for its access point only inside that worker.
 
-Before each round's detailed route, the ECO removes the wires of every net whose wire meets a pin shape less than 20 nm beyond such an edge, on the far side from the pin's access point, and routes it again with the round's own nets (d75ffd5). The check finds 14 nets in r19's routed database and 5 in r16's, the failing nets among them. On a copy of r19's routed database the ECO then ran in one session, with 0 violations after each round and the same final slack (+7.8 ps setup, +5.9 ps hold). The restart in a new session stays for any other case.
+Before each round's detailed route, the ECO removes the wires of every net whose wire meets a pin shape less than 20 nm beyond such an edge, on the far side from the pin's access point, and routes it again with the round's own nets (d75ffd5). The check finds 14 nets in r19's routed database and 5 in r16's, the failing nets among them. On a copy of r19's routed database the ECO then ran in one session, with 0 violations after each round and the same final slack (+7.8 ps setup, +5.9 ps hold). The restart in a new session stays for any other case. In release 2.0 (r21) the ECO found 9 such nets, routed them again with the round's own nets and ran in one session, with 0 violations.
 
 Functional ECO
 ~~~~~~~~~~~~~~

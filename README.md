@@ -110,6 +110,7 @@ Open:
 - The mutants check of r21 caught 29 of 30 mutants. The survivor holds `arrival_ordered` at 1 (`u_ingress.arrival_reject` stuck at 0 in `~arrival_reject`, `rtl/sf_ingress.sv` line 115), so that the conflict tracker orders a rejected request behind older requests to its set. No run of the bench measures how long a rejected request waits behind a busy set. The testbench is locked for release 2.0, so the better test is not added. In CI and in the release check the command set that mutant aside by rule, drew another and caught 30 of 30. The control mutants that survive are those of release 1.x (`prb_rx_valid` stuck at 1 in the receiver's gate enable, and a capture gate's enable stuck at 1).
 - The drc check judges the command's sample of windows, and paths through the SRAMs rest on their typical-only views, as the command's report notes.
 - Releases 1.0 and 1.1 were last rebuilt whole from their commits in r16. On the machine that built release 2.0, a clean checkout of cb645d7 was built through the clock tree (`make cts`), and each of its six stage databases up to there has the SHA-256 that `runs/release_1.0.sha256` gives for r15. Routing, the ECOs and release 1.1 were not rebuilt again.
+- The procedure that compares the trunk's wires shape by shape (`wire_shapes`) is written twice, in `scripts/route.tcl` and `scripts/eco.tcl`. It was not moved to a shared file, because that would change the scripts of the released build.
 - CI's 19.5 minutes leave little room under its aim of 20. With `make bench` at 6 jobs, as in 866e9c0, it took 21.6 minutes on an idle machine and 22.8 minutes beside r21, and 1e5f7e6 raised the bench to 12 jobs.
 
 `runs/signoff.csv` holds r21's figures for `sf_slice_8533` beside r16's for `sf_slice`, and commits after 866e9c0 change the documents, the records and the job count of `make bench` (1e5f7e6), which `make signoff` does not use.

@@ -120,6 +120,11 @@ module sf_biq #(
   logic [32:0]            chosen_line;
   logic [23:0]            chosen_presence;
 
+  logic                   launch_valid;
+  logic [DEPTH-1:0]       launch_select;
+  logic [5:0]             launch_agent;
+  logic [DEPTH-1:0][5:0]  unlaunched;
+
   logic [DEPTH-1:0]       ack_select;
   logic [DEPTH-1:0]       ack_match;
   logic [DEPTH-1:0]       retire;
@@ -267,12 +272,34 @@ module sf_biq #(
   assign probe_sectors = chosen_valid ? sectors_of(chosen_agent, chosen_presence) : new_first_sectors;
   assign probe_line = chosen_valid ? chosen_line : new_line;
 
+  // probe launch
+  // the egress launches the flit at the edge after probe_valid. the pending bit is set earlier, at the
+  // choice or at the victim's load, so the probe is masked until the edge after its launch, and an
+  // acknowledgment sampled at or before that edge cannot take it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      launch_valid <= 1'b0;
+    end
+    else begin
+      launch_valid <= probe_valid;
+    end
+    launch_select <= chosen_valid ? chosen : loaded;
+    launch_agent <= chosen_valid ? chosen_agent : new_first;
+  end
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      unlaunched[e] = ({6{chosen_valid & chosen[e]}} & chosen_agent)
+                    | ({6{launch_valid & launch_select[e]}} & launch_agent);
+    end
+  end
+
   // acknowledgment match
   // an acknowledgment counts only while the probe to that agent is outstanding
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       ack_select[e] = ack_valid & ack_entry_select[e];
-      ack_match[e] = ack_select[e] & |(pending[e] & ack_agent_select);
+      ack_match[e] = ack_select[e] & |(pending[e] & ~unlaunched[e] & ack_agent_select);
       retire[e] = ack_match[e] & ~has_due[e] & ~|(pending[e] & ~ack_agent_select);
     end
   end

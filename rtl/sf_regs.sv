@@ -78,6 +78,8 @@ module sf_regs #(
 
   logic        high_water_clk;
   logic [7:0]  high_water;
+  logic        high_water_rising;
+  logic [7:0]  high_water_now;
 
   logic        dropped_clk;
   logic [15:0] dropped_count;
@@ -146,7 +148,7 @@ module sf_regs #(
       ADDR_ECC_LAST + 16'h4:  read_value = ecc_last_word[0][1];
       ADDR_ECC_LAST + 16'h8:  read_value = ecc_last_word[1][0];
       ADDR_ECC_LAST + 16'hC:  read_value = ecc_last_word[1][1];
-      ADDR_BIQ_LEVEL:         read_value = {16'b0, high_water, biq_occupancy};
+      ADDR_BIQ_LEVEL:         read_value = {16'b0, high_water_now, biq_occupancy};
       ADDR_ACK_DROPPED:       read_value = {16'b0, dropped_count};
       default:                read_value = '0;
     endcase
@@ -211,12 +213,14 @@ module sf_regs #(
   end
 
   // error injection
+  // a write-back reports done a cycle after it used the fields, so a done in the cycle after a write
+  // belongs to the previous setting and leaves the new one armed
   always_ff @(posedge clk) begin
     if (reset) begin
       inject_armed_bit <= 1'b0;
     end else if (write_inject) begin
       inject_armed_bit <= access_wdata[0];
-    end else if (inject_done[inject_bank]) begin
+    end else if (inject_done[inject_bank] & ~inject_written) begin
       inject_armed_bit <= 1'b0;
     end
   end
@@ -359,10 +363,14 @@ module sf_regs #(
   end
 
   // queue high-water mark
-  // a clearing write restarts the mark at the live occupancy
+  // a clearing write restarts the mark at the live occupancy. the mark follows the occupancy an edge
+  // late, so a read takes the occupancy where it has just risen above the mark.
+  assign high_water_rising = biq_occupancy > high_water;
+  assign high_water_now = high_water_rising ? biq_occupancy : high_water;
+
   sf_clock_gate u_high_water_gate (
     .clk         (clk),
-    .enable      ((biq_occupancy > high_water) | write_biq_level | reset),
+    .enable      (high_water_rising | write_biq_level | reset),
     .test_enable (scan_en),
     .gated_clk   (high_water_clk)
   );

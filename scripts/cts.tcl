@@ -459,7 +459,7 @@ proc size_for_slew {cells candidates limit} {
 set strong_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
     ICGx8DC_ASAP7_75t_L}
-# The scan_en tree is sized to 150 ps with its case analysis lifted, against the 320 ps limit. Its routed
+# The scan_en tree is sized to 150 ps with its case analysis lifted, against the SDC's 200 ps limit. Its routed
 # nets read up to 25 ps over their estimate in r08.
 unset_case_analysis [get_ports scan_en]
 foreach prefix {scan_en_root scan_en_repeater scan_en_branch scan_en_middle scan_en_leaf} {

@@ -106,9 +106,10 @@ set leaf_group {10 30.0}
 
 # scan_en buffers over the slew target
 # repair_design judges nets on its own estimate, and in r08 it left a net of the scan_en tree that reads
-# 0.593 ns routed. A buffer of that tree whose routed load slew exceeds 250 ps (the limit is 320) gets twins
-# for groups of at most 8 loads within 60 um. Placed at their groups in r09, the twins stretched the input
-# net of wire1647 to 0.342 ns, so they now stand beside the buffer.
+# 0.593 ns routed. A buffer of that tree whose routed load slew exceeds 250 ps gets twins for groups of at
+# most 8 loads within 60 um. Placed at their groups in r09, the twins stretched the input net of wire1647 to
+# 0.342 ns, so they now stand beside the buffer. A slew between the SDC's 200 ps limit and 250 ps is left to
+# repair_design, which runs with scan_en free.
 set scan_slew_target 250.0
 set scan_group {8 60.0}
 

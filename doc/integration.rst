@@ -667,7 +667,7 @@ Slice number
 Scan
 ----
 
-The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which hold every flip-flop of the design (8,888 in r21). The 49 spare flip-flops have their clock pins tied low and are on no chain. They are ``SDFHx1`` and ``SDFHx2`` scan flip-flops, whose output inverts, so a chain with an odd number of flip-flops returns its input inverted. Shift runs at 100 MHz on both clocks, with ``scan_en`` high, and the scan ports' budgets are 4 ns in and out. In r21 the worst setup slack at a scan output in ``shift`` is 5.69 ns at SS (``scan_out[5]``). ``scan_en`` must be held low in functional mode. During shift the SRAM enables are held low and the arrays are not written. Functional operation after scan starts with a core reset, which clears the shifted state and initializes the arrays again.
+The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which hold every flip-flop of the design (8,888 in r21). The 49 spare flip-flops have their clock pins tied low and are on no chain. They are ``SDFHx1`` and ``SDFHx2`` scan flip-flops, whose output inverts, so a chain with an odd number of flip-flops returns its input inverted. Shift runs at 100 MHz on both clocks, with ``scan_en`` high, and the scan ports' budgets are 4 ns in and out. In r21 the worst setup slack at a scan output in ``shift`` is 5.69 ns at SS (``scan_out[5]``). ``scan_en`` must be held low in functional mode. During shift the SRAM enables are held low and the arrays are not written. Functional operation after scan starts with ``rst_core_n`` and ``rst_cfg_n`` asserted together, each for at least its minimum low time. They clear the shifted state, and the core reset initializes the arrays again.
 
 .. list-table:: Scan chains (r21)
    :header-rows: 1

@@ -301,12 +301,12 @@ The way, sharers and victim queued fields are 0 for untracked and rejected respo
 Victim choice
 ~~~~~~~~~~~~~
 
-A read that misses allocates an enabled way of the set. It takes the lowest-numbered invalid enabled way. When every enabled way is valid it takes the enabled way with the fewest sharers (agents with any bit set), and among those the first at or after the bank's rotating pointer, counting upwards and wrapping from 7 to 0. The pointer of a bank advances by one at every allocation. Disabled ways are never allocated, but they are still looked up, hit and updated.
+A read that misses allocates an enabled way of the set. It takes the lowest-numbered invalid enabled way. When every enabled way is valid it takes the enabled way with the fewest sharers (agents with any bit set), and among those the first at or after the bank's rotating pointer, counting upwards and wrapping from 7 to 0. The pointer of a bank is 0 after the core reset and advances by one at every allocation. Disabled ways are never allocated, but they are still looked up, hit and updated.
 
 Probe link
 ----------
 
-A valid victim enters the back-invalidation queue with its line address and its 24 presence bits. The queue sends one probe to each agent with a presence bit set, carrying that agent's sectors, and the entry retires when every probed agent has acknowledged. The transmitter starts with no credits after reset, gains one for each cycle in which ``prb_tx_credit`` is high, and spends one for each probe. Probes of one entry, and of different entries, may leave in any order.
+A valid victim enters the back-invalidation queue with its line address and its 24 presence bits. The queue sends one probe to each agent with a presence bit set, carrying that agent's sectors, and the entry retires when every probed agent has acknowledged. The transmitter starts with no credits after reset, gains one for each cycle in which ``prb_tx_credit`` is high, and spends one for each probe. The network gives the slice at most 255 probe credits that it has not spent. Probes of one entry, and of different entries, may leave in any order.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +333,7 @@ A valid victim enters the back-invalidation queue with its line address and its 
      - line address
      - reserved, zero
 
-The receiver grants eight acknowledgment credits. After initialization it owes the network eight credits, and it returns one for each acknowledgment that arrives, in the next cycle, because the queue takes one acknowledgment in every cycle. ``prb_rx_credit`` is high in every cycle in which an acknowledgment arrived in the cycle before or an initial credit is still owed, and an acknowledgment that arrives during the initial credits only delays the last of them. The network sends an acknowledgment only against a credit. An acknowledgment is dropped and counted in ``ACK_DROPPED`` when its slice ID differs from ``slice_id``, its entry index names a free entry or an entry whose probe to that agent is not outstanding, its agent is 6 or 7, or any reserved bit is set. A dropped acknowledgment still returns its credit.
+The receiver grants eight acknowledgment credits. After initialization it owes the network eight credits, and it returns one for each acknowledgment that arrives, in the next cycle, because the queue takes one acknowledgment in every cycle. ``prb_rx_credit`` is high in every cycle in which an acknowledgment arrived in the cycle before or an initial credit is still owed, and an acknowledgment that arrives during the initial credits only delays the last of them. The network sends an acknowledgment only against a credit. An acknowledgment is dropped and counted in ``ACK_DROPPED`` when its slice ID differs from ``slice_id``, its entry index names a free entry or an entry whose probe to that agent is not outstanding, its agent is 6 or 7, or any reserved bit is set. A probe is outstanding from the first edge after the one that launches its flit on ``prb_tx_*`` until its acknowledgment is taken. A dropped acknowledgment still returns its credit.
 
 The network returns probe credits only after it has seen the slice's first ``prb_rx_credit`` pulse, so that no credit is lost while the slice is in reset or initializing.
 
@@ -383,6 +383,8 @@ Order
      - performed and answered in arrival order; the second reads the set after the first has written it back
    * - two requests to the same line
      - as for the same set
+   * - a rejected request and any other request
+     - free; a rejected request needs no queue entry and does not wait for requests to its set
    * - requests to different sets of one bank
      - free; a later request may pass one that is held
    * - requests to different banks
@@ -431,7 +433,7 @@ All registers are 32 bits wide, live in the ``clk_core`` domain and are cleared 
    * - 0x04
      - ``WAY_DISABLE0``
      - read, write
-     - 7:0 disabled ways of bank 0; a write of 0xFF is refused, leaves the mask unchanged and sets ``STATUS`` bit 0
+     - 7:0 disabled ways of bank 0; a write whose bits 7:0 are all ones is refused, leaves the mask unchanged and sets ``STATUS`` bit 0
    * - 0x08
      - ``WAY_DISABLE1``
      - read, write
@@ -455,7 +457,7 @@ All registers are 32 bits wide, live in the ``clk_core`` domain and are cleared 
    * - 0x40
      - ``BIQ_LEVEL``
      - read, write clears the high-water mark
-     - 7:0 occupied entries, 15:8 high-water mark
+     - 7:0 entries that hold a victim (reservations are not counted), 15:8 high-water mark, the highest value of bits 7:0 since the mark was cleared, the present one included
    * - 0x44
      - ``ACK_DROPPED``
      - read, write clears

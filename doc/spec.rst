@@ -102,7 +102,7 @@ A row is written back after a lookup that changed it or found a correctable erro
 
 The row is merged in the E5 to E6 stage together with the encoding, and not in the E4 to E5 stage as first planned. The E4 to E5 stage carries the victim choice, the write decision and the response. The latency and the slots are the same as in the plan.
 
-The error injection pattern is prepared a cycle ahead. Each bank decodes the fields of ``ERR_INJECT`` into local flip-flops (a 31-bit flip pattern and an eight-bit way select for each array), and ``sf_regs`` holds the armed bit back for the cycle after a write of ``ERR_INJECT``, so that an injection is armed only once its pattern is in place. In run r01 the fields fanned out from the register block to every entry bit of both banks' write registers and set the worst placed paths.
+The error injection pattern is prepared a cycle ahead. Each bank decodes the fields of ``ERR_INJECT`` into local flip-flops (a 31-bit flip pattern and an eight-bit way select for each array), and ``sf_regs`` holds the armed bit back for the cycle after a write of ``ERR_INJECT``, so that an injection is armed only once its pattern is in place. In run r01 the fields fanned out from the register block to every entry bit of both banks' write registers and set the worst placed paths. A bank reports an injected write-back to ``sf_regs`` a cycle after the write-back used the fields, and the report clears the armed bit. A report in the cycle after a write of ``ERR_INJECT`` belongs to the previous setting and leaves the new one armed. The high-water mark of ``BIQ_LEVEL`` is stored an edge after the occupancy rises above it, so a read returns the occupancy as the mark in that cycle.
 
 Hazards and ordering
 --------------------
@@ -161,6 +161,8 @@ The depth also sets the probe round trip at which the slice keeps one lookup per
 At one new entry per cycle, the depth must cover the entry's whole lifetime, so ``BIQ_DEPTH >= round trip + 8``. With 28 entries the probe round trip at full rate is at most 20 cycles.
 
 The acknowledgment credits bound the acknowledgment rate in the same way. With ``C`` credits and a credit loop of ``T`` cycles, as the interface specification defines it, at most ``C/T`` acknowledgments arrive per cycle, so one per cycle over an eight-cycle loop needs eight credits. The receiver keeps no buffer storage. The queue takes one acknowledgment in every cycle, so the receiver grants eight credits after initialization and returns each one in the cycle after its acknowledgment arrives. This one-cycle turnaround is counted in the credit loop of 8 cycles. The full-rate condition of the interface specification (round trip at most ``BIQ_DEPTH - 8``, credit loop at most 8 cycles) follows from these two bounds. A longer round trip lowers the rate in proportion and does not stop the slice.
+
+An entry's outstanding-acknowledgment bit for an agent is set when the probe is chosen, an edge before the egress launches the flit, or, for a probe sent straight from the victim register, at the victim's load, which is also the launch edge. The queue keeps the probe of the cycle and the probe launched at the last edge in registers and leaves their agents out of the acknowledgment match, so that an acknowledgment sampled at or before the launch edge is dropped, as the interface specification requires. The mask comes from registers and adds no stage to either way.
 
 Clocks and resets
 -----------------

@@ -46,6 +46,7 @@ def patched_copy(source, script, work):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", default="7350c4e", help="commit whose RTL the checkout's RTL must match")
+    parser.add_argument("--base-patch", help="unified diff applied to the base commit's RTL")
     parser.add_argument("--cycles", type=int, default=300000)
     parser.add_argument("--seeds", type=int, nargs="*", default=[1, 2, 3, 4, 5, 6])
     parser.add_argument("--random-start-seeds", type=int, nargs="*", default=[7, 8],
@@ -57,6 +58,8 @@ def main():
     options = parser.parse_args()
     if options.patch:
         options.patch = [os.path.relpath(os.path.abspath(path), ROOT) for path in options.patch]
+    if options.base_patch:
+        options.base_patch = os.path.relpath(os.path.abspath(options.base_patch), ROOT)
     os.chdir(ROOT)
     work = os.path.abspath(options.work)
     shutil.rmtree(work, ignore_errors=True)
@@ -67,7 +70,7 @@ def main():
     with open("design.json") as design:
         changed_files = json.load(design)["files"]
     try:
-        base_files, modules = write_copy(options.base, "old_", os.path.join(work, "base"))
+        base_files, modules = write_copy(options.base, "old_", os.path.join(work, "base"), options.base_patch)
         if options.patch:
             rtl_file, script = options.patch
             if rtl_file not in changed_files:
@@ -79,6 +82,8 @@ def main():
         print(f"lockstep: {error}")
         print("LOCKSTEP FAIL")
         return 1
+    if options.base_patch:
+        print(f"lockstep: {options.base} with {options.base_patch}")
     print(f"lockstep: {len(base_files)} files and {len(modules)} modules of {options.base} against "
           f"{len(changed_files)} files of design.json")
 

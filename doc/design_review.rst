@@ -291,13 +291,13 @@ The testbench of release 1.1 was run at a 937.5 ps core clock before it is locke
    * - T5
      - No run writes ``ERR_INJECT`` at the edge of the write-back that applies the previous injection, so a copy in which the write-back clears the armed bit over the write passed at both periods.
      - medium
-     - Open. The check needs the write-back's edge, and the interface lets a write-back loaded within two cycles of the write take either setting, so a sweep must first pin that window.
-     - not run
+     - Closed. With one tag error armed, the ``ecc`` run writes a double tag error to ``ERR_INJECT`` while the bank writes back a stream of rows every second cycle, the stream's start swept one edge at a time over seven offsets in each bank. The previous setting lands on the first write-back exactly when it is loaded at or before the write's edge, which places the same edge, and the new setting must land on exactly one later write-back of the stream. ``tests/cases/inject_setting_lost.patch`` fails at the same-edge offset alone, in both banks.
+     - ``ecc`` seeds 8 and 13, ``faults``
    * - T6
      - Clearing ``BIQ_LEVEL``'s high-water mark or ``ACK_DROPPED`` at the edge of an entry or a dropped acknowledgment is not tested. The bench clears both only when idle.
      - low
-     - Open, found by reading only.
-     - not run
+     - Open for the clears. The ``biq_full`` run now reads ``BIQ_LEVEL`` back to back in 48 rounds while victims are queued every 2 to 4 cycles, and every read must show the mark at or above the occupancy and at or above every earlier read since the clear (``tests/cases/high_water_behind.patch``). It also counts in ``ACK_DROPPED`` each acknowledgment sampled at or before the edge that launches its probe. The mark is still cleared only with the queue empty, and ``ACK_DROPPED`` only when no acknowledgment arrives.
+     - ``biq_full``, ``faults`` for the mark, clears not run
 
 Review of release 2.0's plan
 ----------------------------

@@ -41,3 +41,24 @@ fails = "bench:run/test=ecc,seed=8"
 name = "last_clear_wins_seed13"
 patch = "tests/cases/last_clear_wins.patch"
 fails = "bench:run/test=ecc,seed=13"
+
+# faults of the probe link and the registers, each against the mended RTL
+[[fault]]
+name = "early_ack_taken"
+patch = "tests/cases/early_ack_taken.patch"
+fails = "bench:run/test=biq_full,seed=7"
+
+[[fault]]
+name = "inject_setting_lost_seed8"
+patch = "tests/cases/inject_setting_lost.patch"
+fails = "bench:run/test=ecc,seed=8"
+
+[[fault]]
+name = "inject_setting_lost_seed13"
+patch = "tests/cases/inject_setting_lost.patch"
+fails = "bench:run/test=ecc,seed=13"
+
+[[fault]]
+name = "high_water_behind"
+patch = "tests/cases/high_water_behind.patch"
+fails = "bench:run/test=biq_full,seed=7"

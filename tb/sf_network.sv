@@ -16,6 +16,7 @@ package sf_network_pkg;
     bit hold_credits = 0;
     bit hold_acks = 0;
     int hold_agent = -1;
+    longint unsigned single_credit_at = 0;
 
     bit enabled;
     longint unsigned credit_due [$];
@@ -48,6 +49,7 @@ package sf_network_pkg;
       next_credit = 0;
       next_ack_valid = 0;
       next_ack = '{flit: '0, line: '0, bad: 0, earliest: 0};
+      single_credit_at = 0;
     endfunction
 
     function automatic bit quiet();
@@ -101,6 +103,13 @@ package sf_network_pkg;
       next_credit = 0;
       if (!hold_credits && credit_due.size() != 0 && credit_due[0] < edge_cycle) begin
         void'(credit_due.pop_front());
+        next_credit = 1;
+      end
+      // one credit at a chosen edge while the others are held
+      if (single_credit_at == edge_cycle && !next_credit) begin
+        if (credit_due.size() != 0) begin
+          void'(credit_due.pop_front());
+        end
         next_credit = 1;
       end
       next_ack_valid = 0;

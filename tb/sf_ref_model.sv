@@ -272,6 +272,12 @@ package sf_ref_pkg;
       window_sets.delete();
     endfunction
 
+    function automatic void place_injection(int bank, int set);
+      logic [5:0] syndrome;
+      error_bits[bank][set][injection.array][injection.way] = injection_pattern(syndrome);
+      error_syndrome[bank][set][injection.array][injection.way] = syndrome;
+    endfunction
+
     function automatic int find_way(logic [32:0] line);
       int b = bank_of(line);
       int s = set_of(line);

@@ -55,6 +55,8 @@ package sf_scoreboard_pkg;
     response_t last_response;
     request_t last_request;
     int allocated_way [$];
+    bit possible_injection [int];
+    longint unsigned injections_found = 0;
 
     function new(sf_ref_model reference_model, sf_agents agent_models);
       model = reference_model;
@@ -160,6 +162,15 @@ package sf_scoreboard_pkg;
         if (model.find_victim(request.line) >= 0) begin
           fail("biq_hold", $sformatf("%s answered while its line waits for acknowledgments", describe(request)));
         end
+      end
+
+      // a row that may hold the armed setting's double error: the slice's status decides where it landed
+      if (possible_injection.exists(int'(seen.tid))) begin
+        if (seen.status == STATUS_UNTRACKED && !field_check_fails(request)) begin
+          model.place_injection(bank_of(request.line), set_of(request.line));
+          injections_found++;
+        end
+        possible_injection.delete(int'(seen.tid));
       end
 
       model.now = now;

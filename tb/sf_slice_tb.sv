@@ -148,6 +148,8 @@ module sf_slice_tb;
   logic [31:0] expected_inject = 32'h0;
   int syndrome_seen [2][32];
   int sweep_reader [WAYS];
+  longint unsigned last_probe_cycle = 0;
+  flit_t last_probe_flit;
 
   // clocks and run control
 
@@ -311,6 +313,8 @@ module sf_slice_tb;
       scoreboard.response(hn_rsp_data, cycle);
     end
     if (prb_tx_valid) begin
+      last_probe_cycle = cycle;
+      last_probe_flit = flit_t'(prb_tx_data);
       network.probe_seen(cycle);
       scoreboard.probe(flit_t'(prb_tx_data), cycle);
     end
@@ -1465,6 +1469,266 @@ module sf_slice_tb;
     age_limit = 2000;
     wait_ready();
     run_requests(600, "after reset with the queue full");
+
+    check_early_acks();
+    check_high_water(48);
+  endtask
+
+  // every way held by one agent, so that any victim of the set has that agent alone
+  task automatic fill_set_by(int bank, int set, int agent, logic [23:0] tag_base);
+    for (int w = 0; w < WAYS; w++) begin
+      logic [32:0] line = make_line(tag_base + 24'(w), set, bank);
+      wait_line_idle(agent, line);
+      void'(send_read(agent, line, 4'b0001 << (w % 4), 0));
+    end
+    drain("set fill");
+  endtask
+
+  // probe credits used up while acknowledgments flow, so that the next probe waits for a credit
+  task automatic spend_probe_credits(int bank, int set, ref int tag_next);
+    network.hold_credits = 1;
+    cycles(2);
+    while (network.credits_delivered > network.probes_seen) begin
+      void'(send_read(tag_next % AGENTS, make_line(24'hD4_0000 + 24'(tag_next), set, bank), 4'b0001, 0));
+      tag_next++;
+      drain("probe credits spent");
+    end
+  endtask
+
+  // One victim of a single holder, and an acknowledgment from that holder for the probe's entry sampled at
+  // base + offset. The base is the request's acceptance edge, or with waiting set the edge that samples the one
+  // probe credit. With no_ack set the scenario runs alone and measures the launch edge and the entry.
+  task automatic early_ack_point(bit waiting, bit no_ack, int bank, int set, int offset, int launch, int entry,
+                                 ref int tag_next, output int launch_seen, output int entry_seen);
+    int holder = random.below(AGENTS);
+    int reader = (holder + 1 + random.below(AGENTS - 1)) % AGENTS;
+    int other = (holder + 1 + random.below(AGENTS - 1)) % AGENTS;
+    logic [23:0] tag_base = 24'hD0_0000 + 24'(16 * set + 4096 * bank);
+    longint unsigned requested;
+    longint unsigned base;
+    logic [32:0] victim;
+    request_t request;
+    request_t held;
+    ack_t ack;
+    int waited = 0;
+    bit dropped = offset <= launch;
+    string kind = "direct";
+    string sign = "+";
+    string outcome = "taken";
+    string point;
+    launch_seen = -100;
+    entry_seen = -1;
+    // a conditional on two string literals pads the shorter one
+    if (waiting) begin
+      kind = "credit-waiting";
+    end
+    if (offset < launch) begin
+      sign = "";
+    end
+    if (no_ack) begin
+      outcome = "no early acknowledgment";
+      point = $sformatf("%s probe", kind);
+    end else begin
+      if (dropped) begin
+        outcome = "dropped";
+      end
+      point = $sformatf("%s probe, acknowledgment at launch edge %s%0d", kind, sign, offset - launch);
+    end
+
+    fill_set_by(bank, set, holder, tag_base);
+    if (waiting) begin
+      spend_probe_credits(bank ^ 1, 99, tag_next);
+    end
+    network.hold_agent = holder;
+    age_limit = 1_000_000;
+    while (cycle % 2 != 0) begin
+      @(core_edge_done);
+    end
+
+    // request, then the credit where the probe waits for one
+    requested = cycle;
+    void'(send_read(reader, make_line(tag_base + 24'd8, set, bank), 4'b0001, 0));
+    request = offers[offers.size() - 1].request;
+    base = cycle + 1;
+    while (offers.size() != 0) begin
+      @(core_edge_done);
+    end
+    if (scoreboard.outstanding.exists(int'(request.tid)) && scoreboard.outstanding[int'(request.tid)].accepted != base) begin
+      fail("bench_early_ack", $sformatf("%s: request accepted at %0d, offered for %0d", point,
+                                        scoreboard.outstanding[int'(request.tid)].accepted, base));
+    end
+    if (waiting) begin
+      while (scoreboard.outstanding.exists(int'(request.tid))) begin
+        @(core_edge_done);
+      end
+      cycles(8);
+      if (last_probe_cycle > requested) begin
+        fail("bench_early_ack", $sformatf("%s: probe sent with no credit held", point));
+      end
+      base = cycle + 3;
+      network.single_credit_at = base;
+    end
+
+    // the early acknowledgment
+    if (!no_ack) begin
+      ack.flit = '0;
+      ack.flit.agent = 3'(holder);
+      ack.flit.slice = slice_id;
+      ack.flit.entry = 5'(entry);
+      ack.line = '0;
+      ack.bad = 1;
+      ack.earliest = base + longint'(offset);
+      if (ack.earliest < cycle + 2) begin
+        fail("bench_early_ack", $sformatf("%s: edge %0d already planned at %0d", point, ack.earliest, cycle));
+      end
+      network.add(ack);
+      dropped_expected += int'(dropped);
+    end
+
+    while (last_probe_cycle <= requested || model.queue.size() == 0 || scoreboard.outstanding.exists(int'(request.tid))) begin
+      @(core_edge_done);
+      if (++waited > 400) begin
+        fail("bench_early_ack", $sformatf("%s: no probe or no response", point));
+        break;
+      end
+    end
+    launch_seen = int'(last_probe_cycle) - 1 - int'(base);
+    entry_seen = int'(last_probe_flit.entry);
+    if (int'(last_probe_flit.agent) != holder || model.queue.size() != 1) begin
+      fail("bench_early_ack", $sformatf("%s: probe %016h, holder %0d, %0d victims", point, last_probe_flit, holder,
+                                        model.queue.size()));
+    end
+    victim = model.queue[0].line;
+    while (cycle < base + longint'(offset) + 4) begin
+      @(core_edge_done);
+    end
+
+    if (no_ack) begin
+    end else if (dropped) begin
+      // dropped: the entry waits for the holder's own acknowledgment
+      held = make_request(OP_READ_UNIQUE, other, 4'b1111, victim);
+      wait_line_idle(other, victim);
+      agents.begin_read(other, victim);
+      offer(held, 1);
+      cycles(40);
+      if (!scoreboard.outstanding.exists(int'(held.tid))) begin
+        fail("early_ack_taken", $sformatf("%s: read unique of the victim answered before the holder acknowledged",
+                                          point));
+      end
+      expect_register("early_ack_dropped", ACK_DROPPED, 32'(dropped_expected));
+      expect_register("early_ack_waiting", BIQ_LEVEL, 32'h1, 32'h0000_00FF);
+    end else begin
+      // taken: the holder's own acknowledgment is not sent, and the model takes it instead
+      expect_register("early_ack_retired", BIQ_LEVEL, 32'h0, 32'h0000_00FF);
+      expect_register("early_ack_not_dropped", ACK_DROPPED, 32'(dropped_expected));
+      while (!network_has_ack(holder, victim)) begin
+        @(core_edge_done);
+      end
+      foreach (network.waiting[i]) begin
+        if (int'(network.waiting[i].flit.agent) == holder && network.waiting[i].line == victim) begin
+          scoreboard.ack_delivered(network.waiting[i], cycle);
+          network.waiting.delete(i);
+          break;
+        end
+      end
+    end
+
+    network.hold_agent = -1;
+    network.hold_credits = 0;
+    drain("early acknowledgment");
+    age_limit = 2000;
+    expect_register("early_ack_retired", BIQ_LEVEL, 32'h0, 32'h0000_00FF);
+    note($sformatf("%s: launch %0d edges after the base, entry %0d, %s", point, launch_seen, entry_seen, outcome));
+  endtask
+
+  function automatic bit network_has_ack(int agent, logic [32:0] line);
+    foreach (network.waiting[i]) begin
+      if (int'(network.waiting[i].flit.agent) == agent && network.waiting[i].line == line) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // acknowledgments swept across the launch of a probe sent at once and of one that waited for a credit
+  task automatic check_early_acks();
+    int tag_next = 0;
+    int set = 100;
+    int launch [2];
+    int entry [2];
+    int launch_seen;
+    int entry_seen;
+    logic [32:0] filled [$];
+    fill_set(0, 99, WAYS, 24'hD3_0000, filled);
+    fill_set(1, 99, WAYS, 24'hD3_0100, filled);
+    for (int waiting = 0; waiting < 2; waiting++) begin
+      int bank = waiting;
+      early_ack_point(waiting, 1, bank, set++, 0, 0, 0, tag_next, launch[waiting], entry[waiting]);
+      for (int offset = launch[waiting] - (waiting ? 3 : 2); offset <= launch[waiting] + 2; offset++) begin
+        early_ack_point(waiting, 0, bank, set++, offset, launch[waiting], entry[waiting], tag_next, launch_seen,
+                        entry_seen);
+        if (launch_seen != launch[waiting] || entry_seen != entry[waiting]) begin
+          fail("bench_early_ack", $sformatf("probe launched %0d edges after the base with entry %0d, first seen %0d with entry %0d",
+                                            launch_seen, entry_seen, launch[waiting], entry[waiting]));
+        end
+      end
+    end
+  endtask
+
+  // The mark is read back to back while victims queue every 2 to 4 cycles with acknowledgments held, and every read
+  // must show it at or above the occupancy read with it.
+  task automatic check_high_water(int rounds);
+    int sets [8];
+    logic [32:0] filled [$];
+    int tag_next = 0;
+    int reads = 0;
+    int rising = 0;
+    for (int i = 0; i < 8; i++) begin
+      sets[i] = 60 + 2 * i;
+      fill_set(i % 2, sets[i], WAYS, 24'hD8_0000 + 24'(16 * i), filled);
+    end
+    for (int round = 0; round < rounds; round++) begin
+      bit streaming = 1;
+      logic [7:0] floor = '0;
+      drain("high-water round");
+      network.hold_acks = 1;
+      age_limit = 1_000_000;
+      cfg_write_register(BIQ_LEVEL, 32'h0);
+      expect_register("high_water_clear", BIQ_LEVEL, 32'h0);
+      fork
+        begin
+          for (int v = 0; v < depth; v++) begin
+            int i = tag_next % 8;
+            void'(send_read(tag_next % AGENTS, make_line(24'hD9_0000 + 24'(tag_next), sets[i], i % 2), 4'b0001, 0));
+            tag_next++;
+            cycles(random.range(2, 4));
+          end
+          while (model.queue.size() != depth) begin
+            @(core_edge_done);
+          end
+          streaming = 0;
+        end
+        while (streaming) begin
+          logic [31:0] data;
+          cfg_read_register(BIQ_LEVEL, data);
+          reads++;
+          rising += data[7:0] != 8'd0 && data[7:0] != 8'(depth);
+          if (data[15:8] < data[7:0]) begin
+            fail("high_water_behind", $sformatf("round %0d: BIQ_LEVEL reads %08h, mark below occupancy", round, data));
+          end
+          if (data[15:8] < floor || data[7:0] > 8'(depth) || data[31:16] != '0) begin
+            fail("high_water_fell", $sformatf("round %0d: BIQ_LEVEL reads %08h after a read of mark or occupancy %0d",
+                                              round, data, floor));
+          end
+          floor = data[15:8] > data[7:0] ? data[15:8] : data[7:0];
+        end
+      join
+      network.hold_acks = 0;
+      drain("high-water round");
+      age_limit = 2000;
+    end
+    note($sformatf("high-water mark: %0d reads in %0d rounds, %0d of them with the queue partly full", reads, rounds,
+                   rising));
   endtask
 
   function automatic int outstanding_in(int bank);
@@ -2278,6 +2542,172 @@ module sf_slice_tb;
     traffic.set_count = 2;
     traffic.set_stride = 1;
     run_requests(200, "rows after a core reset");
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      inject_write_sweep(bank, 20 + 100 * bank);
+    end
+    check_ecc_registers("inject_write_edge");
+  endtask
+
+  // Setting 1 (tag way 1, one bit) is armed and setting 2 (tag way 2, two bits) is written while the bank loads a
+  // stream of write-backs, one every second cycle. The write is placed as in aligned_write, with its edge's parity
+  // chosen so that the first write-back lands at the offset. Setting 1 can land only on the stream's first
+  // write-back, and setting 2 on exactly one of them.
+  task automatic inject_write_attempt(int bank, int offset, int parity, int latency, int set_base, int tag_base,
+                                      output int landed, output bit first_injected, output int doubles);
+    int width = entry_width(ARRAY_TAG);
+    int first = random.below(width);
+    int second = (first + 1 + random.below(width - 1)) % width;
+    logic [31:0] setting = {15'b0, 1'b1, 5'(second), 5'(first), 3'd2, 1'b0, 1'(bank), 1'b1};
+    injection_t previous;
+    injection_t armed;
+    logic [15:0] offset_count = 16'(4 * (2 * bank + ARRAY_TAG));
+    logic [31:0] counts_before;
+    logic [31:0] counts_after;
+    longint unsigned found_before = scoreboard.injections_found;
+    longint unsigned start;
+    longint unsigned seen_start;
+    longint unsigned accept;
+    realtime falling;
+    realtime cfg_period;
+    realtime cfg_low;
+    real until_rise;
+    real elapsed;
+    int edges;
+    int waited = 0;
+    request_t stream [4];
+    request_t row;
+
+    arm_injection(bank, ARRAY_TAG, 1, random.below(width), 0, 0);
+    cycles(4);
+    previous = model.injection;
+    model.injection.armed = 0;
+    cfg_read_register(ECC_COUNT + offset_count, counts_before);
+
+    // register write edge
+    @(negedge clk_cfg);
+    falling = $realtime;
+    @(posedge clk_cfg);
+    cfg_low = $realtime - falling;
+    forever begin
+      @(negedge clk_cfg);
+      cfg_period = $realtime - falling;
+      falling = $realtime;
+      until_rise = $realtime + cfg_period + cfg_low - core_edge_time;
+      edges = int'($floor(until_rise / core_period_seen));
+      elapsed = until_rise - core_period_seen * real'(edges);
+      start = cycle + longint'(edges) + 1;
+      if (elapsed >= 0.1 * core_period_seen && elapsed <= 0.9 * core_period_seen &&
+          int'((start + longint'(offset)) % 2) == parity) begin
+        break;
+      end
+      if (++waited > 2000) begin
+        fail("bench_alignment", "no rising clk_cfg edge clear of the clk_core edges");
+        finish_bench();
+      end
+    end
+    accept = start + longint'(offset) - longint'(latency);
+    if (accept < cycle + 2) begin
+      fail("bench_alignment", $sformatf("offset %0d needs a lookup before the next clk_core edge", offset));
+    end
+
+    fork
+      cfg_write_register(ERR_INJECT, setting);
+      begin
+        @(negedge clk_cfg);
+        @(posedge clk_cfg);
+        seen_start = cycle + 1;
+      end
+      begin
+        while (cycle + 1 < accept) begin
+          @(core_edge_done);
+        end
+        for (int i = 0; i < 4; i++) begin
+          stream[i] = make_request(OP_READ_SHARED, random.below(AGENTS), 4'b0001,
+                                   make_line(24'(tag_base), set_base + i, bank));
+          offer(stream[i], 0);
+        end
+        while (offers.size() != 0 || scoreboard.outstanding.exists(int'(stream[0].tid))) begin
+          @(core_edge_done);
+        end
+        landed = int'(scoreboard.last_response_cycle) - int'(start);
+      end
+    join
+    drain("stream of write-backs");
+    if (seen_start != start) begin
+      landed = -100;
+    end
+    expected_inject = setting & ~32'h1;
+    expect_register("inject_armed_clear", ERR_INJECT, expected_inject);
+
+    // rows read back in stream order
+    armed = previous;
+    armed.way = 2;
+    armed.first_bit = first;
+    armed.second_bit = second;
+    armed.both = 1;
+    armed.armed = 0;
+    model.injection = armed;
+    first_injected = 0;
+    for (int i = 0; i < 4; i++) begin
+      row = row_read(make_line(24'(tag_base + 1), set_base + i, bank));
+      scoreboard.possible_injection[int'(row.tid)] = 1;
+      drain("stream row read");
+      if (i == 0) begin
+        cfg_read_register(ECC_COUNT + offset_count, counts_after);
+        if (counts_after[15:0] == counts_before[15:0] + 16'd1) begin
+          first_injected = 1;
+          model.injection = previous;
+          model.resolve_window(set_base);
+          model.injection = armed;
+        end
+      end
+    end
+    doubles = int'(scoreboard.injections_found - found_before);
+  endtask
+
+  // The write is swept one edge at a time across the stream's first write-back. Setting 1 lands on it exactly when
+  // it is loaded at or before the write's edge, so the last offset at which setting 1 lands is the same edge.
+  task automatic inject_write_sweep(int bank, int set_base);
+    int parity;
+    int latency;
+    int landed;
+    bit first_injected;
+    int doubles;
+    int same_edge = -100;
+    int first_clear = 100;
+    bit seen [int];
+    string pattern = "";
+    count_row(make_line(24'hEE_0000, set_base, bank));
+    parity = int'(scoreboard.last_response_cycle % 2);
+    latency = scoreboard.last_latency;
+    for (int offset = 0; offset <= 6; offset++) begin
+      inject_write_attempt(bank, offset, parity, latency, set_base + 1 + 4 * offset, 24'hEF_0000 + 24'(16 * offset),
+                           landed, first_injected, doubles);
+      pattern = {pattern, $sformatf(" %0d:%0d%0d", landed, first_injected, doubles)};
+      if (landed == -100) begin
+        continue;
+      end
+      seen[landed] = 1;
+      if (first_injected && landed > same_edge) begin
+        same_edge = landed;
+      end
+      if (!first_injected && landed < first_clear) begin
+        first_clear = landed;
+      end
+      if (doubles != 1) begin
+        fail("inject_setting_lost", $sformatf("bank %0d: first write-back answered %0d edges after the write's edge, setting 1 %0d, %0d double errors of setting 2",
+                                              bank, landed, first_injected, doubles));
+      end
+    end
+    note($sformatf("ERR_INJECT bank %0d, offset:setting 1 landed, setting 2 landed%s", bank, pattern));
+    if (same_edge >= first_clear) begin
+      fail("inject_first_writeback", $sformatf("bank %0d: setting 1 landed at offset %0d but not at %0d", bank,
+                                               same_edge, first_clear));
+    end
+    if (!seen.exists(same_edge) || !seen.exists(same_edge + 1) || !seen.exists(same_edge - 1)) begin
+      fail("inject_sweep_range", $sformatf("bank %0d: offsets%s do not surround the write's edge", bank, pattern));
+    end
   endtask
 
   task automatic test_way_disable();

@@ -62,3 +62,9 @@ fails = "bench:run/test=ecc,seed=13"
 name = "high_water_behind"
 patch = "tests/cases/high_water_behind.patch"
 fails = "bench:run/test=biq_full,seed=7"
+
+# a rejected request ordered behind the requests to its set, caught by the same_set run
+[[fault]]
+name = "rejected_request_ordered"
+patch = "tests/cases/rejected_request_ordered.patch"
+fails = "bench:run/test=same_set,seed=6"

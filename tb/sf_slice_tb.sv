@@ -1164,6 +1164,10 @@ module sf_slice_tb;
     end
 
     for (int bank = 0; bank < 2; bank++) begin
+      reject_behind_held_set(bank, 190 + bank);
+    end
+
+    for (int bank = 0; bank < 2; bank++) begin
       second_read_during_probe(bank, 140 + 2 * bank, 0);
       second_read_during_probe(bank, 141 + 2 * bank, 1);
     end
@@ -1260,6 +1264,135 @@ module sf_slice_tb;
       fail("reject_behind_lookup", $sformatf("bank %0d set %0d gap %0d parity %0d: reject answered after %0d cycles, expected 6 or 7",
                                              bank, set, gap, parity, scoreboard.last_latency));
     end
+  endtask
+
+  function automatic request_t make_reject(int kind, logic [32:0] line);
+    request_t request = make_request(3'(random.below(3)), random.below(AGENTS), random.sectors(), line);
+    case (kind)
+      0: request.opcode = 3'(random.range(3, 7));
+      1: request.agent = 3'(random.range(6, 7));
+      2: request.sectors = 4'b0;
+      default: request.reserved = 9'(random.range(1, 511));
+    endcase
+    return request;
+  endfunction
+
+  // accepted on an edge of the given parity, with the cycles from acceptance to its response
+  task automatic timed_reject(string where, int kind, logic [32:0] line, int parity, output int latency);
+    request_t reject = make_reject(kind, line);
+    longint unsigned accepted_at = 0;
+    int waited = 0;
+    latency = -1;
+    while (int'(cycle % 2) == parity) begin
+      @(core_edge_done);
+    end
+    offer(reject, 0);
+    while (offers.size() != 0) begin
+      @(core_edge_done);
+    end
+    if (scoreboard.outstanding.exists(int'(reject.tid))) begin
+      accepted_at = scoreboard.outstanding[int'(reject.tid)].accepted;
+    end
+    if (int'(accepted_at % 2) != parity) begin
+      fail("reject_spacing_edges", $sformatf("%s: reject accepted at cycle %0d, meant an edge of parity %0d", where,
+                                             accepted_at, parity));
+    end
+    while (scoreboard.outstanding.exists(int'(reject.tid)) && waited < 200) begin
+      @(core_edge_done);
+      waited++;
+    end
+    if (scoreboard.outstanding.exists(int'(reject.tid))) begin
+      fail(where, $sformatf("reject %s not answered in %0d cycles", describe(reject), waited));
+    end else if (scoreboard.last_request.tid != reject.tid || scoreboard.last_response.status != STATUS_REJECTED) begin
+      fail(where, $sformatf("last response %s for %s, expected the reject %s",
+                            describe_response(scoreboard.last_response), describe(scoreboard.last_request),
+                            describe(reject)));
+    end else begin
+      latency = scoreboard.last_latency;
+    end
+  endtask
+
+  // Requests to one set are held behind a victim whose acknowledgment the network keeps back, and rejects to that
+  // set, the victim's line included, must still leave at the idle latency of their edge parity. A reject that
+  // joined the set's order would wait two cycles in the bank queue or until the victim retires.
+  task automatic reject_behind_held_set(int bank, int set);
+    logic [32:0] filled [$];
+    logic [32:0] victim;
+    logic [32:0] held_line = make_line(24'h39_0002, set, bank);
+    logic [5:0] holders;
+    int idle [2];
+    int reader = -1;
+    int latency;
+    int worst [2] = '{0, 0};
+    longint unsigned target;
+    longint unsigned held_from;
+    fill_set(bank, set, WAYS, 24'h38_0000 + 24'(16 * bank), filled);
+
+    // idle latency by parity
+    for (int parity = 0; parity < 2; parity++) begin
+      timed_reject("reject_idle", random.below(4), make_line(24'h39_0000, set, bank), parity, idle[parity]);
+    end
+
+    // victim with its acknowledgment held
+    network.hold_acks = 1;
+    age_limit = 1_000_000;
+    void'(send_read(0, make_line(24'h39_0001, set, bank), 4'b0001, 0));
+    while (!queue_settled(1)) begin
+      @(core_edge_done);
+    end
+    victim = model.queue[0].line;
+    holders = agents_of(model.queue[0].presence);
+    for (int a = AGENTS - 1; a >= 0; a--) begin
+      if (!holders[a] && agents.can_read(a, victim)) begin
+        reader = a;
+      end
+    end
+    if (reader < 0) begin
+      fail("reject_behind_held_set", $sformatf("bank %0d set %0d: no agent may read victim %09h", bank, set, victim));
+      network.hold_acks = 0;
+      drain("reject behind a held set");
+      age_limit = 2000;
+      return;
+    end
+
+    // a read of the victim and two same-set reads behind it
+    target = scoreboard.accepted + 3;
+    void'(send_read(reader, victim, 4'b0011, 0));
+    void'(send_read((reader + 1) % AGENTS, held_line, 4'b0100, 0));
+    void'(send_read((reader + 2) % AGENTS, make_line(24'h39_0003, set, bank), 4'b1000, 1));
+    while (scoreboard.accepted < target) begin
+      @(core_edge_done);
+    end
+    held_from = cycle;
+    cycles(20);
+
+    for (int i = 0; i < 8; i++) begin
+      logic [32:0] line = i % 3 == 0 ? victim : i % 3 == 1 ? held_line : make_line(24'h39_0010 + 24'(i), set, bank);
+      timed_reject("reject_behind_held_set", i / 2, line, i % 2, latency);
+      if (scoreboard.outstanding.size() != 3) begin
+        fail("reject_behind_held_set", $sformatf("bank %0d set %0d: %0d requests outstanding after reject %0d, expected the 3 held",
+                                                 bank, set, scoreboard.outstanding.size(), i));
+      end
+      if (latency > worst[i % 2]) begin
+        worst[i % 2] = latency;
+      end
+      if (latency > idle[i % 2]) begin
+        fail("reject_behind_held_set", $sformatf("bank %0d set %0d parity %0d: reject %0d to line %09h answered after %0d cycles behind held requests, %0d when idle",
+                                                 bank, set, i % 2, i, line, latency, idle[i % 2]));
+      end
+      cycles(random.below(6));
+    end
+
+    cycles(200 - int'(cycle - held_from));
+    if (scoreboard.outstanding.size() != 3) begin
+      fail("reject_behind_held_set", $sformatf("bank %0d set %0d: %0d requests outstanding %0d cycles into the hold, expected 3",
+                                               bank, set, scoreboard.outstanding.size(), cycle - held_from));
+    end
+    note($sformatf("bank %0d set %0d: 8 rejects behind 3 requests held %0d cycles took at most %0d and %0d cycles on even and odd edges, %0d and %0d when idle",
+                   bank, set, cycle - held_from, worst[0], worst[1], idle[0], idle[1]));
+    network.hold_acks = 0;
+    drain("reject behind a held set");
+    age_limit = 2000;
   endtask
 
   // seven ways shared by two agents each, so that a line of one sharer is the victim of the next miss

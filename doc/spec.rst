@@ -715,11 +715,11 @@ The reference model (``tb/sf_ref_model.sv``) predicts the responses, probes and 
    * - ``idle_latency``
      - prints ``FIGURE idle_latency_cycles``, the largest latency from acceptance to response without contention
    * - ``same_set``
-     - same-set conflicts and repeated misses to one full set, with victims moving across ways, and a rejected request two to six edges behind a lookup of its line, which must be answered in 6 or 7 cycles because it reads no set
+     - same-set conflicts and repeated misses to one full set, with victims moving across ways, a rejected request two to six edges behind a lookup of its line, which must be answered in 6 or 7 cycles because it reads no set, and rejected requests of every kind behind three requests held for 200 cycles by a victim's withheld acknowledgment, each answered at the idle latency that the run measures for its edge parity
    * - ``biq_full``
-     - a full back-invalidation queue with the network out of credits, and eviction notices behind lookups
+     - a full back-invalidation queue with the network out of credits, eviction notices behind lookups, ``BIQ_LEVEL`` read back to back while victims queue, and an acknowledgment swept over the edges around its probe's launch, for a probe sent from the victim register and for one that waited for a credit
    * - ``ecc``
-     - correctable and uncorrectable injection in tag and presence entries, counters and last-error registers, and from release 1.1 the ``STATUS`` error bits: each array's corrected and uncorrectable errors, each bit cleared alone, ``ECC_COUNT`` clears, a clearing write that meets a counted error at the same edge, a saturated counter and a core reset
+     - correctable and uncorrectable injection in tag and presence entries, counters and last-error registers, and from release 1.1 the ``STATUS`` error bits: each array's corrected and uncorrectable errors, each bit cleared alone, ``ECC_COUNT`` clears, a clearing write that meets a counted error at the same edge, a saturated counter and a core reset, and a write of ``ERR_INJECT`` swept over the edges around a write-back of the previous setting
    * - ``way_disable``
      - way disable masks with the refused all-ones write, then traffic
    * - ``regs``
@@ -735,7 +735,7 @@ At commit 28ce40b all twelve runs passed at 1.0 ns in ``signoff run --only lock,
 
 The bench takes the ``clk_core`` period from ``+period_ns``, which the sign-off command sets to ``design.json``'s period after a run's own arguments, so a run that names its own period keeps it. The list holds twelve runs, the command's limit, and names no period, so every run is at ``design.json``'s 0.9375 ns. ``smoke`` is not in the list. The bench runs at 1 fs resolution, so that 0.9375 ns is exact, and every wait that stands for a number of ``clk_core`` cycles counts edges.
 
-The same-edge checks of the ``ecc`` run judge the ``clk_core`` edge at which a register write takes effect. The bench raises a write at a falling ``clk_cfg`` edge and the register port samples it at the next rising one, after which it crosses through a synchronizer and takes effect a fixed number of ``clk_core`` edges after the first one that follows that rising edge. The bench measures both clock periods and the ``clk_cfg`` low phase, chooses a rising edge that falls 0.1 to 0.9 of a core period clear of the ``clk_core`` edges, and confirms at that edge the count on which its prediction rests. A ``clk_cfg`` period that keeps its phase against ``clk_core`` within 2 ps a cycle is moved 4 ps, because no such edge might ever come. The run also clears ``ECC_LAST`` one edge after, at and one edge before the edge of a recorded error. Three faulty copies of ``sf_regs`` (``tests/cases/status_clear_wins.patch``, ``tests/cases/status_saturated_ignored.patch`` and ``tests/cases/last_clear_wins.patch``) are ``[[fault]]`` entries of the sign-off configuration, and each must fail both ``ecc`` runs of the list (seeds 8 and 13). In r17 each failed the ``ecc`` run at 0.9375 ns and at 1.0 ns. The same edge is found by the ``ECC_COUNT`` sweep, because the interface specification gives no exact latency of a register write, so a copy in which both the ``ECC_COUNT`` and the ``STATUS`` clears win is not caught (design review T4).
+The same-edge checks of the ``ecc`` run judge the ``clk_core`` edge at which a register write takes effect. The bench raises a write at a falling ``clk_cfg`` edge and the register port samples it at the next rising one, after which it crosses through a synchronizer and takes effect a fixed number of ``clk_core`` edges after the first one that follows that rising edge. The bench measures both clock periods and the ``clk_cfg`` low phase, chooses a rising edge that falls 0.1 to 0.9 of a core period clear of the ``clk_core`` edges, and confirms at that edge the count on which its prediction rests. A ``clk_cfg`` period that keeps its phase against ``clk_core`` within 2 ps a cycle is moved 4 ps, because no such edge might ever come. The run also clears ``ECC_LAST`` one edge after, at and one edge before the edge of a recorded error. Three faulty copies of ``sf_regs`` (``tests/cases/status_clear_wins.patch``, ``tests/cases/status_saturated_ignored.patch`` and ``tests/cases/last_clear_wins.patch``) are ``[[fault]]`` entries of the sign-off configuration, and each must fail both ``ecc`` runs of the list (seeds 8 and 13). In r17 each failed the ``ecc`` run at 0.9375 ns and at 1.0 ns. Four more entries each undo the launch mask of the acknowledgment match, the armed bit's handling of a late injection report or the mark's read, or order a rejected request behind its set: ``tests/cases/early_ack_taken.patch`` and ``tests/cases/high_water_behind.patch`` must fail ``biq_full``, ``tests/cases/inject_setting_lost.patch`` both ``ecc`` runs, and ``tests/cases/rejected_request_ordered.patch`` ``same_set``. The same edge is found by the ``ECC_COUNT`` sweep, because the interface specification gives no exact latency of a register write, so a copy in which both the ``ECC_COUNT`` and the ``STATUS`` clears win is not caught (design review T4).
 
 ==============================  ======  ====================================
 figure                          value   run

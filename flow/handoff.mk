@@ -12,7 +12,7 @@ MODEL_LOG ?= $(BACKEND_REPORTS)/check_model.log
 # hand-off
 # The platform's extraction rules hold one RC corner, so one SPEF is delivered. RELEASE names the release in the
 # manifest.
-RELEASE ?= 2.0
+RELEASE ?= 2.1
 
 handoff: views
 	@rm -rf $(HANDOFF)

@@ -2320,13 +2320,9 @@ module sf_slice_tb;
     end
   endtask
 
-  // A write is raised at a falling clk_cfg edge and sampled at the next rising one, from which its request crosses
-  // into clk_core through a synchronizer. It therefore takes effect a fixed number of clk_core edges after the
-  // first one that follows that rising edge, which is chosen clear of the clk_core edges. Both clocks' periods and
-  // the clk_cfg low phase are measured, because the simulator rounds the requested half periods. A lookup's offset
-  // against the write is taken from the lookup's response, which follows its error count by a fixed number of edges.
-  task automatic aligned_write(logic [15:0] addresses [BANKS], logic [31:0] data, int offset,
-                               logic [32:0] lines [BANKS], output int landed, output int bank);
+  // waits for the falling clk_cfg edge at which a write can start, and gives the first clk_core edge after the
+  // rising edge that samples it; with parity 0 or 1 that edge plus offset must have that parity
+  task automatic write_edge(int offset, int parity, output longint unsigned start);
     realtime falling;
     realtime cfg_period;
     realtime cfg_low;
@@ -2334,10 +2330,6 @@ module sf_slice_tb;
     real elapsed;
     int edges;
     int waited = 0;
-    longint unsigned start;
-    longint unsigned seen_start;
-    longint unsigned accept;
-    request_t request;
     @(negedge clk_cfg);
     falling = $realtime;
     @(posedge clk_cfg);
@@ -2350,7 +2342,9 @@ module sf_slice_tb;
       until_rise = $realtime + cfg_period + cfg_low - core_edge_time;
       edges = int'($floor(until_rise / core_period_seen));
       elapsed = until_rise - core_period_seen * real'(edges);
-      if (elapsed >= 0.1 * core_period_seen && elapsed <= 0.9 * core_period_seen) begin
+      start = cycle + longint'(edges) + 1;
+      if (elapsed >= 0.1 * core_period_seen && elapsed <= 0.9 * core_period_seen &&
+          (parity < 0 || int'((start + longint'(offset)) % 2) == parity)) begin
         break;
       end
       if (++waited > 2000) begin
@@ -2358,7 +2352,20 @@ module sf_slice_tb;
         finish_bench();
       end
     end
-    start = cycle + longint'(edges) + 1;
+  endtask
+
+  // A write is raised at a falling clk_cfg edge and sampled at the next rising one, from which its request crosses
+  // into clk_core through a synchronizer. It therefore takes effect a fixed number of clk_core edges after the
+  // first one that follows that rising edge, which is chosen clear of the clk_core edges. Both clocks' periods and
+  // the clk_cfg low phase are measured, because the simulator rounds the requested half periods. A lookup's offset
+  // against the write is taken from the lookup's response, which follows its error count by a fixed number of edges.
+  task automatic aligned_write(logic [15:0] addresses [BANKS], logic [31:0] data, int offset,
+                               logic [32:0] lines [BANKS], output int landed, output int bank);
+    longint unsigned start;
+    longint unsigned seen_start;
+    longint unsigned accept;
+    request_t request;
+    write_edge(offset, -1, start);
     bank = int'((start + longint'(offset) + longint'(response_parity)) % 2);
     accept = start + longint'(offset) - 6;
     if (accept < cycle + 2) begin
@@ -2701,13 +2708,6 @@ module sf_slice_tb;
     longint unsigned start;
     longint unsigned seen_start;
     longint unsigned accept;
-    realtime falling;
-    realtime cfg_period;
-    realtime cfg_low;
-    real until_rise;
-    real elapsed;
-    int edges;
-    int waited = 0;
     request_t stream [4];
     request_t row;
 
@@ -2718,27 +2718,7 @@ module sf_slice_tb;
     cfg_read_register(ECC_COUNT + offset_count, counts_before);
 
     // register write edge
-    @(negedge clk_cfg);
-    falling = $realtime;
-    @(posedge clk_cfg);
-    cfg_low = $realtime - falling;
-    forever begin
-      @(negedge clk_cfg);
-      cfg_period = $realtime - falling;
-      falling = $realtime;
-      until_rise = $realtime + cfg_period + cfg_low - core_edge_time;
-      edges = int'($floor(until_rise / core_period_seen));
-      elapsed = until_rise - core_period_seen * real'(edges);
-      start = cycle + longint'(edges) + 1;
-      if (elapsed >= 0.1 * core_period_seen && elapsed <= 0.9 * core_period_seen &&
-          int'((start + longint'(offset)) % 2) == parity) begin
-        break;
-      end
-      if (++waited > 2000) begin
-        fail("bench_alignment", "no rising clk_cfg edge clear of the clk_core edges");
-        finish_bench();
-      end
-    end
+    write_edge(offset, parity, start);
     accept = start + longint'(offset) - longint'(latency);
     if (accept < cycle + 2) begin
       fail("bench_alignment", $sformatf("offset %0d needs a lookup before the next clk_core edge", offset));

@@ -9,7 +9,7 @@ CLOCK_CORNERS := SS TT FF
 CLOCK_DATABASE ?= $(SLICE_BUILD)/final.odb
 BACKEND_SETTINGS := $(STAGE_SETTINGS) scripts/libraries.tcl constraints/sf_slice.sdc $(PLATFORM_BUILD)/config.mk
 
-.PHONY: cts route eco finish views clock-report test-clock-report
+.PHONY: cts route eco eco-vias finish views clock-report test-clock-report
 
 # clock tree
 cts: $(SLICE_BUILD)/cts.odb
@@ -42,10 +42,22 @@ $(SLICE_BUILD)/final.odb: $(STAMPS)/eco
 	$(call run_logged,eco,$(BACKEND_RUN) scripts/eco.tcl)
 	@grep -E "^eco|^routed:|^trunk:" $(FLOW_LOGS)/eco.log
 
+# V1 corner spacing
+# The step edits final.odb in place, so its own mark follows the database that it wrote.
+eco-vias: $(SLICE_BUILD)/eco_vias.done
+
+$(STAMPS)/eco_vias: $(STAMPS)/eco stage-inputs
+	$(call refresh_stamp,$(STAMPS)/eco scripts/eco_vias.tcl $(BACKEND_SETTINGS),)
+
+$(SLICE_BUILD)/eco_vias.done: $(STAMPS)/eco_vias $(SLICE_BUILD)/final.odb
+	$(call run_logged,eco_vias,$(BACKEND_RUN) scripts/eco_vias.tcl)
+	@grep -E "^eco_vias:" $(FLOW_LOGS)/eco_vias.log
+	@touch $@
+
 # finishing: checks, DEF, parasitics and GDS
 finish: $(SLICE_BUILD)/final.gds
 
-$(STAMPS)/finish: $(SLICE_BUILD)/final.odb stage-inputs
+$(STAMPS)/finish: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/eco_vias.done stage-inputs
 	$(call refresh_stamp,$< scripts/finish.tcl scripts/stream_gds.py $(BACKEND_SETTINGS),)
 
 $(SLICE_BUILD)/final.gds: $(STAMPS)/finish

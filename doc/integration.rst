@@ -3,13 +3,13 @@ Integration of sf_slice
 
 ``sf_slice`` is one snoop filter slice of the coherent fabric. Eight instances are placed, one beside each home node, and each one serves the lines that the address interleave gives its home node. The block is hardened flat on ASAP7 with the reduced seven-layer stack (M1 to M7) and contains eight ``fakeram_256x128`` macros. Its ports, formats, registers and the rules for its environment are given in Interface of sf_slice, and its implementation in Specification of sf_slice.
 
-These notes are for release 2.0, the slice of the SoC's faster grade, whose ``clk_core`` runs at 1066.7 MHz (937.5 ps). It fits the slot of release 1.x (`Ports`_). Its database is built from the main line's RTL, which has release 1.1's function. The measured figures in these notes are release 2.0's figures from run r21 at 937.5 ps. Where a figure of release 1.1 (r16, at 1.0 GHz) or release 1.0 (r15) is kept for comparison, its run is named beside it.
+These notes are for release 2.1, the slice of the SoC's faster grade, whose ``clk_core`` runs at 1066.7 MHz (937.5 ps). It fits the slot of release 1.x (`Ports`_). Its database is built from the main line's RTL, which has release 1.1's function with three interface faults mended (`Release 2.1`_). The measured figures in these notes are release 2.1's figures from run r22 at 937.5 ps. Where a figure of release 2.0 (r21), release 1.1 (r16, at 1.0 GHz) or release 1.0 (r15) is kept for comparison, its run is named beside it.
 
-Release 2.0 was built by r21 from a clean clone of commit 866e9c0 with ``make signoff SIGNOFF_FLAGS=--record``, ``make handoff`` and ``signoff run signoff/sf_slice_8533.toml --release``. ``make signoff`` ended in SIGNOFF PASS for ``sf_slice_8533``, with 29 checks passed and ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``record`` not applicable, and the project's own checks passed. ``make handoff`` built the set, and both of its checks passed. ``signoff run --release`` then ended in SIGNOFF PASS on the same build, with 30 checks passed and ``frozen``, ``antenna``, ``rebuilt`` and ``levels`` not applicable. Its ``record`` check compared 18 figures with those that ``make signoff`` had written to ``runs/signoff.csv``, and each agreed.
+Release 2.1 was built by r22 in a checkout of commit e52af55 with ``make signoff SIGNOFF_FLAGS=--record``, ``make handoff`` and ``signoff run signoff/sf_slice_8533.toml --release``. Its stages up to the routing ECO had been built in the same checkout at commit 111ca34 and were not rebuilt, because the later commits change none of their inputs. ``make signoff`` ended in SIGNOFF PASS for ``sf_slice_8533``, with 29 checks passed and ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``record`` not applicable, and the project's own checks passed. ``make handoff`` built the set, and both of its checks passed. ``signoff run --release`` then ended in SIGNOFF PASS on the same build, with 30 checks passed and ``frozen``, ``antenna``, ``rebuilt`` and ``levels`` not applicable. Its ``record`` check compared 18 figures with those that ``make signoff`` had written to ``runs/signoff.csv``, and each agreed.
 
-The worst setup slack of release 2.0 is +20.8 ps (``func``, SS) and its worst hold slack +2.4 ps (FF, in both modes), over both modes and all three corners of the sign-off command's slack check. Release 1.1 had +14.1 ps and +6.3 ps at 1.0 GHz (r16). Release 1.1 is release 1.0 with two error summary bits in ``STATUS``, added as a functional ECO, and each release 1.x is rebuilt from its own commit (cb645d7 for 1.0, dd53dcf for 1.1).
+The worst setup slack of release 2.1 is +28.5 ps (``func``, SS) and its worst hold slack +3.8 ps (FF, in both modes), over both modes and all three corners of the sign-off command's slack check. Release 1.1 had +14.1 ps and +6.3 ps at 1.0 GHz (r16). Release 1.1 is release 1.0 with two error summary bits in ``STATUS``, added as a functional ECO, and each release 1.x is rebuilt from its own commit (cb645d7 for 1.0, dd53dcf for 1.1).
 
-.. list-table:: Worst slack by mode and corner (r21)
+.. list-table:: Worst slack by mode and corner (r22)
    :header-rows: 1
 
    * - mode
@@ -20,31 +20,38 @@ The worst setup slack of release 2.0 is +20.8 ps (``func``, SS) and its worst ho
      - hold, TT (ps)
      - hold, FF (ps)
    * - ``func``
-     - +20.8
-     - +134.5
-     - +191.9
-     - +29.1
-     - +16.6
-     - +2.4
+     - +28.5
+     - +121.1
+     - +173.8
+     - +21.7
+     - +11.6
+     - +3.8
    * - ``shift``
-     - +36.5
-     - +270.1
-     - +397.0
-     - +29.1
-     - +16.6
-     - +2.4
+     - +70.6
+     - +289.5
+     - +405.7
+     - +21.7
+     - +11.6
+     - +3.8
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with three interface faults mended. An acknowledgment sampled at or before the edge that launches its probe's flit was taken, a write of ``ERR_INJECT`` at the edge of the previous setting's write-back lost the new setting, and a ``BIQ_LEVEL`` read could show the high-water mark below the occupancy. Releases 1.0, 1.1 and 2.0 carry all three faults. Integrators of release 2.0 find the rules that now hold in Interface of sf_slice, sections Probe link, Order and Register port. The ports, the register map and the clock are those of release 2.0.
+
+Release 2.1 is a new database built through the whole flow at release 2.0's locked limits (``sf_slice_8533``, 937.5 ps), not an ECO on release 2.0. It has the same slot, pins and macro places. Its flow adds a step after the routing ECO, ``scripts/eco_vias.tcl``, which routes again every net whose VIA12 comes within 23 nm corner to corner of a pin's V1 cut (the kit's rule V1.S.2). In r22 this step routed one net again, ``clock_local_net2057``. Every view of the set changes, and the chip must take release 2.1's own timing models, netlist and SPEF. The hand-off manifest names release 2.1.
 
 Release 2.0
 -----------
 
-Release 2.0 runs ``clk_core`` at 1066.7 MHz instead of 1.0 GHz and is otherwise release 1.1 at the ports. The register map, the latencies, the order rules and the rules for the environment are those of Interface of sf_slice, unchanged. Every count of cycles there is of ``clk_core``, so the same counts take less time. The port delays outside the slice come from the fabric's wires and not from its clock, so they are unchanged, and the slice takes the whole 62.5 ps from its own side.
+Release 2.0 runs ``clk_core`` at 1066.7 MHz instead of 1.0 GHz and is otherwise release 1.1 at the ports. The register map, the latencies, the order rules and the rules for the environment are those of Interface of sf_slice, except for the three rules that release 2.0 breaks and release 2.1 mends (`Release 2.1`_). Every count of cycles there is of ``clk_core``, so the same counts take less time. The port delays outside the slice come from the fabric's wires and not from its clock, so they are unchanged, and the slice takes the whole 62.5 ps from its own side.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - release 1.x
-     - release 2.0
+     - releases 2.0 and 2.1
    * - ``clk_core``
      - 1.0 GHz, 1.0 ns
      - 1066.7 MHz, 937.5 ps
@@ -70,7 +77,7 @@ Release 2.0 runs ``clk_core`` at 1066.7 MHz instead of 1.0 GHz and is otherwise 
      - bit 0 in release 1.0, bits 0 to 2 in release 1.1
      - bits 0 to 2, as in release 1.1
 
-Release 2.0 is a new database built through the whole flow, not an ECO on release 1.1. Every view of the set therefore changes, and the chip must take release 2.0's own timing models, netlist and SPEF. The hand-off manifest names release 2.0.
+Release 2.0 was a new database built through the whole flow, not an ECO on release 1.1.
 
 Release 1.1
 -----------
@@ -82,7 +89,7 @@ The change is an all-layer ECO, because release 1.0 has no spare cells. As built
 Delivered views
 ---------------
 
-In a checkout of the release's commit, ``make signoff`` and then ``make handoff`` build the set in ``build/handoff``. It first builds the views of the final database (GDS, abstract and the timing models of the three corners), copies them with the netlist, the SPEF and the set-up script, and writes the SDC of each mode. It then checks the abstract and the timing model against the database, writes the manifest, and fails when either check fails. All views are on the reduced stack, and in r21 ``scripts/check_upper_metal.py`` found no shape on M8, M9, V7 or V8 in the GDS or the abstract. The contents below are those of r21's set.
+In a checkout of the release's commit, ``make signoff`` and then ``make handoff`` build the set in ``build/handoff``. It first builds the views of the final database (GDS, abstract and the timing models of the three corners), copies them with the netlist, the SPEF and the set-up script, and writes the SDC of each mode. It then checks the abstract and the timing model against the database, writes the manifest, and fails when either check fails. All views are on the reduced stack, and in r22 ``scripts/check_upper_metal.py`` found no shape on M8, M9, V7 or V8 in the GDS or the abstract. The contents below are those of r22's set.
 
 .. list-table::
    :header-rows: 1
@@ -107,20 +114,20 @@ In a checkout of the release's commit, ``make signoff`` and then ``make handoff`
      - parasitics of the final layout. The platform's extraction rules hold one RC corner, so one SPEF serves all three corners.
    * - SDC
      - ``sf_slice_func.sdc``, ``sf_slice_shift.sdc``
-     - the constraints of each mode as OpenSTA writes them after reading ``constraints/sf_slice.sdc`` at SS. Each port budget is tied to the clock pin of its reference register, which the database sets. In r21 these are ``u_bank1.e6_pres_lo[10]$_SDFF_PP0_`` for ``clk_core`` and ``u_cfg_port.cfg_rdata[0]$_SDFF_PN0_`` for ``clk_cfg`` in ``func``, and ``u_bank1.ecc_event[0]$_SDFF_PN0_`` and ``u_cfg_port.cfg_ack$_SDFFE_PN0P_`` in ``shift``.
+     - the constraints of each mode as OpenSTA writes them after reading ``constraints/sf_slice.sdc`` at SS. Each port budget is tied to the clock pin of its reference register, which the database sets. In r22 these are ``u_bank1.e6_tag_hi[11]$_SDFF_PP0_`` for ``clk_core`` and ``u_cfg_port.cfg_rdata[0]$_SDFF_PN0_`` for ``clk_cfg`` in ``func``, and ``u_bank1.inject_done$_SDFF_PN0_`` and ``u_cfg_port.cfg_ack$_SDFFE_PN0P_`` in ``shift``.
    * - set-up script
      - ``setup_platform.tcl``
      - the repository's ``scripts/setup_platform.tcl``, which builds the seven-layer platform
    * - manifest
      - ``MANIFEST``
-     - the release (2.0 unless ``RELEASE`` names another), the commit, whether the tree was clean, the results of the two checks, and the SHA-256 of every other file
+     - the release (2.1 unless ``RELEASE`` names another), the commit, whether the tree was clean, the results of the two checks, and the SHA-256 of every other file
 
-In r21 the manifest records release 2.0 and commit 866e9c0. The tree was dirty only in ``runs/signoff.csv``, which ``SIGNOFF_FLAGS=--record`` had just written, as in r16. Both checks passed, and the manifest records their results:
+In r22 the manifest records release 2.1 and commit e52af55. The tree was dirty only in ``runs/signoff.csv``, which ``SIGNOFF_FLAGS=--record`` had just written, as in r16. Both checks passed, and the manifest records their results:
 
 .. code-block:: text
 
-   release 2.0
-   commit 866e9c02d91f8532435faceb6375ba93f9653827
+   release 2.1
+   commit e52af556f8bc242655cd0f19ba530255b330f5b2
    tree dirty:
         M runs/signoff.csv
    check_abstract: build/handoff/sf_slice.lef agrees with the database
@@ -130,7 +137,7 @@ In r21 the manifest records release 2.0 and commit 866e9c0. The tree was dirty o
 
 The abstract check (``scripts/check_abstract.tcl``) passed with the outline of 227.718 x 153.12 um, the 354 signal pins as placed, both supplies on their 36 M7 straps and the obstructions on M1 to M7 as in the database. Its signal pins have the layers and shapes of release 1.1's abstract (`Ports`_), and the centres of its straps are the x positions of the feed points in the ``[power]`` table of ``signoff/sf_slice_common.toml``.
 
-.. list-table:: Pins of the abstract (r21)
+.. list-table:: Pins of the abstract (r22)
    :header-rows: 1
 
    * - edge
@@ -166,7 +173,7 @@ Both options have these values by default. The script prints the routing layers 
 Ports
 -----
 
-The die is 227.718 x 153.12 um (34,868 um2) and the core 223.40 x 148.80 um, in release 2.0 as in release 1.x, so either release fits the same slot of the chip floorplan. The SRAMs stand along the north edge, which has no pin. Signal pins are on M4 on the west and east edges and on M5 on the south edge. Positions are pin centres in um from the lower-left corner of the die, y on the west and east edges and x on the south edge. The abstract holds the exact shapes. Release 2.0 places every pin where release 1.1's abstract has it, and in r21 all 354 signal pins of the delivered abstract were compared with the shapes of release 1.1's abstract that ``constraints/sf_slice_slot.tcl`` records. Every pin has the same layer and shape, so the table holds for both releases.
+The die is 227.718 x 153.12 um (34,868 um2) and the core 223.40 x 148.80 um, in releases 2.0 and 2.1 as in release 1.x, so any of these releases fits the same slot of the chip floorplan. The SRAMs stand along the north edge, which has no pin. Signal pins are on M4 on the west and east edges and on M5 on the south edge. Positions are pin centres in um from the lower-left corner of the die, y on the west and east edges and x on the south edge. The abstract holds the exact shapes. Release 2.1 places every pin where release 1.1's abstract has it, and in r22 all 354 signal pins of the delivered abstract were compared with the shapes of release 1.1's abstract that ``constraints/sf_slice_slot.tcl`` records. Every pin has the same layer and shape, so the table holds for both releases.
 
 Budgets are the SDC's maximum input and output delays, counted from the mean arrival of the port's clock at the slice's registers, and every minimum delay is 0. The block's SDC drives every input with ``BUFx4_ASAP7_75t_L`` and loads every port with 5 fF.
 
@@ -293,7 +300,7 @@ Timing models
 - clock-to-output arcs on each output, from the latest arrival in the late library and the earliest in the early one, without derates. The tables, with the output transition, are indexed by the clock pin's transition (10, 20 and 40 ps) and the output load (1, 2.5, 5, 10, 20 and 40 fF).
 - ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk_core`` and ``clk_cfg``, the earliest and latest arrival at the registers' clock pins without derates, indexed by the clock pin's transition.
 
-Checks are not derated at the chip level, so the setup and hold arcs carry the block's derates (5% early and late, 10% on the SRAM's cell delays). Delays are derated at the chip level, so the clock-to-output and insertion arcs leave the block's derates out and take the chip's own OCV. The SDC's driving cell is left out of the models, and each input's capacitance is that of its own net and pins. In r21's SS model it is 0.73 to 6.12 fF on the inputs with setup or hold arcs (the largest on ``hn_req_data``), 2.82 fF on ``clk_core`` and 2.50 fF on ``clk_cfg``. The clock transition is characterized from 10 to 40 ps, and a clock outside that range is timed by extrapolation.
+Checks are not derated at the chip level, so the setup and hold arcs carry the block's derates (5% early and late, 10% on the SRAM's cell delays). Delays are derated at the chip level, so the clock-to-output and insertion arcs leave the block's derates out and take the chip's own OCV. The SDC's driving cell is left out of the models, and each input's capacitance is that of its own net and pins. In r22's SS model it is 0.68 to 5.86 fF on the inputs with setup or hold arcs (the largest on ``prb_rx_data``), 2.82 fF on ``clk_core`` and 2.49 fF on ``clk_cfg``. The clock transition is characterized from 10 to 40 ps, and a clock outside that range is timed by extrapolation.
 
 OpenSTA keeps only one of two like arcs between the same pins, so the late library must be read for max and the early one for min::
 
@@ -311,9 +318,9 @@ The following ports have no arcs:
 
 ``scan_in[7:0]`` has hold arcs only, because setup from it is not checked in ``func``. For the same reason the clock-to-output arcs of ``scan_out[7:0]`` serve hold only. The models hold no ``shift`` timing, which at the chip level needs the netlist, the SPEF and ``sf_slice_shift.sdc``.
 
-The table below gives the models' figures for each port group, read at a 20 ps input transition, a 20 ps clock transition and a 5 fF load. These are the third point of the first index and the second point of the second index in the constraint tables, and the second point of the first index and the third point of the second index in the delay tables. Each figure is the worst of rise and fall and of the group's pins. Setup and hold are the largest requirement of the group's inputs, relative to the rising edge at the model's clock pin. A negative setup requirement means that data may arrive after that edge, because the slice's registers are clocked one insertion delay later. The clock-to-output figures are the latest delay of the late library and the earliest of the early one. The figures are those of r21's models in ``build/handoff``. The last column gives release 1.0's figure at SS (r15, 1.0 GHz) for comparison. The largest change from r15 is in the setup of the ``hn_req_`` inputs, which now need 131.2 ps more at SS.
+The table below gives the models' figures for each port group, read at a 20 ps input transition, a 20 ps clock transition and a 5 fF load. These are the third point of the first index and the second point of the second index in the constraint tables, and the second point of the first index and the third point of the second index in the delay tables. Each figure is the worst of rise and fall and of the group's pins. Setup and hold are the largest requirement of the group's inputs, relative to the rising edge at the model's clock pin. A negative setup requirement means that data may arrive after that edge, because the slice's registers are clocked one insertion delay later. The clock-to-output figures are the latest delay of the late library and the earliest of the early one. The figures are those of r22's models in ``build/handoff``. The last column gives release 1.0's figure at SS (r15, 1.0 GHz) for comparison. The largest change from r15 is in the latest clock-to-output delay of the ``prb_tx_`` outputs, 135.1 ps more at SS, and the next is in the setup of the ``hn_req_`` inputs, which now need 125.9 ps more.
 
-.. list-table:: Timing models by port group (r21)
+.. list-table:: Timing models by port group (r22)
    :header-rows: 1
 
    * - ports
@@ -324,134 +331,134 @@ The table below gives the models' figures for each port group, read at a 20 ps i
      - SS in r15
    * - ``hn_req_valid``, ``hn_req_data``
      - setup
-     - 101.4
-     - 46.3
-     - 14.5
+     - 96.1
+     - 45.7
+     - 15.3
      - -29.8
    * -
      - hold
-     - 181.4
-     - 146.8
-     - 134.4
+     - 184.1
+     - 149.3
+     - 135.1
      - 174.1
    * - ``hn_req_ready``
      - clock to output, latest
-     - 502.5
-     - 372.4
-     - 300.0
+     - 469.6
+     - 350.3
+     - 283.2
      - 488.5
    * -
      - clock to output, earliest
-     - 465.9
-     - 349.9
-     - 283.9
+     - 436.8
+     - 327.9
+     - 267.0
      - 461.6
    * - ``hn_rsp_valid``, ``hn_rsp_data``
      - clock to output, latest
-     - 567.1
-     - 418.2
-     - 335.5
+     - 595.4
+     - 438.2
+     - 353.1
      - 626.9
    * -
      - clock to output, earliest
-     - 365.4
-     - 278.1
-     - 229.3
+     - 376.7
+     - 282.5
+     - 229.6
      - 367.7
    * - ``prb_tx_credit``
      - setup
-     - -99.6
-     - -89.5
-     - -85.4
+     - -76.7
+     - -75.7
+     - -76.9
      - -76.1
    * -
      - hold
-     - 171.3
-     - 141.2
-     - 130.0
+     - 159.0
+     - 134.5
+     - 123.4
      - 155.5
    * - ``prb_tx_valid``, ``prb_tx_data``
      - clock to output, latest
-     - 397.8
-     - 296.9
-     - 242.8
+     - 556.8
+     - 413.4
+     - 334.0
      - 421.7
    * -
      - clock to output, earliest
-     - 319.2
-     - 243.6
-     - 201.4
+     - 322.6
+     - 246.1
+     - 203.3
      - 320.3
    * - ``prb_rx_valid``, ``prb_rx_data``
      - setup
-     - 52.8
-     - 11.0
-     - -13.6
+     - 63.9
+     - 30.9
+     - 9.5
      - 81.0
    * -
      - hold
-     - 163.3
-     - 139.5
-     - 128.5
+     - 195.0
+     - 152.3
+     - 134.4
      - 146.5
    * - ``prb_rx_credit``
      - clock to output, latest
-     - 390.8
-     - 293.9
-     - 240.6
+     - 391.7
+     - 293.3
+     - 239.0
      - 438.7
    * -
      - clock to output, earliest
-     - 373.6
-     - 282.6
-     - 231.7
+     - 374.5
+     - 282.1
+     - 230.5
      - 418.4
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - setup
-     - 104.4
-     - 69.6
+     - 106.9
+     - 71.2
      - 54.0
      - 109.0
    * -
      - hold
-     - 26.7
-     - 24.0
-     - 24.2
+     - 27.2
+     - 25.1
+     - 25.5
      - 25.9
    * - ``cfg_ack``, ``cfg_rdata``
      - clock to output, latest
-     - 233.3
-     - 163.6
-     - 124.2
+     - 246.7
+     - 174.0
+     - 132.0
      - 232.7
    * -
      - clock to output, earliest
-     - 165.2
-     - 117.8
-     - 89.9
+     - 173.3
+     - 123.4
+     - 93.8
      - 172.6
    * - ``scan_in``
      - hold
-     - 175.1
-     - 143.7
-     - 131.2
+     - 188.8
+     - 154.6
+     - 137.2
      - 194.1
    * - ``scan_out``
      - clock to output, latest
-     - 514.6
-     - 386.7
-     - 315.3
+     - 547.0
+     - 414.0
+     - 337.8
      - 536.1
    * -
      - clock to output, earliest (``scan_out[7]``, ``clk_cfg``)
-     - 230.2
-     - 169.0
-     - 133.0
+     - 235.1
+     - 173.7
+     - 137.5
      - 257.4
 
-``make handoff`` checks the models of every corner with ``scripts/check_model.tcl``. At each corner one session times the flat final database with its SPEF and the block's SDC in ``func`` and records the worst setup and hold slack of each port group. A second session times a wrapper around one instance of the models with the same SDC. Each port delay is moved there by the difference between the budget's reference register in the flat timing and the model's clock pin, so that the registers outside the wrapper are clocked as in the flat timing. The check passes when every group is within 2 ps of the flat figure at every corner. In r21 every group is within 2 ps at every corner, and the largest difference is 1.11 ps at SS, 0.71 ps at TT and 0.55 ps at FF, each on the hold of ``hn_rsp_`` (``build/sf_slice/reports/check_model.log``). The table gives r21's figures at SS, with release 1.1's flat setup slack at 1.0 ns (r16) beside them. At 937.5 ps the smallest setup slack of a port group is still that of ``prb_rx_``, 37.53 ps. That is more than the 14.5 ps that release 1.1's database would have kept at the shorter period.
+``make handoff`` checks the models of every corner with ``scripts/check_model.tcl``. At each corner one session times the flat final database with its SPEF and the block's SDC in ``func`` and records the worst setup and hold slack of each port group. A second session times a wrapper around one instance of the models with the same SDC. Each port delay is moved there by the difference between the budget's reference register in the flat timing and the model's clock pin, so that the registers outside the wrapper are clocked as in the flat timing. The check passes when every group is within 2 ps of the flat figure at every corner. In r22 every group is within 2 ps at every corner. The largest difference is 1.13 ps at SS and 0.55 ps at FF, each on the hold of ``hn_rsp_``, and 0.88 ps at TT, on the hold of ``prb_rx_`` (``build/sf_slice/reports/check_model.log``). The table gives r22's figures at SS, with release 1.1's flat setup slack at 1.0 ns (r16) beside them. The smallest setup slack of a port group is that of ``prb_tx_``, 20.83 ps, where release 2.0 had 188.20 ps (r21). In the sign-off command's slack check the worst output path of ``func`` at SS also ends at ``prb_tx_valid`` (+34.3 ps), and it starts at the register ``u_biq.launch_valid``.
 
-.. list-table:: Model check at SS (r21)
+.. list-table:: Model check at SS (r22)
    :header-rows: 1
 
    * - port group
@@ -461,43 +468,43 @@ The table below gives the models' figures for each port group, read at a 20 ps i
      - hold, model (ps)
      - setup, flat, r16 at 1.0 ns (ps)
    * - ``hn_req_``
-     - 144.84
-     - 145.80
-     - 37.87
-     - 38.47
+     - 150.94
+     - 151.92
+     - 29.90
+     - 30.34
      - 306.74
    * - ``hn_rsp_``
-     - 160.48
-     - 160.44
-     - 125.07
-     - 126.18
+     - 130.35
+     - 130.32
+     - 136.45
+     - 137.58
      - 161.41
    * - ``prb_tx_``
-     - 188.20
-     - 188.17
-     - 41.90
-     - 42.23
+     - 20.83
+     - 20.80
+     - 53.86
+     - 54.23
      - 226.85
    * - ``prb_rx_``
-     - 37.53
-     - 38.28
-     - 51.05
-     - 51.45
+     - 32.86
+     - 33.84
+     - 24.30
+     - 25.25
      - 77.03
    * - ``cfg_``
-     - 5758.98
-     - 5759.97
-     - 50.15
-     - 50.53
+     - 5756.81
+     - 5757.81
+     - 48.91
+     - 49.30
      - 5755.99
 
 
 Clocks
 ------
 
-``clk_core`` (1066.7 MHz, 937.5 ps) is the fabric clock, and its pin is on the west edge on M4 at y = 66.06 um. The home node and the probe network launch from the same fabric spine as the slice, and the port budgets (400 ps on ``hn_*``, 550 ps on ``prb_*``) count from the mean clock arrival at the slice's registers. The spine must therefore clock the port registers of the home node and the network at the time of the slice's clock pin plus that mean arrival (250.7 ps at SS in r21). A port register of the slice that is clocked earlier or later than the mean spends the difference from its budget, and the slice's own timing already covers it.
+``clk_core`` (1066.7 MHz, 937.5 ps) is the fabric clock, and its pin is on the west edge on M4 at y = 66.06 um. The home node and the probe network launch from the same fabric spine as the slice, and the port budgets (400 ps on ``hn_*``, 550 ps on ``prb_*``) count from the mean clock arrival at the slice's registers. The spine must therefore clock the port registers of the home node and the network at the time of the slice's clock pin plus that mean arrival (248.7 ps at SS in r22). A port register of the slice that is clocked earlier or later than the mean spends the difference from its budget, and the slice's own timing already covers it.
 
-.. list-table:: ``clk_core`` (r21)
+.. list-table:: ``clk_core`` (r22)
    :header-rows: 1
 
    * - figure (ps)
@@ -508,52 +515,52 @@ Clocks
      - SS in r16 (release 1.1, 1.0 GHz)
    * - insertion delay, earliest to latest sink
      - at most 350
-     - 246.2 to 311.4
-     - 187.3 to 246.5
-     - 155.5 to 213.1
+     - 253.5 to 300.3
+     - 194.7 to 236.3
+     - 163.1 to 203.1
      - 247.0 to 313.7
    * - insertion delay at the macro clock pins
      -
-     - 255.6 to 272.3
-     - 195.1 to 214.1
-     - 162.4 to 183.6
+     - 257.5 to 264.1
+     - 197.9 to 204.0
+     - 165.9 to 171.7
      - 258.1 to 267.5
    * - skew, macro clock pins included
      - at most 80
-     - 65.3
-     - 59.2
-     - 57.6
+     - 46.7
+     - 41.6
+     - 40.1
      - 66.7
    * - worst clock slew over the tree pins of both clocks
      - at most 60
-     - 43.2
-     - 41.0
-     - 41.4
+     - 43.5
+     - 40.3
+     - 40.0
      - 46.8
    * - mean arrival at the registers
      -
-     - 250.7
-     - 195.7
-     - 166.7
+     - 248.7
+     - 194.0
+     - 165.0
      - 250.1
    * - largest distance of a port register from the mean
      - at most 46.9 (5% of 937.5 ps)
-     - 20.4
-     - 19.0
-     - 19.0
+     - 12.2
+     - 9.9
+     - 11.8
      - 17.0
    * - model, ``min_clock_tree_path`` to ``max_clock_tree_path`` at a 20 ps clock transition
      -
-     - 208.8 to 282.3
-     - 161.8 to 226.1
-     - 136.4 to 197.4
+     - 215.3 to 271.6
+     - 168.5 to 216.4
+     - 143.3 to 187.9
      - 211.2 to 284.4
 
-The insertion, skew and slew rows are from ``scripts/clock_report.tcl`` on the final database and SPEF, and both modes give the same figures. Each sink's latency there is its late rising arrival with the block's 5% derate and the SDC's driving cell in, over 8,824 sinks in r21 (8,816 flip-flops and the 8 macro clock pins). The slew row covers the 10,792 tree pins of ``clk_core`` and the 92 of ``clk_cfg``. The mean arrival and the port registers' distance from it are from the clocks check of the sign-off command in ``func``, over 349 port registers of ``clk_core`` in r21. That mean is taken over the registers without the macros, each at the midpoint of its early and late arrival with derates and the driving cell in. The model row is the rising-edge value of the models' insertion arcs, without derates or driver, which is the figure that the chip's tools read.
+The insertion, skew and slew rows are from ``scripts/clock_report.tcl`` on the final database and SPEF, and both modes give the same figures. Each sink's latency there is its late rising arrival with the block's 5% derate and the SDC's driving cell in, over 8,858 sinks in r22 (8,850 flip-flops and the 8 macro clock pins). The slew row covers the 10,880 tree pins of ``clk_core`` and the 92 of ``clk_cfg``. The mean arrival and the port registers' distance from it are from the clocks check of the sign-off command in ``func``, over 349 port registers of ``clk_core`` in r22. That mean is taken over the registers without the macros, each at the midpoint of its early and late arrival with derates and the driving cell in. The model row is the rising-edge value of the models' insertion arcs, without derates or driver, which is the figure that the chip's tools read.
 
-``clk_cfg`` (100 MHz) is asynchronous to ``clk_core`` and has no latency requirement beyond its 4 ns port budget. Its pin is on the south edge on M5 at x = 149.00 um, and it clocks 72 flip-flops in r21.
+``clk_cfg`` (100 MHz) is asynchronous to ``clk_core`` and has no latency requirement beyond its 4 ns port budget. Its pin is on the south edge on M5 at x = 149.00 um, and it clocks 72 flip-flops in r22.
 
-.. list-table:: ``clk_cfg`` (r21)
+.. list-table:: ``clk_cfg`` (r22)
    :header-rows: 1
 
    * - figure (ps)
@@ -564,30 +571,30 @@ The insertion, skew and slew rows are from ``scripts/clock_report.tcl`` on the f
      - SS in r16 (release 1.1, 1.0 GHz)
    * - model, ``min_clock_tree_path`` to ``max_clock_tree_path`` at a 20 ps clock transition
      -
-     - 40.6 to 89.1
-     - 31.6 to 66.9
-     - 25.9 to 54.0
+     - 40.6 to 90.3
+     - 31.6 to 67.9
+     - 25.9 to 55.0
      - 40.6 to 89.4
    * - spread of the two arcs
      -
-     - 48.5
-     - 35.3
-     - 28.1
+     - 49.7
+     - 36.3
+     - 29.0
      - 48.8
    * - mean arrival at the registers
      -
-     - 95.0
-     - 69.4
-     - 54.8
+     - 95.5
+     - 69.8
+     - 55.2
      - 94.5
    * - largest distance of a port register from the mean
      - at most 500
-     - 39.8
-     - 29.2
-     - 23.4
+     - 40.3
+     - 29.6
+     - 23.7
      - 39.2
 
-The clock report measures the slew of the 92 ``clk_cfg`` tree pins but not the insertion or skew of ``clk_cfg``, so these were not measured in r21. The port register row is over the 68 port registers of ``clk_cfg`` in ``func``. The spread of the two model arcs, from the earliest early arrival to the latest late one, is an upper bound on its skew without derates.
+The clock report measures the slew of the 92 ``clk_cfg`` tree pins but not the insertion or skew of ``clk_cfg``, so these were not measured in r22. The port register row is over the 68 port registers of ``clk_cfg`` in ``func``. The spread of the two model arcs, from the earliest early arrival to the latest late one, is an upper bound on its skew without derates.
 
 Both clocks must run whenever their reset is asserted, because the resets are applied synchronously.
 
@@ -598,28 +605,28 @@ Power enters at bump sites on the package's 40 um grid, at (20 + 40i, 20 + 40j) 
 
 The IR analysis of the sign-off command is static, at TT and 0.70 V, with the power of the workload below and ideal supplies at the feed points. The drop is therefore measured from the feed points down, and any drop in the bumps, the package and the chip's grid above them adds to it. The chip's limit of 3% (21 mV) on each net is divided between the levels as follows.
 
-.. list-table:: Static IR drop and power (r21)
+.. list-table:: Static IR drop and power (r22)
    :header-rows: 1
 
    * - figure
      - limit
-     - r21 at 937.5 ps
+     - r22 at 937.5 ps
      - r16 (release 1.1) at 1.0 ns
    * - static IR drop, VDD
      - 21 mV
-     - 11.5 mV (1.64%), at (82.59, 78.57) um, 55% of the limit
+     - 11.4 mV (1.63%), at (183.60, 133.11) um, 54% of the limit
      - 11.4 mV (1.62%)
    * - static IR drop, VSS
      - 21 mV
-     - 11.2 mV (1.60%), at (82.84, 84.24) um, 53% of the limit
+     - 10.1 mV (1.45%), at (94.80, 84.24) um, 48% of the limit
      - 9.7 mV (1.39%)
    * - left for the levels above the feed points
      -
-     - 9.5 mV on VDD, 9.8 mV on VSS
+     - 9.6 mV on VDD, 10.9 mV on VSS
      - 9.6 mV on VDD, 11.3 mV on VSS
    * - power at the workload, TT
      -
-     - 62.0 mW
+     - 62.2 mW
      - 59.2 mW
    * - of which the eight SRAMs
      -
@@ -627,10 +634,10 @@ The IR analysis of the sign-off command is static, at TT and 0.70 V, with the po
      - 42.8 mW
    * - of which the standard cells
      -
-     - 17.8 mW, 5.0 mW of it in the clock network
+     - 18.0 mW, 5.0 mW of it in the clock network
      - 16.4 mW, 4.7 mW of it in the clock network
 
-The power is that of the sign-off command's power check at TT in ``func``, from the activity of the testbench's sustained workload (test ``workload``, seed 3) with ``clk_core`` at 937.5 ps and every one of the 173,419 pins annotated in r21. The activity comes from a run without cell delays, so glitch power is left out. The standard cells include the 799 spare cells and their 161 ties. The SRAMs' 44.3 mW are the 24.3 mW of their Liberty view and the 2.5 mW for each macro (20 mW for the eight) that Specification of sf_slice, section Power grid, takes for IR analysis.
+The power is that of the sign-off command's power check at TT in ``func``, from the activity of the testbench's sustained workload (test ``workload``, seed 3) with ``clk_core`` at 937.5 ps and every one of the 176,959 pins annotated in r22. The activity comes from a run without cell delays, so glitch power is left out. The standard cells include the 812 spare cells and their 163 ties. The SRAMs' 44.3 mW are the 24.3 mW of their Liberty view and the 2.5 mW for each macro (20 mW for the eight) that Specification of sf_slice, section Power grid, takes for IR analysis.
 
 Reset sequencing
 ----------------
@@ -667,29 +674,29 @@ Slice number
 Scan
 ----
 
-The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which hold every flip-flop of the design (8,888 in r21). The 49 spare flip-flops have their clock pins tied low and are on no chain. They are ``SDFHx1`` and ``SDFHx2`` scan flip-flops, whose output inverts, so a chain with an odd number of flip-flops returns its input inverted. Shift runs at 100 MHz on both clocks, with ``scan_en`` high, and the scan ports' budgets are 4 ns in and out. In r21 the worst setup slack at a scan output in ``shift`` is 5.69 ns at SS (``scan_out[5]``). ``scan_en`` must be held low in functional mode. During shift the SRAM enables are held low and the arrays are not written. Functional operation after scan starts with ``rst_core_n`` and ``rst_cfg_n`` asserted together, each for at least its minimum low time. They clear the shifted state, and the core reset initializes the arrays again.
+The slice has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, which hold every flip-flop of the design (8,922 in r22). They are ``SDFHx1`` to ``SDFHx4`` scan flip-flops, whose output inverts, so a chain with an odd number of flip-flops returns its input inverted. The 50 spare flip-flops have their clock pins tied low and are on no chain. Shift runs at 100 MHz on both clocks, with ``scan_en`` high, and the scan ports' budgets are 4 ns in and out. In r22 the worst setup slack at a scan output in ``shift`` is 5.65 ns at SS (``scan_out[6]``). ``scan_en`` must be held low in functional mode. During shift the SRAM enables are held low and the arrays are not written. Functional operation after scan starts with ``rst_core_n`` and ``rst_cfg_n`` asserted together, each for at least its minimum low time. They clear the shifted state, and the core reset initializes the arrays again.
 
-.. list-table:: Scan chains (r21)
+.. list-table:: Scan chains (r22)
    :header-rows: 1
 
    * - chain
      - clock
      - length
      - output
-   * - 0, 2 and 4
+   * - 1, 2, 4, 5 and 6
      - ``clk_core``
-     - 1,260 flip-flops each
+     - 1,264 flip-flops each
      - as shifted in
-   * - 1, 3, 5 and 6
+   * - 0 and 3
      - ``clk_core``
-     - 1,259 flip-flops each
+     - 1,265 flip-flops each
      - inverted
    * - 7
      - ``clk_cfg``
      - 72 flip-flops
      - as shifted in
 
-The lengths are those that ``scripts/scan_shift.py`` found in the final netlist of r21 during ``make signoff``, where it shifted a pattern through every chain and each chain returned it. They change with the netlist. In release 1.1 (r16) chains 0, 3 and 4 held 1,228 flip-flops and chains 1, 2, 5 and 6 held 1,227, so the chip's scan patterns must be made from release 2.0's netlist.
+The lengths are those that ``scripts/scan_shift.py`` found in the final netlist of r22 during ``make signoff``, where it shifted a pattern through every chain and each chain returned it. They change with the netlist. In release 1.1 (r16) chains 0, 3 and 4 held 1,228 flip-flops and chains 1, 2, 5 and 6 held 1,227, so the chip's scan patterns must be made from release 2.1's netlist.
 
 Estimates
 ---------
@@ -697,6 +704,6 @@ Estimates
 The following figures are not fully measured:
 
 - The kit's ``fakeram_256x128`` has only a typical Liberty view. At SS and FF the macro's delays and checks are therefore the typical ones with the SDC's 10% derate, and the timing of every path that starts or ends at a macro is an estimate, in the sign-off figures and in the timing models alike. The SRAMs' power, and with it the IR drop, rests on the same view and on the 2.5 mW taken for each macro.
-- The drc check of the sign-off command runs the platform's KLayout deck on a sample of windows. On a die of more than 36 windows of 10 um it checks 36 windows or a fifth of them, whichever is more. In r21 it checked 74 of the 368 windows and found no violation outside the 16 rules that stock blocks also break (52,835 markers in those rules are not judged). Elsewhere the layout rests on the router's own check, which ended with 0 violations in the ECO's detailed route. The sample can miss violations, and in r13 it passed a database on which the router had reported 541.
+- The drc check of the sign-off command runs the platform's KLayout deck on a sample of windows. On a die of more than 36 windows of 10 um it checks 36 windows or a fifth of them, whichever is more. In r22 it checked 74 of the 368 windows and found no violation outside the 16 rules that stock blocks also break (54,595 markers in those rules are not judged). Elsewhere the layout rests on the router's own check, which ended with 0 violations in the ECO's detailed route and after ``scripts/eco_vias.tcl``. That script measures the V1 corner spacing of every router VIA12 of the die, but only against the V1 cuts of pins. The sample can miss violations, and in r13 it passed a database on which the router had reported 541.
 - The eight SRAM instances have no layout, so DRC and LVS take them as their LEF pins.
 - One RC corner is extracted, and the same parasitics serve SS, TT and FF.

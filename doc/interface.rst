@@ -407,6 +407,8 @@ Order
      - the high-water mark takes the occupancy of that cycle
    * - a write of ``ERR_INJECT`` and the write-back that applies the previous injection, in the same cycle
      - the write wins, and the new setting stays armed
+   * - a read of ``ERR_INJECT`` performed within two ``clk_core`` cycles after the write-back that applies its setting
+     - free; the read may still return the armed bit set
    * - a register read and a core reset that starts while its acknowledgment is high
      - the read may complete with the value read before the reset, or it is performed again after initialization
    * - a register access and ``rst_cfg_n``

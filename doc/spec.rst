@@ -429,16 +429,16 @@ Utilization is a result. Spare cells are counted apart, and fillers are left out
 ==============  =============  =============  ==============
 figure          floorplan      placed         final
 ==============  =============  =============  ==============
-cells           6,114.9 um2    6,913.5 um2
-spare cells                    104.7 um2      104.7 um2
+cells           6,214.5 um2    7,024.7 um2
+spare cells                    106.3 um2      106.3 um2
 taps            115.0 um2      115.0 um2
 macros          11,235.8 um2   11,235.8 um2   11,235.8 um2
 core            33,241.6 um2   33,241.6 um2   33,241.6 um2
-utilization     52.5%          54.9%          56.96%
-with spares                    55.3%          57.28%
+utilization     52.8%          55.3%          57.27%
+with spares                    55.6%          57.59%
 ==============  =============  =============  ==============
 
-The figures are those of release 2.0 (r21), from ``make check-floorplan`` on the floorplan and the placed database and from ``make check-spares`` on the final database, whose cells include the tree and the hold buffers. The die area is 34,868 um2.
+The figures are those of release 2.1 (r22), from ``make check-floorplan`` on the floorplan and the placed database and from ``make check-spares`` on the final database, whose cells include the tree and the hold buffers. The die area is 34,868 um2.
 
 In release 1.x the outline was derived from the netlist, and that derivation still explains the slot. It is a rectangle of about 3:2, wider than tall, whose area follows from a utilization of 52% (cells, taps and macros over the core area). ``scripts/floorplan.tcl`` computes it from the synthesized netlist. It rounds the core to whole rows and raises the macro row by up to seven rows until the macro pins fall on M4 tracks. The figures below are those of run r02. The outline became final at RTL freeze (r04), with the core given above. Derived in the same way from the main line's netlist, which adds the ``STATUS`` bits, the die came out 228.096 um wide in r19, which is outside the slot.
 
@@ -499,19 +499,19 @@ The units are the top-level instances of ``sf_slice``. Synthesis is flat, so onl
 =================  ======  ===========  ==========================  ======  ====  ===========
 unit               cells   region bins  groups (change + further)   spares  ties  area (um2)
 =================  ======  ===========  ==========================  ======  ====  ===========
-``u_bank0``        12,171  23           1 + 9                       161     29    20.86
-``u_bank1``        12,372  24           1 + 10                      174     31    22.53
-``u_biq``          5,989   10           1 + 5                       109     21    14.22
-``u_ingress``      2,917   16           1 + 2                       70      15    9.23
-``u_conflict``     3,830   9            1 + 3                       83      17    10.89
-``u_egress``       1,667   12           1 + 1                       57      13    7.57
-``u_regs``         1,622   5            1 + 1                       57      13    7.57
-``u_cfg_port``     122     2            1 + 0                       44      11    5.90
+``u_bank0``        12,404  23           1 + 10                      174     31    22.53
+``u_bank1``        12,586  25           1 + 10                      174     31    22.53
+``u_biq``          6,687   12           1 + 5                       109     21    14.22
+``u_ingress``      2,909   14           1 + 2                       70      15    9.23
+``u_conflict``     3,838   16           1 + 3                       83      17    10.89
+``u_egress``       1,609   14           1 + 1                       57      13    7.57
+``u_regs``         1,643   4            1 + 1                       57      13    7.57
+``u_cfg_port``     122     1            1 + 0                       44      11    5.90
 ``u_reset_sync``   3       1            1 + 0                       44      11    5.90
-total              40,693               9 + 31                      799     161   104.7
+total              41,801               9 + 32                      812     163   106.3
 =================  ======  ===========  ==========================  ======  ====  ===========
 
-The table is release 2.0's (r21). Cells and region bins are those of the spare stage on the global placement, and the areas those of ``make check-spares`` on the final database, which found all 799 spares in their units' regions, at most 16 loads on a tie and 0.31% of the core in spares. The spares of a given netlist follow from its global placement, and ``make check-spares`` prints the table of each build. ``u_regs``, where release 1.1's change was made, holds 57 spares, against about 32 if the same number were spread by cell count alone.
+The table is release 2.1's (r22). Cells and region bins are those of the spare stage on the global placement, and the areas those of ``make check-spares`` on the final database, which found all 812 spares in their units' regions, at most 16 loads on a tie and 0.32% of the core in spares. The spares of a given netlist follow from its global placement, and ``make check-spares`` prints the table of each build. ``u_regs``, where release 1.1's change was made, holds 57 spares, against about 32 if the same number were spread by cell count alone.
 
 The spares are created by ``scripts/spare_cells.tcl`` in a stage between global placement and placement, after the scan chains are stitched, and are legalized with the design. A ``TIELOx1`` holds up to 16 spare inputs low, the clock pins of the spare flip-flops among them, and outputs have no net. Spare gates, ties and tie nets are ``dont_touch``, so that no repair resizes or removes them. The spare flip-flops stay free, because a ``dont_touch`` flip-flop stops the tree builder (ODB-0370), and their tied clock pins keep them out of the tree and off the chains. A spare is named ``spare_<unit>_<index>``, and every figure of the project's own scripts counts the spares apart: ``scripts/check_slvt.tcl`` gives the SLVT share without them, ``scripts/check_floorplan.tcl`` the utilization with and without them, and ``scripts/check_spares.tcl`` checks the groups of every unit against release 1.1's change, the ties, the open outputs and ``dont_touch`` on the final database. The sign-off command's own figures, such as cell area and power, include them, and it needs no listing for them.
 
@@ -586,7 +586,7 @@ The tree stage sizes the leaves on the placement estimate, and routed among the 
 
 The trunk is marked as clock nets by the tree stage, so the clock layer range keeps it on M5 to M7. Its tracks are taken before any signal net is routed. The routing stage runs in two sessions (``scripts/route.tcl``). The first routes the trunk nets alone, globally and in detail, on a die with no other wire, locks every cell on them and writes ``route_trunk.odb``. The second reads it and routes every other net, and the global router counts the trunk's wires as used. The two sessions are apart because the global router keeps the nets given to ``set_nets_to_route`` for the rest of its session. The second session and the ECO compare each trunk net's wire with the first session's, shape by shape.
 
-In r21 the first session routed the 26 trunk nets with 0 violations in 757 s. After the second session 19 nets had the first session's wires unchanged, and 997.5 um of the first session's 1,006.0 um of trunk wire lay on the same tracks. The detailed router moved 8.5 um near the pins of the other 7 nets. The trunk's wire lies on M5 (364.4 um) and M6 (595.9 um), with 47.3 um on M2 to M4 and M7 at its pins. On the tree database of an earlier development build, the same two sessions gave 41.8 ps of skew at SS against 49.2 ps with every net routed at once, for 793 s more of routing at four threads.
+In r22 the first session routed the 26 trunk nets with 0 violations in 552 s. After the second session 23 nets had the first session's wires unchanged, and 1,049.2 um of the first session's 1,052.8 um of trunk wire lay on the same tracks. The detailed router moved 3.6 um near the pins of the other 3 nets. The trunk's wire lies on M5 (392.0 um) and M6 (642.5 um), with 18.8 um on M2 to M4 and M7 at its pins. On the tree database of an earlier development build, the same two sessions gave 41.8 ps of skew at SS against 49.2 ps with every net routed at once, for 793 s more of routing at four threads.
 
 Verification
 ------------
@@ -827,7 +827,14 @@ Routing ECO and DRT-1231
 
 The ECO's detailed route starts from a routed database. Its first iteration cuts the die into workers of 7 by 7 gcells (3.99 um) from the grid origin, and a worker routes again every net that it takes up, untouched nets included. When the wire of such a net meets a pin only in a sliver of the pin beyond the worker's edge, while the pin's access points lie in the next worker, the router stops with DRT-1231 ("Pin ... does not have access point"). This stopped release 1.x's ECO on untouched nets: twice on ``SE`` pins in r16 and once on a ``D`` pin in r19, each a scan flip-flop pin whose M2 bar an edge of the workers crossed 5 to 10 nm from its end, with no cell changed within 15 um. In r19 the existing wire reached the pin's bar from the west and ended at x = 127.680 um, 224 gcells of 570 nm from the origin, while the pin's access point lay at x = 127.701 um. The cause therefore lies in the router, which takes a pin into a worker by its existing wire but looks for its access point only inside that worker.
 
-Before each round's detailed route, the ECO removes the wires of every net whose wire meets a pin shape less than 20 nm beyond such an edge, on the far side from the pin's access point, and routes it again with the round's own nets (d75ffd5). The check finds 14 nets in r19's routed database and 5 in r16's, the failing nets among them. On a copy of r19's routed database the ECO then ran in one session, with 0 violations after each round and the same final slack (+7.8 ps setup, +5.9 ps hold). The restart in a new session stays for any other case. In release 2.0 (r21) the ECO found 9 such nets, routed them again with the round's own nets and ran in one session, with 0 violations.
+Before each round's detailed route, the ECO removes the wires of every net whose wire meets a pin shape less than 20 nm beyond such an edge, on the far side from the pin's access point, and routes it again with the round's own nets (d75ffd5). The check finds 14 nets in r19's routed database and 5 in r16's, the failing nets among them. On a copy of r19's routed database the ECO then ran in one session, with 0 violations after each round and the same final slack (+7.8 ps setup, +5.9 ps hold). The restart in a new session stays for any other case. In release 2.0 (r21) the ECO found 9 such nets, routed them again with the round's own nets and ran in one session, with 0 violations. In release 2.1 (r22) it found 8 and again ran in one session.
+
+V1 corner spacing
+~~~~~~~~~~~~~~~~~
+
+The kit's rule V1.S.2 keeps two V1 cuts at least 23 nm apart corner to corner where both have an M2 end cap. The router's technology LEF holds the cut spacing along an axis but not this one, so the router can drop a VIA12 diagonally beside a V1 cut inside a pin. Scan flip-flops, clock gates and a few other cells of the library have such cuts (37,111 in r22). In r22 the sign-off drc check found one marker, where the VIA12 of ``clock_local_net2057`` landed on the M1 of the ``CLK`` pin of ``u_biq.g_entry[0].u_data_gate.u_icg`` (``ICGx6p67DC``), 20.6 nm from a V1 cut of the same pin.
+
+A step after the routing ECO (``scripts/eco_vias.tcl``, ``make eco-vias``) measures every router VIA12 of the final database against the V1 cuts of the pins around it. Each net that comes within 23 nm corner to corner loses its wires and is routed again, with a V1 obstruction around the pin's cut, which is removed before the database is written, and the step fails if any net is still too close. It edits ``final.odb`` in place. In r22 it routed ``clock_local_net2057`` again with 0 violations. The drc check judges a sample of windows, while this step measures every router cut of the die, but only against pin cuts. Two router vias, and cuts in cell obstructions, are left to the router's own spacing rules.
 
 Functional ECO
 ~~~~~~~~~~~~~~

@@ -34,16 +34,16 @@ sf_slice-eco1,wire_length_um,426631
 sf_slice_8533,bench_idle_latency_cycles,7
 sf_slice_8533,bench_lookups_per_cycle,1
 sf_slice_8533,bench_random_lookups_per_cycle,0.9443
-sf_slice_8533,cell_area_um2,7689.35
+sf_slice_8533,cell_area_um2,7792.25
 sf_slice_8533,core_area_um2,33241.6
 sf_slice_8533,die_area_um2,34868.2
 sf_slice_8533,excepted_endpoints,1380
 sf_slice_8533,exceptions,11
-sf_slice_8533,hold_slack_ns,0.002429
+sf_slice_8533,hold_slack_ns,0.003788
 sf_slice_8533,max_delays_ns,0.9375
 sf_slice_8533,period_ns,0.9375
-sf_slice_8533,power_mw,62.0477
-sf_slice_8533,setup_slack_ns,0.020816
-sf_slice_8533,synth_cells,40948
-sf_slice_8533,timed_endpoints,38208
-sf_slice_8533,wire_length_um,429121
+sf_slice_8533,power_mw,62.2377
+sf_slice_8533,setup_slack_ns,0.028494
+sf_slice_8533,synth_cells,42055
+sf_slice_8533,timed_endpoints,38344
+sf_slice_8533,wire_length_um,443864

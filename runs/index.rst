@@ -228,7 +228,7 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - 48,777 placed cells (sign-off's count)
    * - `r22 <r22_release_2_1.rst>`_
      - 111ca34 for the stages through the ECO, e52af55 for the V1 step, finishing and checks; clone with an empty build folder and HOME
-     - release 2.1 at 937.5 ps, ``make signoff``, ``make handoff`` and ``--release``, @R22VERDICT@
+     - release 2.1 at 937.5 ps, ``make signoff``, ``make handoff`` and ``--release``, SIGNOFF PASS
      - +48.9 placed, +12.9 routed, +28.5 at sign-off
      - 0 at sign-off
      - +0.4 routed, +3.8 at sign-off

@@ -162,7 +162,17 @@ The project's own checks on the final database:
 
 The mutants check caught 29 of 30 mutants and 18 of 20 in control logic. The survivor is mutant 14 (``u_ingress.arrival_reject`` stuck at 0 where it feeds ``arrival_ordered``), which passed every run, the new ``same_set`` phase included. ``make bench`` on the same sources set it aside by rule and drew another (30 of 30). ``make handoff`` passed both checks, with the models within 1.13, 0.88 and 0.55 ps of the flat timing at SS, TT and FF, and the manifest names release 2.1 and e52af55 with only ``runs/signoff.csv`` changed.
 
-@RELEASE@
+.. code-block:: text
+
+   signoff run signoff/sf_slice_8533.toml --release --out build/signoff-release -j 6
+     PASS  drc          3 of 3 items passed
+     PASS  faults       11 of 11 items passed
+     PASS  record       18 of 18 items passed
+     SIGNOFF PASS sf_slice_8533: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release check ran on the same build after ``make handoff``, in 39 minutes, and caught 29 of 30 mutants and 18 of 20 in control logic, with the same survivors. ``runs/signoff.csv`` is committed from ``make signoff``'s record, which the release check compared figure by figure.
+
+Eleven CI steps (all but the bench) passed in a clone of e52af55 without the lock folder and with an empty HOME, 560 s beside the release check. A whole ``.ci/run`` started earlier beside the V1 step lost its bench compiles to the out-of-memory killer and was not repeated.
 
 Not checked
 -----------

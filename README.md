@@ -70,7 +70,7 @@ Figures of run r22 for release 2.1 (commit e52af55), beside those of run r21 for
 | `random_lookups_per_cycle` | reported | 0.944 | 0.944 |
 | `idle_latency_cycles` | <= 8 | 7 | 7 |
 | `BIQ_DEPTH` | 28 | 28 | 28 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 in `make signoff`, @RELMUT@ | 29 of 30 and 18 of 20 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 in `make signoff`, 29 of 30 and 18 of 20 in the release check, 30 of 30 and 18 of 20 in `make bench` | 29 of 30 and 18 of 20 |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | scan chains | every flip-flop, shift through each | 7 chains of 1,264 to 1,265 and one of 72, each shifted (`make scan-shift`) | 7 chains of 1,259 to 1,260 and one of 72 |
 | spare cells | a release 1.1 change in every unit's region | 812 spares and 163 ties, all in their regions (`make check-spares`) | 799 spares and 161 ties |
@@ -107,7 +107,7 @@ Releases 2.0 and 2.1 are bases that later releases change by metal-only ECOs. Ev
 
 Closed:
 
-- Release 2.1 is signed off at 1066.7 MHz (run r22, commit e52af55): `make signoff SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS for `sf_slice_8533` (29 checks passed; frozen, antenna, rebuilt, levels and record not applicable) with every project check passing, `make handoff` built release 2.1's set with both of its checks passing, and @RELEASECHECK@ Every target holds at 937.5 ps, with setup at +28.5 ps and hold at +3.8 ps. `signoff/pending` is empty.
+- Release 2.1 is signed off at 1066.7 MHz (run r22, commit e52af55): `make signoff SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS for `sf_slice_8533` (29 checks passed; frozen, antenna, rebuilt, levels and record not applicable) with every project check passing, `make handoff` built release 2.1's set with both of its checks passing, and `signoff run signoff/sf_slice_8533.toml --release` on the same build ended in SIGNOFF PASS (30 checks passed, the record of 18 figures among them). Every target holds at 937.5 ps, with setup at +28.5 ps and hold at +3.8 ps. `signoff/pending` is empty.
 - The three faults of release 2.0 against the interface specification are mended in the RTL, each with a bench phase and a fault entry that fail on release 2.0's RTL, and the design review's row T5 (`ERR_INJECT` against the same-edge write-back) is closed by one of them.
 - The interface specification states the edge from which a probe is outstanding, what `BIQ_LEVEL` counts, the order of a rejected request, the largest number of unspent probe credits, the refused `WAY_DISABLE` write and the victim pointer after reset, and the integration notes restart after scan with both resets.
 - The placed WNS before the tree is +48.9 ps at SS on the legalized placement, against the goal of +20 ps.
@@ -116,7 +116,7 @@ Closed:
 - The SDC limits every transition to 200 ps and every fanout to 24, and the sign-off command's sdc and electrical checks hold the SDC and the layout to them.
 - The routing ECO completes in one session, and the V1 corner spacing step leaves no router VIA12 within 23 nm of a pin's V1 cut.
 - A rejected request behind requests held by a waiting victim is answered at the idle latency, checked by a bench phase of `same_set` and the fault entry `rejected_request_ordered`.
-- @CI@
+- A clone of e52af55 without the lock folder, with an empty HOME, passed the eleven CI steps after the bench (11 passed, 0 failed, 9.3 minutes beside the release check): the checks' failure cases, the four-state reset check, the flow through placement, `signoff run --early`, the floorplan check, scan shift and the spare check on the placed database. The bench step's checks (lock, design, bench, coverage, mutants, faults) passed in `make bench` at ba0e930 and, at e52af55, within `make signoff` and the release check.
 
 Open:
 
@@ -131,7 +131,7 @@ Open:
 - r22 built the stages through the routing ECO in a checkout of 111ca34, which has release 2.1's RTL and scripts, and moved that checkout to e52af55 for the V1 step, the finishing stages and every check. No single run from an empty build folder at e52af55 was completed. A second clone of 883bb37 built the same placed and tree databases, bit for bit, and the same detailed route, and was then stopped by the out-of-memory killer (`runs/r22_release_2_1.rst`).
 - Releases 1.0, 1.1 and 2.0 were not rebuilt for release 2.1. Release 2.0's RTL was rebuilt through the clock tree from a clean checkout of 866e9c0, with the same 40,956 cells and 799 spares as r21.
 - The procedure that compares the trunk's wires shape by shape (`wire_shapes`) is written twice, in `scripts/route.tcl` and `scripts/eco.tcl`.
-- @CIOPEN@
+- A whole `.ci/run` was not completed on the final sources. Its first attempt, at e52af55 beside r22's V1 step, was stopped when the out-of-memory killer hit its bench compiles, and the steps were then run as above. The bench now holds five more phases, and CI's 19.5 minutes of release 2.0 left little room under its aim of 20.
 
 `runs/signoff.csv` holds r22's figures for `sf_slice_8533` beside r16's for `sf_slice`. Commits after e52af55 change the documents, the records and the pictures.
 

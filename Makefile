@@ -12,7 +12,9 @@ all: bench
 -include flow/handoff.mk
 -include flow/lockstep.mk
 
-BENCH_JOBS ?= 12
+# Each bench build peaks near 5 GB in one compiler process, and the faults check builds its eleven copies at
+# once, so twelve jobs ran past 48 GB.
+BENCH_JOBS ?= 6
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-bench -j $(BENCH_JOBS)

@@ -116,7 +116,7 @@ Closed:
 - The SDC limits every transition to 200 ps and every fanout to 24, and the sign-off command's sdc and electrical checks hold the SDC and the layout to them.
 - The routing ECO completes in one session, and the V1 corner spacing step leaves no router VIA12 within 23 nm of a pin's V1 cut.
 - A rejected request behind requests held by a waiting victim is answered at the idle latency, checked by a bench phase of `same_set` and the fault entry `rejected_request_ordered`.
-- A clone of e52af55 without the lock folder, with an empty HOME, passed the eleven CI steps after the bench (11 passed, 0 failed, 9.3 minutes beside the release check): the checks' failure cases, the four-state reset check, the flow through placement, `signoff run --early`, the floorplan check, scan shift and the spare check on the placed database. The bench step's checks (lock, design, bench, coverage, mutants, faults) passed in `make bench` at ba0e930 and, at e52af55, within `make signoff` and the release check.
+- `.ci/run` passed on a clean clone of 55fb26a with an empty HOME, 12 of its 12 steps, in 32.0 minutes. The bench step took 18.7 minutes, with memory at 32.1 GB at its peak, and the other eleven steps 13.3 minutes beside the first stages of run r23. The submission before it had failed CI: at twelve jobs the faults check built its eleven copies at once, and the out-of-memory killer stopped two of the compilers, so `BENCH_JOBS` is now 6.
 
 Open:
 
@@ -131,7 +131,7 @@ Open:
 - r22 built the stages through the routing ECO in a checkout of 111ca34, which has release 2.1's RTL and scripts, and moved that checkout to e52af55 for the V1 step, the finishing stages and every check. No single run from an empty build folder at e52af55 was completed. A second clone of 883bb37 built the same placed and tree databases, bit for bit, and the same detailed route, and was then stopped by the out-of-memory killer (`runs/r22_release_2_1.rst`).
 - Releases 1.0, 1.1 and 2.0 were not rebuilt for release 2.1. Release 2.0's RTL was rebuilt through the clock tree from a clean checkout of 866e9c0, with the same 40,956 cells and 799 spares as r21.
 - The procedure that compares the trunk's wires shape by shape (`wire_shapes`) is written twice, in `scripts/route.tcl` and `scripts/eco.tcl`.
-- A whole `.ci/run` was not completed on the final sources. Its first attempt, at e52af55 beside r22's V1 step, was stopped when the out-of-memory killer hit its bench compiles, and the steps were then run as above. The bench now holds five more phases, and CI's 19.5 minutes of release 2.0 left little room under its aim of 20.
+- CI takes 32 minutes against its aim of 20, and the bench step's builds are most of it. Each Verilator build of the bench takes about 3.5 minutes and 5 GB, most of it in one coroutine of 310,000 lines of C++ that holds the test sequence with every task inlined, and the faults check needs two rounds of six builds for its eleven copies. Verilator does not take these tasks out of line while they read the testbench's own variables (IMPURE), so a shorter build needs the test sequence restructured.
 
 `runs/signoff.csv` holds r22's figures for `sf_slice_8533` beside r16's for `sf_slice`. Commits after e52af55 change the documents, the records and the pictures.
 

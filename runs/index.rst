@@ -236,3 +236,13 @@ Each row is one run of the flow on the committed sources of its commit. Timing i
      - 0 (trunk, route, ECO and V1 step)
      - 7,792.3 (sign-off, standard cells with the spares)
      - 49,725 placed cells (sign-off's count)
+   * - `r23 <r23_clean_build_2_1.rst>`_
+     - 55fb26a (stage inputs as e52af55), clone with an empty build folder and HOME
+     - release 2.1 rebuilt in one run, ``make signoff``, ``make handoff`` and ``--release``, SIGNOFF PASS, final database identical to r22's
+     - +48.9 placed, +12.9 routed, +28.5 at sign-off
+     - 0 at sign-off
+     - +0.4 routed, +3.8 at sign-off
+     - none
+     - 0 (trunk, route, ECO and V1 step)
+     - 7,792.3 (sign-off, standard cells with the spares)
+     - 49,725 placed cells (sign-off's count)

@@ -15,7 +15,7 @@ Each release is rebuilt from a checkout of its commit, beside the lock folder, w
 | 1.0 | cb645d7 | r15 (`runs/r15_release.rst`) | the slice at 1.0 GHz, signed off | `git checkout cb645d7 && make signoff && make handoff` |
 | 1.1 | dd53dcf | r16 (`runs/r16_release_1_1.rst`) | release 1.0 with `STATUS` bits 1 and 2, as a functional ECO on release 1.0's database, signed off | `git checkout dd53dcf && make signoff && make handoff` (rebuilds release 1.0, checks its stage databases against `runs/release_1.0.sha256`, and applies the ECO) |
 | 2.0 | 866e9c0 | r21 (`runs/r21_release_2_0.rst`) | release 1.1's function at 1066.7 MHz in release 1.x's slot, a new database built through the whole flow, with spare cells, signed off | `git checkout 866e9c0 && make signoff && make handoff` |
-| 2.1 | e52af55 | r22 (`runs/r22_release_2_1.rst`) | release 2.0 with three faults against the interface specification mended, a new database built through the whole flow, signed off | `git checkout e52af55 && make signoff && make handoff` |
+| 2.1 | e52af55 | r22 (`runs/r22_release_2_1.rst`), rebuilt in one run as r23 (`runs/r23_clean_build_2_1.rst`) | release 2.0 with three faults against the interface specification mended, a new database built through the whole flow, signed off | `git checkout e52af55 && make signoff && make handoff` |
 
 Releases 1.0, 1.1 and 2.0 carry the three faults that release 2.1 mends (below). Their `sf_biq` and `sf_regs` hold the same lines at cb645d7, dd53dcf and 866e9c0, and the bench's new phases fail on release 2.0's RTL.
 
@@ -116,22 +116,22 @@ Closed:
 - The SDC limits every transition to 200 ps and every fanout to 24, and the sign-off command's sdc and electrical checks hold the SDC and the layout to them.
 - The routing ECO completes in one session, and the V1 corner spacing step leaves no router VIA12 within 23 nm of a pin's V1 cut.
 - A rejected request behind requests held by a waiting victim is answered at the idle latency, checked by a bench phase of `same_set` and the fault entry `rejected_request_ordered`.
-- `.ci/run` passed on a clean clone of 55fb26a with an empty HOME, 12 of its 12 steps, in 32.0 minutes. The bench step took 18.7 minutes, with memory at 32.1 GB at its peak, and the other eleven steps 13.3 minutes beside the first stages of run r23. The submission before it had failed CI: at twelve jobs the faults check built its eleven copies at once, and the out-of-memory killer stopped two of the compilers, so `BENCH_JOBS` is now 6.
+- Release 2.1's database is rebuilt from an empty build folder in one run. r23, a clone of 55fb26a with an empty build folder and HOME, made the same synthesized netlist and the same placed, tree, routed and final databases as r22 (the same SHA-256), and a GDS with the same layout (`strmcmp`). Its `make signoff SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS (29 checks passed) with every project check passing, and `make handoff` passed both checks (`runs/r23_clean_build_2_1.rst`). `signoff run signoff/sf_slice_8533.toml --release` on the same build ended in SIGNOFF PASS (30 checks passed, the record of 18 figures among them).
+- `.ci/run` passed on a clean clone of 483ed45 with an empty HOME, 12 of its 12 steps, in 23.9 minutes. The bench step took 12.3 minutes, and memory peaked at 20.3 GB. The submission before had failed CI: at twelve jobs the faults check built its eleven copies at once and the out-of-memory killer stopped two of the compilers, so `BENCH_JOBS` is now 6. The ecc test now runs in a process of its own, which halves the largest function that Verilator builds. The bench compiles in 82 s instead of 221 s, and all twelve runs print the same lines as before, apart from the source line of `$finish` and the wall time. `make bench` at 483ed45 passed with the same figures (three jobs, beside r23's detailed route).
 
 Open:
 
 - The bench takes the same edge of a clear and a counted error from its `ECC_COUNT` sweep, so a copy in which both the `ECC_COUNT` and the `STATUS` clears win is not caught (T4 in `doc/design_review.rst`). Clearing `BIQ_LEVEL` or `ACK_DROPPED` at the edge of their events is not tested (T6).
-- The mutants check draws one mutant that holds `arrival_ordered` at 1 only where Yosys keeps the inverter of `~arrival_reject` (`rtl/sf_ingress.sv` line 115). It passed every run, the new phase of `same_set` included. It survived in r22's `make signoff` (29 of 30), and in `make bench` the command set it aside by rule without proof and drew another (30 of 30). The faulty copy in which every arrival is ordered (`tests/cases/rejected_request_ordered.patch`) fails `same_set`. The control mutants that survive are those of release 1.x (`prb_rx_valid` stuck at 1 in the receiver's gate enable, and a capture gate's enable stuck at 1).
+- The mutants check draws one mutant that holds `arrival_ordered` at 1 only where Yosys keeps the inverter of `~arrival_reject` (`rtl/sf_ingress.sv` line 115). It passed every run, the new phase of `same_set` included. It survived in r22's `make signoff` (29 of 30), and in `make bench` and r23's `make signoff` the command set it aside by rule without proof and drew another (30 of 30). The faulty copy in which every arrival is ordered (`tests/cases/rejected_request_ordered.patch`) fails `same_set`. The control mutants that survive are those of release 1.x (`prb_rx_valid` stuck at 1 in the receiver's gate enable, and a capture gate's enable stuck at 1).
 - The cause of release 1.x's DRT-1231 stops lies in OpenROAD's detailed router, which takes a pin into a worker by its existing wire but looks for the pin's access point only inside that worker (`doc/spec.rst`, Routing ECO and DRT-1231). The ECO works around it by routing such nets again (8 in r22), and keeps its restart in a new session for any other case.
 - The router's technology LEF does not hold V1.S.2. The step after the ECO measures router VIA12 against pin cuts on the whole die, but two router vias are left to the router's own spacing, and the drc check judges the command's sample of 74 of 368 windows.
 - The trunk is routed alone before the signal nets, but the second session's detailed router still moved 3.6 um of its 1,052.8 um near the pins of 3 of its 26 nets (r22).
 - Hold has little margin: the sign-off command read +3.8 ps at FF, on a bank's write register into an SRAM's write data pin, and the ECO's own extraction +5.1 ps, just above the 3 ps floor at which it repairs.
 - Paths through the SRAMs rest on their typical-only views, as the command's report notes.
 - Synthesis merges the queue's new `launch_valid` register with the egress's `prb_tx_valid` register, which has the same input, so the `prb_tx_valid` port is driven from the queue in the middle of the die. The port meets its budget, but with less room: the flat timing of the `prb_tx_` group has 20.8 ps of setup slack at SS in `make handoff`'s model check, against 188.2 ps in r21. A later release can feed the queue from the egress's register instead.
-- r22 built the stages through the routing ECO in a checkout of 111ca34, which has release 2.1's RTL and scripts, and moved that checkout to e52af55 for the V1 step, the finishing stages and every check. No single run from an empty build folder at e52af55 was completed. A second clone of 883bb37 built the same placed and tree databases, bit for bit, and the same detailed route, and was then stopped by the out-of-memory killer (`runs/r22_release_2_1.rst`).
 - Releases 1.0, 1.1 and 2.0 were not rebuilt for release 2.1. Release 2.0's RTL was rebuilt through the clock tree from a clean checkout of 866e9c0, with the same 40,956 cells and 799 spares as r21.
 - The procedure that compares the trunk's wires shape by shape (`wire_shapes`) is written twice, in `scripts/route.tcl` and `scripts/eco.tcl`.
-- CI takes 32 minutes against its aim of 20, and the bench step's builds are most of it. Each Verilator build of the bench takes about 3.5 minutes and 5 GB, most of it in one coroutine of 310,000 lines of C++ that holds the test sequence with every task inlined, and the faults check needs two rounds of six builds for its eleven copies. Verilator does not take these tasks out of line while they read the testbench's own variables (IMPURE), so a shorter build needs the test sequence restructured.
+- CI takes 23.9 minutes against its aim of 20, and the bench step's builds are about half of it. Verilator builds each process of the testbench as one function with every task inlined, and refuses to take a task out of line while it reads the testbench's own variables (IMPURE). The two processes of the test sequence therefore still take about 80 s to compile, and a shorter build needs the test sequence restructured.
 
 `runs/signoff.csv` holds r22's figures for `sf_slice_8533` beside r16's for `sf_slice`. Commits after e52af55 change the documents, the records and the pictures.
 

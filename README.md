@@ -122,7 +122,7 @@ Closed:
 Open:
 
 - The bench takes the same edge of a clear and a counted error from its `ECC_COUNT` sweep, so a copy in which both the `ECC_COUNT` and the `STATUS` clears win is not caught (T4 in `doc/design_review.rst`). Clearing `BIQ_LEVEL` or `ACK_DROPPED` at the edge of their events is not tested (T6).
-- The mutants check draws one mutant that holds `arrival_ordered` at 1 only where Yosys keeps the inverter of `~arrival_reject` (`rtl/sf_ingress.sv` line 115). It passed every run, the new phase of `same_set` included. It survived in r22's `make signoff` (29 of 30), and in `make bench` and r23's `make signoff` the command set it aside by rule without proof and drew another (30 of 30). The faulty copy in which every arrival is ordered (`tests/cases/rejected_request_ordered.patch`) fails `same_set`. The control mutants that survive are those of release 1.x (`prb_rx_valid` stuck at 1 in the receiver's gate enable, and a capture gate's enable stuck at 1).
+- The mutants check draws one mutant that holds `arrival_ordered` at 1 only where Yosys keeps the inverter of `~arrival_reject` (`rtl/sf_ingress.sv` line 115). It passed every run, the new phase of `same_set` included. It survived in r22's `make signoff` and release check and in r23's release check (29 of 30), and in `make bench` and r23's `make signoff` the command set it aside by rule without proof and drew another (30 of 30). The faulty copy in which every arrival is ordered (`tests/cases/rejected_request_ordered.patch`) fails `same_set`. The control mutants that survive are those of release 1.x (`prb_rx_valid` stuck at 1 in the receiver's gate enable, and a capture gate's enable stuck at 1).
 - The cause of release 1.x's DRT-1231 stops lies in OpenROAD's detailed router, which takes a pin into a worker by its existing wire but looks for the pin's access point only inside that worker (`doc/spec.rst`, Routing ECO and DRT-1231). The ECO works around it by routing such nets again (8 in r22), and keeps its restart in a new session for any other case.
 - The router's technology LEF does not hold V1.S.2. The step after the ECO measures router VIA12 against pin cuts on the whole die, but two router vias are left to the router's own spacing, and the drc check judges the command's sample of 74 of 368 windows.
 - The trunk is routed alone before the signal nets, but the second session's detailed router still moved 3.6 um of its 1,052.8 um near the pins of 3 of its 26 nets (r22).
@@ -133,7 +133,7 @@ Open:
 - The procedure that compares the trunk's wires shape by shape (`wire_shapes`) is written twice, in `scripts/route.tcl` and `scripts/eco.tcl`.
 - CI takes 23.9 minutes against its aim of 20, and the bench step's builds are about half of it. Verilator builds each process of the testbench as one function with every task inlined, and refuses to take a task out of line while it reads the testbench's own variables (IMPURE). The two processes of the test sequence therefore still take about 80 s to compile, and a shorter build needs the test sequence restructured.
 
-`runs/signoff.csv` holds r22's figures for `sf_slice_8533` beside r16's for `sf_slice`. Commits after e52af55 change the documents, the records and the pictures.
+`runs/signoff.csv` holds r22's figures for `sf_slice_8533` beside r16's for `sf_slice`. Commits after e52af55 change the documents, the records, the pictures, the bench's job count (55fb26a) and the testbench's processes (483ed45), and no input of a flow stage.
 
 RTL of release 2.1: the main line's RTL at commit e52af55, release 2.0's with the three mends. Outline of releases 1.x and 2.x: die 227.72 x 153.12 um and core 223.40 x 148.80 um, `BIQ_DEPTH` 28.
 
